@@ -365,9 +365,9 @@ Registers (32 bits; RW read and write, RO read only, W1C write one to clear):
        pivot fetch from lane l to bank b since the counter clear (0 before
        the first)
 
-Core registers read 0 with status 0 while the core domain is in reset, and a
-request to a core register that is pending when the core domain enters reset
-is answered with status 2. CYCLES, UPDATES, ROWS and DROPPED saturate at
+A request to a core register made while the core domain is in reset, or
+pending when it enters reset, is answered with status 2 and read data 0, and a
+write is then not carried out. CYCLES, UPDATES, ROWS and DROPPED saturate at
 ``32'hffffffff``.
 
 Fetch latency is counted from the cycle in which the request leaves the

@@ -44,7 +44,6 @@ module ilu_lane #(
   input  logic         bank_req_valid,
   input  logic [9:0]   bank_req_row,
   input  logic [3:0]   bank_req_credit,
-  output logic         bank_req_ack,
   output logic         bank_rsp_valid,
   output logic [127:0] bank_rsp_data,
   output logic [1:0]   bank_rsp_keep,
