@@ -1,0 +1,281 @@
+Hobartin-ILU specification
+==========================
+
+The engine factors one diagonal block of a sparse matrix at a time by
+zero-fill incomplete LU in row order, as the sparse LU study in "Power Flow
+Computation Using Field Programmable Gate Arrays" (sections 3 and 4) lays out
+for row-oriented hardware. Rows enter from the matrix loader on the north
+edge, are factored by four lanes, and leave as L and U rows on the south edge.
+The ports, formats, registers and reset behaviour seen from outside are in
+the interface document. This document covers how the engine is built: its
+levels, the protocols between them, the timing that the throughput rests on,
+the clocks, the floorplan and the power grid.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``ilu_top``
+     - 1
+     - pivot hub (crossbar and broadcast), register ring and core
+       registers, PLL ``core_pll``, clock muxes, reset synchronizers
+   * - lane
+     - ``ilu_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - two working-row buffers, scheduler, pivot buffer, merge,
+       multiply-subtract, factored-row bank and its arbiter, row directory
+   * - dispatch
+     - ``ilu_dispatch``
+     - ``u_dispatch``
+     - row input and checks, row queue, finished-row map, reciprocal unit,
+       factor output
+
+Row i is factored by lane i mod 4, and its diagonal and upper entries are kept
+in that lane's bank, with a directory entry at local index i / 4.
+
+Every partition output is driven by a register, and every partition input goes
+first to a register, except ``rst_n``, the scan ports and ``cfg_`` ports. A
+partition port that leaves a register therefore reaches the register behind
+the receiving port in the next cycle, and the hub adds one register stage to
+every path through it. Cycle numbers below count these stages.
+
+Partition protocols
+-------------------
+
+Row load (dispatch to lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch sends a row as its entries in input order, one a cycle with
+``row_valid`` (gaps allowed), and then one trailer word with ``row_valid`` and
+``row_trailer`` high. ``row_first`` marks the first entry. ``row_index`` and
+``row_block`` (the block's parity) hold for every word of the row. Rows to one
+lane are never interleaved.
+
+``row_hint`` comes with each entry. It is 1 only when the entry's column is
+below the row index, the row belongs to the block that the map holds, and the
+map bit of that column was set when the entry left the queue. A hint of 1 is
+final. A hint of 0 means only that the row was not known to be finished.
+
+The trailer word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - error code (0 for a good row, else the interface document's code)
+   * - 15:8
+     - upper entries (column above the row index)
+   * - 23:16
+     - entries sent, 1 to 128
+   * - 30:24
+     - slot of the diagonal, valid for codes 0 and 6
+
+Dispatch starts with two credits for each lane, spends one when it starts a
+row for that lane, and gets one back with each ``row_done`` pulse, which the
+lane sends when a working-row buffer becomes free (its row's last broadcast
+beat has been sent).
+
+``row_clear`` is a pulse to all lanes when the block that the map holds has
+ended, that is when the last broadcast beat of its last row has reached
+dispatch. Each lane then toggles the block parity that it factors and resets
+its bank write pointer. A lane factors no row whose ``row_block`` differs from
+its own parity, and holds such a row loaded until the clear.
+
+Pivot check
+~~~~~~~~~~~
+
+A lane sends ``chk_req_valid`` for one cycle with the row k that it needs. It
+has at most one check outstanding. Dispatch reads the map bit of k in the
+cycle in which the request is in its input register, and returns it on
+``chk_rsp_done`` with ``chk_rsp_valid`` in the next cycle.
+
+Dispatch sets a map bit in the cycle after the header of that row's broadcast
+is in its input register. The hub's broadcast register drives dispatch and the
+four lanes alike, so a header is in every partition's input register in the
+same cycle. From the cycle in which a lane drives ``chk_req_valid``, it
+compares every broadcast header with k. A header of k seen before the answer
+means that k is finished, whatever the answer says. The Murphi model of this
+protocol checks that every wait ends.
+
+Fetch (requester, hub, owner)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requester sends ``fetch_req_valid`` for one cycle with the row k (bank
+k mod 4) and its initial credit, in words (1 to 8). It has at most one fetch
+outstanding, from the request until the word with ``fetch_rsp_last``. The hub
+registers the request and passes it to the owner's ``bank_req_*`` once the
+owner has no fetch in progress; requests waiting for one owner are served in
+round-robin order of the requesting lanes. An owner serves one fetch at a
+time.
+
+The owner answers with a header word (``first``), and then the upper entries
+of k (columns above k, diagonal excluded), packed two a word, with ``keep``
+showing the valid entries. Only the last word may hold one entry
+(``keep = 2'b01``). A row with no upper entries, or one not kept in the bank,
+gives the header alone, with ``first`` and ``last``. The header holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - r(k)
+   * - 41:32
+     - row index k
+   * - 49:42
+     - entries in the row
+   * - 57:50
+     - upper entries that follow
+   * - 58
+     - row marked
+   * - 59
+     - row kept in its bank
+   * - 127:60
+     - zero
+
+The owner sends a word only against a credit. Each ``fetch_crd`` pulse from
+the requester gives its current fetch one more credit; the hub passes it to
+the owner as ``bank_crd`` from the cycle in which it forwarded the request
+until the last word of the response has passed the hub, and drops it
+otherwise. An owner with no fetch in progress ignores ``bank_crd``. The
+requester never grants more credits than it has free pivot-buffer words.
+
+The owner's arbiter gives its own bank writes priority over a fetch. A fetch
+of a row whose bank write has not finished waits until it has.
+
+Broadcast
+~~~~~~~~~
+
+A lane with a finished row whose reciprocal has returned raises ``fin_req``.
+The hub grants one lane at a time, in round-robin order, with a ``fin_gnt``
+pulse, and ignores ``fin_req`` until that lane's ``fin_last`` has reached it.
+A lane lowers ``fin_req`` when it sees ``fin_gnt`` and raises it again only
+after it has sent ``fin_last``.
+
+The hub counts the free words of dispatch's output buffer (8 after reset; one
+more for each ``bcast_crd`` pulse). While a grant is open and the count is not
+zero, it sends the granted lane one ``fin_crd`` a cycle and lowers the count.
+The lane sends one beat for each credit. Credits that the lane has not used
+when its ``fin_last`` reaches the hub are returned to the count. The hub
+registers each beat once and drives ``bcast_*`` of all lanes and dispatch
+from that register.
+
+A broadcast is a header word (the same layout as a fetch header) followed by
+the row's entries in output order: diagonal, upper entries, lower entries,
+packed two a beat, with only the last entry marked end of row. A row that was
+not factored (codes 1 to 4 and 8) is sent in input order. The owner writes the
+diagonal and upper entries of a kept row into its bank as their beats leave.
+
+Dispatch's output buffer holds 8 beats. It frees a word, with one
+``bcast_crd`` pulse, when a data beat leaves on ``m_axis`` or a header beat is
+taken. Dispatch sets the map bit from the header and forms ``m_axis_tuser``
+from it.
+
+Reciprocal
+~~~~~~~~~~
+
+A lane sends ``diag_valid`` for one cycle with its row index and final
+diagonal a(i,i), at most one outstanding. Dispatch returns r on the shared
+``recip_value`` and ``recip_bad`` buses with the lane's ``recip_valid`` bit.
+A bad diagonal gives ``recip_bad`` and r = ``32'h7fc00000``, and dispatch
+reports error code 7 for the row.
+
+Status
+~~~~~~
+
+``stat_update`` is 1 in each cycle in which a lane's multiply-subtract writes
+an update into its working row. ``stat_fetch_valid`` is 1 in the cycle of the
+first compare of a fetched row, with the bank and the latency counted from the
+cycle in which ``fetch_req_valid`` left the lane (saturating at 255). The top
+keeps the counters and the FETCH table that the ring reads.
+
+Lane
+----
+
+The lane holds two working-row buffers (``fakeregfile_128x64``), each with a
+copy of the row's columns in flip-flops for the merge. One buffer loads while
+the other is factored and then broadcast.
+
+The scheduler walks the working row's lower entries in order. For each pivot
+k it takes a hint of 1 as final, otherwise it checks k and watches the
+broadcast, and it fetches k once k is finished, unless it has captured k's
+broadcast. While pivot k is merged, the next pivot is checked and fetched
+(prefetch), and a broadcast of the next pivot that fits the free pivot-buffer
+words is captured. The pivot buffer is a flip-flop FIFO of 8 words ahead of
+the merge.
+
+The merge keeps a pointer into the working row's columns and takes
+MERGE_WIDTH pivot entries a cycle, comparing and advancing in one cycle.
+Matches go into a short FIFO in front of the multiply-subtract, and the merge
+stalls when it is full.
+
+The multiply-subtract first forms l(i,k) = a(i,k) r(k) into slot k, then
+a(i,j) - l(i,k) u(k,j) for each match. It is pipelined, writes the working row
+in place, and forwards its result into the subtraction of a following update
+of the same slot. The scheduler stalls only where forwarding cannot cover a
+hazard (l(i,k) needs the final a(i,k)).
+
+When the last pivot's updates are written, the row sends its diagonal for the
+reciprocal, writes its directory entry when r returns, and broadcasts.
+
+Dispatch
+--------
+
+Row input takes 128-bit beats, frames rows, checks them, counts stripe entries
+and writes entries into the row queue. The queue holds 512 entries in two
+single-port ``fakeram_256x64`` (even and odd entries), is bypassed when empty,
+and moves one entry a cycle in and out. The finished-row map is 1,024
+flip-flops. The reciprocal unit is pipelined and serves the four lanes in
+turn. Factor output takes broadcast beats through the 8-beat buffer to
+``m_axis``.
+
+Top
+---
+
+The hub sits beside dispatch in the middle of the block, with the crossbar
+registers for requests and responses, and the broadcast arbiter and register.
+The register ring runs on ``ring_clk`` and reaches core registers and the
+reference-domain PLL controls through handshake synchronizers. ``cfg_in_block``
+is a top register that only ``rst_n`` resets.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``core_clk``
+     - PLL output at the top, port ``clk`` of each partition
+     - 1.25 ns
+     - func
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 10 ns
+     - func
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 10 ns
+     - func
+   * - ``scan_clk``
+     - port ``scan_clk``; port ``clk`` of each partition in shift
+     - 10 ns
+     - shift
+
+In shift the PLL is bypassed, so ``scan_clk`` drives the core tree, and the
+clock muxes put the ring and reference domains on ``scan_clk``. Every register
+outside the reset synchronizers has a synchronous reset, because no scan
+flip-flop of the library has an asynchronous one.
