@@ -276,6 +276,7 @@ Clocks, modes and resets
      - shift
 
 In shift the PLL is bypassed, so ``scan_clk`` drives the core tree, and the
-clock muxes put the ring and reference domains on ``scan_clk``. Every register
-outside the reset synchronizers has a synchronous reset, because no scan
-flip-flop of the library has an asynchronous one.
+clock muxes put the ring and reference domains on ``scan_clk``. Control registers
+outside the reset synchronizers have a synchronous reset, because no scan
+flip-flop of the library has an asynchronous one, and pure data registers have
+none.

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan added six cases
+later. Each row gives the failing case, its severity, the fix that the
+specification now carries (or the reason for none), and the testbench run,
+model or flow run that covers it. Testbench runs are named by their
+``+test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A check of row k during k's multi-beat broadcast reads the map bit as
+       not finished, and the lane waits for a first beat that has passed.
+     - serious
+     - Map bit set when the header reaches dispatch; the lane watches
+       broadcast headers from the cycle its check leaves.
+     - Murphi model (Pivot-ready protocol model); ``pivot_stress`` (a check
+       at every beat offset of a long broadcast)
+   * - R2
+     - Pivot entries from a broadcast have nowhere to wait while the
+       multiply-subtract is busy, and the bus cannot stall for one lane.
+     - serious
+     - 8-word pivot buffer with credits on fetch responses, match FIFO
+       between merge and multiply-subtract, a broadcast that doesn't fit is
+       dropped and fetched.
+     - ``pivot_stress`` (127-entry pivot row broadcast to a busy lane, both
+       merge slots matching)
+   * - R3
+     - The throughput bar cannot be reached with a check round trip per
+       pivot and no prefetch.
+     - serious
+     - Sustained workload named; hints attached at load, prefetch of the
+       next pivot, r(k) in the header ahead of the first entry, queue
+       bypass; derivation in the specification's Throughput section.
+     - ``workload`` (FIGURE updates_per_cycle against the goal)
+   * - R4
+     - A fetch reaches an owner's bank port while the owner writes, and a
+       fixed-latency response reads garbage or loses the write.
+     - serious
+     - Each lane arbitrates its own bank and directory, own writes first;
+       responses are valid-qualified.
+     - ``pivot_stress`` (fetch from a bank while its owner writes);
+       ``fetch_latency`` (FIGURE fetch_latency_cycles, 16 pairs)
+   * - R5
+     - Rows that start a new 128-bit word overflow a bank below the stated
+       range and wrap onto rows still in use.
+     - serious
+     - Bank packed by entry with a carry register; range of 1,024 upper
+       entries a stripe stated; overflow flagged (code 6), row not kept.
+     - ``range`` (9-point 40 x 20 block, and a stripe overflow)
+   * - R6
+     - The next block's row 1 finds the map bit of the previous block's row
+       0 and fetches stale data.
+     - serious
+     - No lane starts a row of the next block before the clear; map and bank
+       pointers clear in one cycle.
+     - ``back_to_back``
+   * - R7
+     - A reset of one domain alone misnumbers rows, loses ``tlast`` or hangs
+       the ring.
+     - serious
+     - Drop to ``tlast`` after a core reset inside a block, restart flag,
+       status 2 for a ring access cut by a core reset, handshakes act only on
+       edges after their own reset.
+     - ``reset_core``, ``reset_ring``, ``reset_all``
+   * - R8
+     - Bad diagonals and malformed rows corrupt the block silently.
+     - serious
+     - Input checks with codes, reciprocal flags, sticky status, marked rows,
+       the block always reaches ``tlast``.
+     - ``errors``
+   * - R9
+     - Shift leaves arbitrary PLL enable and core-reset bits, so the core
+       clock can stay stopped after test.
+     - minor
+     - PLL enable and divider in reference-domain registers that ``rst_n``
+       sets; leaving test mode takes both resets.
+     - scan shift simulation (ends with both resets and checks the core
+       clock)
+   * - R10
+     - Stacked SRAMs don't fit the lane's height and block its port edge.
+     - serious
+     - Two SRAM columns along the lane's back edge, allowed orientations
+       only, port edge free.
+     - floorplan check; lane placement picture
+   * - R11
+     - The outline doesn't close at 52%, and cells were counted at synthesis
+       while the target is as placed.
+     - serious
+     - Outline derived bottom-up from the first placement; MERGE_WIDTH chosen
+       on the projected placed count.
+     - first placement of every level (runs table)
+   * - R12
+     - Shift mode has one clock but several trees, so a chain hop between
+       them fails hold.
+     - minor
+     - Each chain stays within one tree.
+     - shift-mode hold at the fast corner in sign-off; scan shift simulation
+   * - R13
+     - No room for the stream port buffers above and below dispatch.
+     - minor
+     - Top strips of about 5 um along the north and south edges.
+     - floorplan check; sign-off electrical check (a buffer at every port)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fetch that follows an early map bit reads the owner's bank before
+       the row's upper part has been written (long lower part, or an output
+       stall in mid-row).
+     - serious
+     - Broadcast sends diagonal and upper entries first, and the owner's
+       arbiter holds a fetch of a row whose bank write has not finished.
+     - ``pivot_stress``; Murphi model
+   * - S2
+     - Rows of the next block are loaded with the previous block's finished
+       bits and fetch stale rows after the clear.
+     - serious
+     - A hint is 1 only for rows of the block that the map holds; lanes
+       recheck other pivots.
+     - ``back_to_back`` (two different matrices); Murphi model
+   * - S3
+     - The stream ports run on the internal PLL clock, which the neighbours
+       never receive.
+     - serious
+     - ``core_clk_north`` and ``core_clk_south`` forward the core clock
+       beside the streams; their skew to the port registers is measured.
+     - forwarded-clock skew in the flat timing script
+   * - S4
+     - After a reset between blocks, the next complete block is dropped.
+     - serious
+     - An in-block flag that only ``rst_n`` resets; drop to ``tlast`` only
+       when the reset came inside a block.
+     - ``reset_core``, ``reset_all``
+   * - S5
+     - A "not finished" answer or a stale hint lets a lane wait for a
+       broadcast that has passed.
+     - serious
+     - Hints of 0 are rechecked; a lane compares broadcast headers with k
+       from the cycle its check leaves.
+     - Murphi model; ``pivot_stress``
+   * - S6
+     - A ring reset alone returns a toggle request to 0, and the reference
+       domain loads zeros into the PLL controls.
+     - serious
+     - Ring-side request, payload and pending state of the PLL crossing are
+       reset by ``rst_n`` only; a write in flight completes.
+     - ``reset_ring``
