@@ -44,4 +44,11 @@ package ilu_pkg;
 
   localparam logic [31:0] QNAN = 32'h7fc00000;
 
+  // ROW QUEUE FLAGS (bits 63:49 of a queued word, cleared before a lane sees it)
+  localparam int Q_TRAILER = 49;      // the row's trailer word
+  localparam int Q_BLOCK_END = 50;    // the row or marker closes its block
+  localparam int Q_MARKER = 51;       // block end with no row, never sent to a lane
+  localparam int Q_FIRST = 52;        // first entry of a row
+  localparam int Q_ROW_LSB = 53;      // row index, [62:53]
+
 endpackage
