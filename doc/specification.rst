@@ -88,7 +88,9 @@ beat has been sent).
 ended, that is when the last broadcast beat of its last row has reached
 dispatch. Each lane then toggles the block parity that it factors and resets
 its bank write pointer. A lane factors no row whose ``row_block`` differs from
-its own parity, and holds such a row loaded until the clear.
+its own parity, and holds such a row loaded until the clear. Because the parity
+has one bit, dispatch starts no row of a block two blocks behind the one that
+the map holds, and waits for the clear instead.
 
 Pivot check
 ~~~~~~~~~~~
@@ -144,11 +146,14 @@ gives the header alone, with ``first`` and ``last``. The header holds:
      - zero
 
 The owner sends a word only against a credit. Each ``fetch_crd`` pulse from
-the requester gives its current fetch one more credit; the hub passes it to
-the owner as ``bank_crd`` from the cycle in which it forwarded the request
-until the last word of the response has passed the hub, and drops it
-otherwise. An owner with no fetch in progress ignores ``bank_crd``. The
-requester never grants more credits than it has free pivot-buffer words.
+the requester gives its current fetch one more credit. While the request
+waits in the hub for its owner, the hub adds the pulse to the request's
+credit, because a pulse dropped there would leave the requester counting a
+word that never comes. From the cycle in which the hub forwards the request
+until the last word of the response has passed the hub, it passes the pulse
+to the owner as ``bank_crd``, and it drops a pulse that comes later. An owner
+with no fetch in progress ignores ``bank_crd``. The requester never grants
+more credits than it has free pivot-buffer words.
 
 The owner's arbiter gives its own bank writes priority over a fetch. A fetch
 of a row whose bank write has not finished waits until it has.
