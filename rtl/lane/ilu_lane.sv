@@ -5,12 +5,16 @@ module ilu_lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   input  logic [2:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]   scan_out,
 
   // CONFIGURATION
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   cfg_lane_id,        // static, tied at the top
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ROW LOAD
   input  logic         row_valid,
@@ -66,7 +70,9 @@ module ilu_lane #(
   input  logic [127:0] bcast_data,
   input  logic [1:0]   bcast_keep,
   input  logic         bcast_first,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         bcast_last,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // RECIPROCAL
   output logic         diag_valid,
@@ -82,5 +88,443 @@ module ilu_lane #(
   output logic [1:0]   stat_fetch_bank,
   output logic [7:0]   stat_fetch_cycles
 );
+
+  // RESET
+  logic reset_n;
+
+  ilu_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_sync_n(reset_n)
+  );
+
+  assign scan_out = 3'b000;
+
+  // INPUT REGISTERS
+  logic         in_row_valid;
+  logic [63:0]  in_row_data;
+  logic [9:0]   in_row_index;
+  logic         in_row_block;
+  logic         in_row_first;
+  logic         in_row_trailer;
+  logic         in_row_hint;
+  logic         in_row_clear;
+  logic         in_chk_valid;
+  logic         in_chk_done;
+  logic         in_fetch_valid;
+  logic [127:0] in_fetch_data;
+  logic [1:0]   in_fetch_keep;
+  logic         in_fetch_first;
+  logic         in_fetch_last;
+  logic         in_bank_valid;
+  logic [9:0]   in_bank_row;
+  logic [3:0]   in_bank_credit;
+  logic         in_bank_crd;
+  logic         in_fin_gnt;
+  logic         in_fin_crd;
+  logic         in_bcast_valid;
+  logic [127:0] in_bcast_data;
+  logic [1:0]   in_bcast_keep;
+  logic         in_bcast_first;
+  logic         in_recip_valid;
+  logic [31:0]  in_recip_value;
+  logic         in_recip_bad;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_row_valid <= 1'b0;
+      in_row_clear <= 1'b0;
+      in_chk_valid <= 1'b0;
+      in_fetch_valid <= 1'b0;
+      in_bank_valid <= 1'b0;
+      in_bank_crd <= 1'b0;
+      in_fin_gnt <= 1'b0;
+      in_fin_crd <= 1'b0;
+      in_bcast_valid <= 1'b0;
+      in_recip_valid <= 1'b0;
+    end else begin
+      in_row_valid <= row_valid;
+      in_row_clear <= row_clear;
+      in_chk_valid <= chk_rsp_valid;
+      in_fetch_valid <= fetch_rsp_valid;
+      in_bank_valid <= bank_req_valid;
+      in_bank_crd <= bank_crd;
+      in_fin_gnt <= fin_gnt;
+      in_fin_crd <= fin_crd;
+      in_bcast_valid <= bcast_valid;
+      in_recip_valid <= recip_valid;
+    end
+    in_row_data <= row_data;
+    in_row_index <= row_index;
+    in_row_block <= row_block;
+    in_row_first <= row_first;
+    in_row_trailer <= row_trailer;
+    in_row_hint <= row_hint;
+    in_chk_done <= chk_rsp_done;
+    in_fetch_data <= fetch_rsp_data;
+    in_fetch_keep <= fetch_rsp_keep;
+    in_fetch_first <= fetch_rsp_first;
+    in_fetch_last <= fetch_rsp_last;
+    in_bank_row <= bank_req_row;
+    in_bank_credit <= bank_req_credit;
+    in_bcast_data <= bcast_data;
+    in_bcast_keep <= bcast_keep;
+    in_bcast_first <= bcast_first;
+    in_recip_value <= recip_value;
+    in_recip_bad <= recip_bad;
+  end
+
+  // WORKING-ROW BUFFERS
+  logic [1:0]        loaded;
+  logic [1:0][9:0]   buffer_index;
+  logic [1:0]        buffer_block;
+  logic [1:0][3:0]   buffer_code;
+  logic [1:0][7:0]   buffer_upper;
+  logic [1:0][7:0]   buffer_entries;
+  logic [1:0][6:0]   buffer_diagonal;
+  logic [127:0][9:0] factor_columns;
+  logic [127:0]      factor_hints;
+  logic [63:0]       factor_read_data;
+  logic [63:0]       finish_read_data;
+  logic              mulsub_read_enable;
+  logic [6:0]        mulsub_read_slot;
+  logic              mulsub_write_enable;
+  logic [6:0]        mulsub_write_slot;
+  logic [63:0]       mulsub_write_data;
+  logic              finish_read_enable;
+  logic [6:0]        finish_read_slot;
+
+  // ROW SEQUENCE
+  logic       parity;                  // block parity that the lane factors
+  logic       factor_buffer;
+  logic       factoring;
+  logic       factor_start;
+  logic       factor_done;
+  logic [1:0] factored;
+  logic [1:0] marked;
+  logic       finish_buffer;
+  logic       finishing;
+  logic       finish_start;
+  logic       finish_done;
+  logic       row_factored;
+  logic [6:0] pivots;
+  logic       merge_idle;
+  logic       merge_mark;
+  logic       mulsub_busy;
+  logic       sched_idle;
+
+  assign row_factored = buffer_code[factor_buffer] == ilu_pkg::ERR_NONE || buffer_code[factor_buffer] == ilu_pkg::ERR_STRIPE;
+  assign pivots = row_factored ? buffer_diagonal[factor_buffer] : 7'd0;
+  assign factor_start = !factoring && loaded[factor_buffer] && !factored[factor_buffer]
+                     && buffer_block[factor_buffer] == parity && sched_idle;
+  assign factor_done = factoring && merge_idle && !mulsub_busy && sched_idle;
+  assign finish_start = !finishing && factored[finish_buffer];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      parity <= 1'b0;
+      factor_buffer <= 1'b0;
+      factoring <= 1'b0;
+      factored <= 2'b00;
+      finish_buffer <= 1'b0;
+      finishing <= 1'b0;
+      row_done <= 1'b0;
+    end else begin
+      if (in_row_clear) begin
+        parity <= !parity;
+      end
+      if (factor_start) begin
+        factoring <= 1'b1;
+      end else if (factor_done) begin
+        factoring <= 1'b0;
+        factor_buffer <= !factor_buffer;
+      end
+      if (finish_start) begin
+        finishing <= 1'b1;
+      end else if (finish_done) begin
+        finishing <= 1'b0;
+        finish_buffer <= !finish_buffer;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (factor_done && factor_buffer == 1'(b)) begin
+          factored[b] <= 1'b1;
+        end else if (finish_done && finish_buffer == 1'(b)) begin
+          factored[b] <= 1'b0;
+        end
+      end
+      row_done <= finish_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_start) begin
+      marked[factor_buffer] <= 1'b0;
+    end else if (merge_mark) begin
+      marked[factor_buffer] <= 1'b1;
+    end
+  end
+
+  ilu_lane_rows u_rows (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .load_valid         (in_row_valid),
+    .load_data          (in_row_data),
+    .load_index         (in_row_index),
+    .load_block         (in_row_block),
+    .load_first         (in_row_first),
+    .load_trailer       (in_row_trailer),
+    .load_hint          (in_row_hint),
+    .release_valid      (finish_done),
+    .release_buffer     (finish_buffer),
+    .loaded             (loaded),
+    .index              (buffer_index),
+    .block              (buffer_block),
+    .code               (buffer_code),
+    .upper              (buffer_upper),
+    .entries            (buffer_entries),
+    .diagonal           (buffer_diagonal),
+    .factor_buffer      (factor_buffer),
+    .factor_buffer_next (factor_buffer ^ factor_done),
+    .factor_active      (factoring),
+    .factor_columns     (factor_columns),
+    .factor_hints       (factor_hints),
+    .factor_read_enable (mulsub_read_enable),
+    .factor_read_slot   (mulsub_read_slot),
+    .factor_read_data   (factor_read_data),
+    .factor_write_enable(mulsub_write_enable),
+    .factor_write_slot  (mulsub_write_slot),
+    .factor_write_data  (mulsub_write_data),
+    .finish_buffer      (finish_buffer),
+    .finish_read_enable (finish_read_enable),
+    .finish_read_slot   (finish_read_slot),
+    .finish_read_data   (finish_read_data)
+  );
+
+  // PIVOT ACQUISITION
+  logic         head_pop;
+  logic         push;
+  logic [127:0] push_data;
+  logic [1:0]   push_keep;
+  logic         push_first;
+  logic         push_last;
+  logic         push_fetched;
+  logic [3:0]   buffer_used;
+  logic [7:0]   merge_started;
+  logic         first_compare;
+  logic [1:0]   first_compare_slot;
+  logic [7:0]   latency;
+  logic [1:0]   latency_bank;
+
+  ilu_lane_sched u_sched (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .start            (factor_start),
+    .pivots           (pivots),
+    .columns          (factor_columns),
+    .hints            (factor_hints),
+    .merge_started    (merge_started),
+    .idle             (sched_idle),
+    .buffer_used      (buffer_used),
+    .buffer_pop       (head_pop),
+    .push             (push),
+    .push_data        (push_data),
+    .push_keep        (push_keep),
+    .push_first       (push_first),
+    .push_last        (push_last),
+    .push_fetched     (push_fetched),
+    .chk_req_valid    (chk_req_valid),
+    .chk_req_row      (chk_req_row),
+    .chk_rsp_valid    (in_chk_valid),
+    .chk_rsp_done     (in_chk_done),
+    .fetch_req_valid  (fetch_req_valid),
+    .fetch_req_row    (fetch_req_row),
+    .fetch_req_credit (fetch_req_credit),
+    .fetch_rsp_valid  (in_fetch_valid),
+    .fetch_rsp_data   (in_fetch_data),
+    .fetch_rsp_keep   (in_fetch_keep),
+    .fetch_rsp_first  (in_fetch_first),
+    .fetch_rsp_last   (in_fetch_last),
+    .fetch_crd        (fetch_crd),
+    .bcast_valid      (in_bcast_valid),
+    .bcast_data       (in_bcast_data),
+    .bcast_keep       (in_bcast_keep),
+    .bcast_first      (in_bcast_first),
+    .first_compare_slot(first_compare_slot),
+    .latency          (latency),
+    .latency_bank     (latency_bank)
+  );
+
+  // PIVOT BUFFER
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [1:0]   head_keep;
+  logic         head_first;
+  logic         head_last;
+  logic         head_fetched;
+
+  ilu_lane_pivot_fifo u_pivots (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .push        (push),
+    .push_data   (push_data),
+    .push_keep   (push_keep),
+    .push_first  (push_first),
+    .push_last   (push_last),
+    .push_fetched(push_fetched),
+    .pop         (head_pop),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_keep   (head_keep),
+    .head_first  (head_first),
+    .head_last   (head_last),
+    .head_fetched(head_fetched),
+    .used        (buffer_used)
+  );
+
+  // MERGE
+  logic        op_valid;
+  logic        op_scale;
+  logic [6:0]  op_slot;
+  logic [9:0]  op_column;
+  logic [31:0] op_value;
+  logic        op_ready;
+
+  ilu_lane_merge #(
+    .MERGE_WIDTH(MERGE_WIDTH)
+  ) u_merge (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .start            (factor_start),
+    .pivots           (pivots),
+    .entries          (buffer_entries[factor_buffer]),
+    .columns          (factor_columns),
+    .head_valid       (head_valid),
+    .head_data        (head_data),
+    .head_keep        (head_keep),
+    .head_first       (head_first),
+    .head_last        (head_last),
+    .head_fetched     (head_fetched),
+    .head_pop         (head_pop),
+    .op_valid         (op_valid),
+    .op_scale         (op_scale),
+    .op_slot          (op_slot),
+    .op_column        (op_column),
+    .op_value         (op_value),
+    .op_ready         (op_ready),
+    .started          (merge_started),
+    .idle             (merge_idle),
+    .mark             (merge_mark),
+    .first_compare    (first_compare),
+    .first_compare_slot(first_compare_slot)
+  );
+
+  // MULTIPLY-SUBTRACT
+  logic update_written;
+
+  ilu_lane_mulsub u_mulsub (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .start         (factor_start && pivots != 7'd0),
+    .op_valid      (op_valid),
+    .op_scale      (op_scale),
+    .op_slot       (op_slot),
+    .op_column     (op_column),
+    .op_value      (op_value),
+    .op_ready      (op_ready),
+    .read_enable   (mulsub_read_enable),
+    .read_slot     (mulsub_read_slot),
+    .read_data     (factor_read_data),
+    .write_enable  (mulsub_write_enable),
+    .write_slot    (mulsub_write_slot),
+    .write_data    (mulsub_write_data),
+    .busy          (mulsub_busy),
+    .update_written(update_written)
+  );
+
+  // FINISH AND BROADCAST
+  logic        directory_write;
+  logic [31:0] directory_recip;
+  logic        directory_mark;
+  logic        directory_kept;
+  logic        beat_write;
+  logic [127:0] sent_data;
+  logic [1:0]  sent_keep;
+
+  ilu_lane_finish u_finish (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .start          (finish_start),
+    .row_index      (buffer_index[finish_buffer]),
+    .row_code       (buffer_code[finish_buffer]),
+    .row_upper      (buffer_upper[finish_buffer]),
+    .row_entries    (buffer_entries[finish_buffer]),
+    .row_diagonal   (buffer_diagonal[finish_buffer]),
+    .row_marked     (marked[finish_buffer]),
+    .done           (finish_done),
+    .read_enable    (finish_read_enable),
+    .read_slot      (finish_read_slot),
+    .read_data      (finish_read_data),
+    .diag_valid     (diag_valid),
+    .diag_row       (diag_row),
+    .diag_value     (diag_value),
+    .recip_valid    (in_recip_valid),
+    .recip_value    (in_recip_value),
+    .recip_bad      (in_recip_bad),
+    .directory_write(directory_write),
+    .directory_recip(directory_recip),
+    .directory_mark (directory_mark),
+    .directory_kept (directory_kept),
+    .beat_write     (beat_write),
+    .sent_data      (sent_data),
+    .sent_keep      (sent_keep),
+    .fin_req        (fin_req),
+    .fin_gnt        (in_fin_gnt),
+    .fin_crd        (in_fin_crd),
+    .fin_valid      (fin_valid),
+    .fin_data       (fin_data),
+    .fin_keep       (fin_keep),
+    .fin_first      (fin_first),
+    .fin_last       (fin_last)
+  );
+
+  // BANK AND DIRECTORY
+  ilu_lane_bank u_bank (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .clear            (in_row_clear),
+    .directory_write  (directory_write),
+    .directory_row    (buffer_index[finish_buffer]),
+    .directory_upper  (buffer_upper[finish_buffer]),
+    .directory_entries(buffer_entries[finish_buffer]),
+    .directory_recip  (directory_recip),
+    .directory_mark   (directory_mark),
+    .directory_kept   (directory_kept),
+    .beat_write       (beat_write),
+    .beat_data        (sent_data),
+    .beat_keep        (sent_keep),
+    .request_valid    (in_bank_valid),
+    .request_row      (in_bank_row),
+    .request_credit   (in_bank_credit),
+    .credit           (in_bank_crd),
+    .response_valid   (bank_rsp_valid),
+    .response_data    (bank_rsp_data),
+    .response_keep    (bank_rsp_keep),
+    .response_first   (bank_rsp_first),
+    .response_last    (bank_rsp_last)
+  );
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stat_update <= 1'b0;
+      stat_fetch_valid <= 1'b0;
+    end else begin
+      stat_update <= update_written;
+      stat_fetch_valid <= first_compare;
+    end
+    stat_fetch_bank <= latency_bank;
+    stat_fetch_cycles <= latency;
+  end
 
 endmodule
