@@ -170,10 +170,13 @@ pattern is unchanged.
      - error: the row is marked, and its values are not a factorization
    * - 11
      - restart: the first row after a core reset
-   * - 12
-     - block end: the last row of its block to leave
-   * - 15:13
+   * - 15:12
      - zero
+
+A block's rows are complete when as many rows as the block held (at most
+1,024) have left. The engine marks no block end in ``m_axis_tuser``, because
+the last row to leave can finish before the block's ``tlast`` arrives, and
+holding it back would stall a loader that paces its input on the output.
 
 A row that failed an input check (see Errors) leaves with its entries as
 received, in input order, at most 128 of them, with the last one marked end

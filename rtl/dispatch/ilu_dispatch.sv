@@ -171,7 +171,6 @@ module ilu_dispatch (
   logic        clear;
   logic        block_end_valid;
   logic [10:0] block_end_rows;
-  logic [10:0] rows_started;
   logic [9:0]  hint_column;
   logic        hint_done;
   logic [63:0] row_data [4];
@@ -187,7 +186,6 @@ module ilu_dispatch (
     .clear          (clear),
     .block_end_valid(block_end_valid),
     .block_end_rows (block_end_rows),
-    .rows_started   (rows_started),
     .hint_column    (hint_column),
     .hint_done      (hint_done),
     .row_valid      ({row3_valid, row2_valid, row1_valid, row0_valid}),
@@ -266,7 +264,6 @@ module ilu_dispatch (
     .clear          (clear),
     .block_end_valid(block_end_valid),
     .block_end_rows (block_end_rows),
-    .rows_started   (rows_started),
     .blocks_ended   (blocks_ended),
     .stat_out_beat  (stat_out_beat),
     .stat_out_row   (stat_out_row)

@@ -15,7 +15,6 @@ module ilu_dispatch_sender
   input  logic         clear,
   output logic         block_end_valid,
   output logic [10:0]  block_end_rows,
-  output logic [10:0]  rows_started,       // rows started in the block being sent
 
   // MAP READ
   output logic [9:0]   hint_column,
@@ -73,25 +72,16 @@ module ilu_dispatch_sender
     end
   end
 
-  // BLOCK PARITY AND ROWS STARTED
+  // BLOCK PARITY
   logic        block_q;
-  logic [10:0] rows_started_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       block_q <= 1'b0;
-      rows_started_q <= '0;
-    end else if (head_pop) begin
-      if (ends_block) begin
-        block_q <= !block_q;
-        rows_started_q <= '0;
-      end else if (first) begin
-        rows_started_q <= 11'(row) + 11'd1;
-      end
+    end else if (head_pop && ends_block) begin
+      block_q <= !block_q;
     end
   end
-
-  assign rows_started = rows_started_q;
 
   // SEND STAGE
   logic        send_q;
