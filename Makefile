@@ -1,0 +1,87 @@
+# Hobartin-ILU build. Synthesis and tool settings are in tools/tools.mk, layout in flow/layout.mk.
+SHELL := /bin/bash
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEVELS := ilu_lane ilu_dispatch ilu_top
+
+.PHONY: all synth validate lock FORCE
+all: synth
+
+# LEVELS
+# RTL file lists come from each level's design description.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+ilu_lane_TOP := ilu_lane
+ilu_lane_FILES := $(call design_files,ilu_lane)
+ilu_lane_SDC := constraints/ilu_lane_func.sdc
+ilu_lane_MACRO_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeregfile_128x64.lib
+ilu_lane_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeregfile_128x64.lef
+ilu_lane_RESETS := rst_n
+
+ilu_dispatch_TOP := ilu_dispatch
+ilu_dispatch_FILES := $(call design_files,ilu_dispatch)
+ilu_dispatch_SDC := constraints/ilu_dispatch_func.sdc
+ilu_dispatch_MACRO_LIBS := $(KIT_LIB)/fakeram_256x64.lib
+ilu_dispatch_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef
+ilu_dispatch_RESETS := rst_n
+
+# The partitions are black boxes at the top, read from their abstracts and slow views once layout has
+# written them, else from the ports of their RTL. These are expanded when the recipe runs.
+PARTITION_LIBS = $(wildcard build/ilu_lane/ilu_lane_ss.lib build/ilu_dispatch/ilu_dispatch_ss.lib)
+PARTITION_LEFS = $(wildcard build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef)
+TOP_ALL_FILES := $(call design_files,ilu_top)
+PARTITION_FILES := $(filter rtl/lane/% rtl/dispatch/%,$(TOP_ALL_FILES))
+
+ilu_top_TOP := ilu_top
+ilu_top_FILES = $(filter-out $(PARTITION_FILES),$(TOP_ALL_FILES)) $(if $(PARTITION_LIBS),,rtl/lane/ilu_lane.sv rtl/dispatch/ilu_dispatch.sv)
+ilu_top_SDC := constraints/ilu_top_func.sdc
+ilu_top_MACRO_LIBS = views/core_pll_ss.lib $(PARTITION_LIBS)
+ilu_top_LEFS = $(CELL_LEFS) views/core_pll.lef $(PARTITION_LEFS)
+ilu_top_BOXES = $(if $(PARTITION_LIBS),,ilu_lane ilu_dispatch)
+ilu_top_RESETS := rst_n ring_rst_n
+
+# INPUT HASHES
+# A stage is redone when the content of its inputs changes, not their dates.
+build/%/synth.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_FILES) $($*_SDC) $($*_MACRO_LIBS) $($*_LEFS) $(SYNTH_SCRIPT); \
+	   echo '$(SYNTH_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# SYNTHESIS
+.PHONY: synth-lane synth-dispatch synth-top
+synth: synth-lane synth-dispatch synth-top
+synth-lane: build/ilu_lane/synth.v
+synth-dispatch: build/ilu_dispatch/synth.v
+synth-top: build/ilu_top/synth.v
+
+# SIGN-OFF CHECKS
+# Constraints on the synthesized netlist, and the design descriptions against the sources.
+.PHONY: early-lane early-dispatch early-top design-lane design-dispatch design-top
+early-lane: build/ilu_lane/synth.v
+	signoff run signoff/ilu_lane.toml -j $(THREADS) --early $< --out build/signoff-ilu_lane-early
+early-dispatch: build/ilu_dispatch/synth.v
+	signoff run signoff/ilu_dispatch.toml -j $(THREADS) --early $< --out build/signoff-ilu_dispatch-early
+# Until layout writes the partitions' typical and fast views, the early run times every corner with the slow one.
+view_or_slow = $(if $(wildcard build/$(1)/$(1)_$(2).lib),build/$(1)/$(1)_$(2).lib,build/$(1)/$(1)_ss.lib)
+EARLY_TOP_VIEWS = -D lane_typical=$(call view_or_slow,ilu_lane,tt) -D lane_fast=$(call view_or_slow,ilu_lane,ff) \
+  -D dispatch_typical=$(call view_or_slow,ilu_dispatch,tt) -D dispatch_fast=$(call view_or_slow,ilu_dispatch,ff)
+
+early-top: build/ilu_top/synth.v
+	signoff run signoff/ilu_top.toml -j $(THREADS) $(EARLY_TOP_VIEWS) --early $< --out build/signoff-ilu_top-early
+
+design-lane design-dispatch design-top: design-%:
+	signoff run signoff/ilu_$*.toml -j $(THREADS) --only lock,design --out build/signoff-ilu_$*-design
+
+validate:
+	for level in $(LEVELS); do signoff validate signoff/$$level.toml || exit 1; done
+
+lock:
+	signoff lock
+
+.PRECIOUS: build/%/synth.sha256
+FORCE:

@@ -1,0 +1,114 @@
+{
+  "top": "ilu_top",
+  "files": [
+    "rtl/ilu_pkg.sv",
+    "rtl/lib/ilu_clock_gate.sv",
+    "rtl/lib/ilu_clock_mux.sv",
+    "rtl/lib/ilu_handshake_sink.sv",
+    "rtl/lib/ilu_handshake_source.sv",
+    "rtl/lib/ilu_regfile_128x64.sv",
+    "rtl/lib/ilu_reset_sync.sv",
+    "rtl/lib/ilu_sram_256x128.sv",
+    "rtl/lib/ilu_sram_256x64.sv",
+    "rtl/lib/ilu_sync.sv",
+    "rtl/lane/ilu_fp_mul.sv",
+    "rtl/lane/ilu_fp_sub.sv",
+    "rtl/lane/ilu_lane.sv",
+    "rtl/lane/ilu_lane_bank.sv",
+    "rtl/lane/ilu_lane_finish.sv",
+    "rtl/lane/ilu_lane_merge.sv",
+    "rtl/lane/ilu_lane_mulsub.sv",
+    "rtl/lane/ilu_lane_pivot_fifo.sv",
+    "rtl/lane/ilu_lane_rows.sv",
+    "rtl/lane/ilu_lane_sched.sv",
+    "rtl/dispatch/ilu_dispatch.sv",
+    "rtl/dispatch/ilu_dispatch_input.sv",
+    "rtl/dispatch/ilu_dispatch_map.sv",
+    "rtl/dispatch/ilu_dispatch_output.sv",
+    "rtl/dispatch/ilu_dispatch_queue.sv",
+    "rtl/dispatch/ilu_dispatch_recip.sv",
+    "rtl/dispatch/ilu_dispatch_sender.sv",
+    "rtl/top/ilu_core_regs.sv",
+    "rtl/top/ilu_hub.sv",
+    "rtl/top/ilu_pll_regs.sv",
+    "rtl/top/ilu_ring.sv",
+    "rtl/top/ilu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ilu_tb",
+    "files": [
+      "tb/ilu_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=fetch_latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +gaps=20 +stall=30 +ring_gaps=20",
+      "+test=random +seed=3 +stall=50",
+      "+test=errors +stall=10",
+      "+test=range",
+      "+test=back_to_back +stall=25",
+      "+test=pivot_stress",
+      "+test=reset_core +stall=20 +gaps=10",
+      "+test=reset_all +stall=20",
+      "+test=reset_ring +stall=20 +gaps=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "ilu_lane",
+    "ilu_dispatch",
+    "core_pll",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/ilu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

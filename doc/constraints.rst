@@ -1,0 +1,163 @@
+Hobartin-ILU constraints
+========================
+
+Timing budgets
+--------------
+
+Every core-clock path that leaves a partition is a single hop. A partition
+output is driven by a register, a partition input goes straight to a
+register, and the hub puts one register stage on every path through it. A hop
+therefore runs from a register in one level, over a top-level wire, to a
+register in another level, and we split its 1,250 ps between the two ends and
+the wire.
+
+All port delays count from the mean clock arrival at the registers behind the
+port, as the sign-off tool measures them. Derates of 5% early and late on
+cells and nets, and 40 ps of setup uncertainty, apply at every level. The
+figures below are at SS (0.63 V, 100 C).
+
+Hop lengths
+~~~~~~~~~~~
+
+We take the distances from the planned floorplan: lanes about 100 um wide,
+dispatch 55 um, a 15 um hub column on each side of dispatch, plain channels of
+12 um, and a core about 125 um high. Lanes 0 and 1 face east and lanes 2 and
+3 face west, so every port edge faces the hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - longest run (um)
+   * - lane port edge to the hub column on its own side
+     - 140 plus up to 60 vertical
+   * - lane port edge to the hub column across dispatch
+     - 200 plus up to 60 vertical
+   * - lane port edge to dispatch
+     - 140 plus up to 60 vertical
+   * - top stream pin to dispatch (north and south edges)
+     - 10
+
+The longest hop is therefore about 230 um, routed on M6 or M7.
+
+Cost of a hop
+~~~~~~~~~~~~~
+
+We timed the cells on their own in the static timer at SS, and estimated the
+wire from the platform's M6 figures (11.9 ohm and 0.176 fF per um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - delay (ps)
+   * - clock to output, DFFHQNx2
+     - 80
+   * - port buffer (BUFx4) into 5 fF
+     - 55
+   * - BUFx4 driving 230 um of M6 (40 fF), wire delay included
+     - 150
+   * - input buffer at the receiving port
+     - 40
+   * - setup time, DFFHQNx2 at a slow input slew
+     - 40
+
+With the 5% late derate, a full hop costs about 385 ps of the 1,210 ps that
+remain after uncertainty.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+We give each partition 310 ps for its own end of a hop, from its register to
+the port or from the port to its register, setup included. That is a 900 ps
+input or output delay at a 1,250 ps period. The sending end needs about
+140 ps and the receiving end about 85 ps of it, so both have room for a few
+gates of repair. The top keeps the other 590 ps for a wire that needs about
+160 ps, which covers the offset between a partition's clock arrival and the
+top's and the repeaters on the longest hop.
+
+The stream ports of dispatch sit under the top's stream pins. The top's
+budget there is 500 ps from the pin, and its port buffer and the short run to
+dispatch take about 50 ps. We set dispatch's stream delays to 700 ps, which
+leaves dispatch 510 ps for an input buffer and a register and the top 150 ps
+of margin for its buffer and the clock offset.
+
+Hold is closed inside the receiving level against a 0 ps arrival, so every
+minimum delay is 0. No level takes credit for the clock to output of the
+register at the far end.
+
+In shift every register runs on scan_clk at 10 ns. The top's scan pins have
+3 ns each way. A chain may cross the whole core (about 560 um) between a pin
+and a partition, for which we allow 500 ps of buffered wire, so the
+partitions' ports have 3.5 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - mode
+     - input delay (ps, min and max)
+     - output delay (ps, min and max)
+   * - top
+     - ``s_axis_*``, ``m_axis_*``
+     - func
+     - 0, 500
+     - 0, 500
+   * - top
+     - ``ring_in_*``, ``ring_out_*``
+     - func
+     - 0, 4,500
+     - 0, 4,500
+   * - top
+     - ``scan_in``, ``scan_out``
+     - func
+     - 0, 500
+     - 0, 500
+   * - top
+     - every data port
+     - shift
+     - 0, 3,000
+     - 0, 3,000
+   * - lane
+     - every data port (dispatch, hub and top interfaces)
+     - func
+     - 0, 900
+     - 0, 900
+   * - dispatch
+     - ``s_axis_*``, ``m_axis_*``
+     - func
+     - 0, 700
+     - 0, 700
+   * - dispatch
+     - every other data port
+     - func
+     - 0, 900
+     - 0, 900
+   * - lane, dispatch
+     - every data port
+     - shift
+     - 0, 3,500
+     - 0, 3,500
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loads its net with 5 fF.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The resets and the PLL lock are asynchronous. Each is bounded to one core
+period (1,250 ps) with no hold check, because a synchronizer in each domain
+retimes its release. Crossings between the ring and the core are bounded to
+one core period, and those between the ring and the reference domain to one
+ring period (10 ns). The handshake holds its request and response words for
+several destination cycles, so either bound leaves the synchronizer a full
+cycle to settle. There is no path between the core and the reference domain.
+
+A clock that a mode does not use is held low by case analysis: scan_clk in
+functional mode and ref_clk in shift. The tester holds both low there, and
+the PLL bypass and the clock muxes block them in any case. The PLL's views
+give ``lock`` no arc, so its bound is its only timing.
+
+These figures are estimates from cell timing and wire figures before any
+layout. They are to be checked against the first placed partitions and the
+top's global route.

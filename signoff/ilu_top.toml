@@ -1,0 +1,106 @@
+include = "signoff/ilu_top.limits.toml"
+design = "designs/ilu_top.json"
+
+# An early run before the partitions' typical and fast views exist points these at the slow view.
+[vars]
+lane_typical = "build/ilu_lane/ilu_lane_tt.lib"
+lane_fast = "build/ilu_lane/ilu_lane_ff.lib"
+dispatch_typical = "build/ilu_dispatch/ilu_dispatch_tt.lib"
+dispatch_fast = "build/ilu_dispatch/ilu_dispatch_ff.lib"
+
+[files]
+synth = "build/ilu_top/synth.v"
+def = "build/ilu_top/final.def"
+gds = "build/ilu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ilu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ilu_top_shift.sdc"]
+
+# PORT BUDGETS
+# Scan, clock and reset ports, and every port in shift. The constraints document derives them.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# PARTITIONS
+[[macro]]
+name = "ilu_lane"
+lef = "build/ilu_lane/ilu_lane.lef"
+gds = "build/ilu_lane/final.gds"
+lib = { slow = "build/ilu_lane/ilu_lane_ss.lib", typical = "$lane_typical", fast = "$lane_fast" }
+
+[[macro]]
+name = "ilu_dispatch"
+lef = "build/ilu_dispatch/ilu_dispatch.lef"
+gds = "build/ilu_dispatch/final.gds"
+lib = { slow = "build/ilu_dispatch/ilu_dispatch_ss.lib", typical = "$dispatch_typical", fast = "$dispatch_fast" }
+
+# MACROS
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll.lef"
+lib = { slow = "views/core_pll_ss.lib", typical = "views/core_pll_tt.lib", fast = "views/core_pll_ff.lib" }
+model = ["tb/models/core_pll_model.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and the chains stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll/lock"]
+reason = "the PLL's lock output is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_source.req", "u_ring.u_pll_source.req", "u_core_regs.u_sink.ack", "u_pll_regs.u_sink.ack"]
+reason = "four-phase handshake between the ring and the core and reference domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+reason = "core reset state, read by the ring as LOCK bit 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_write", "u_ring.core_address", "u_ring.core_wdata", "u_ring.pll_write", "u_ring.pll_wdata",
+        "u_core_regs.rdata", "u_pll_regs.rdata"]
+reason = "request and response words, held while the handshake that carries them is up"
