@@ -137,6 +137,8 @@ module ilu_top (
   end
 
   // ROW LOAD AND PIVOT CHECK
+  // Bits 63:49 of an entry and of a trailer carry nothing, so the lanes get zeros
+  // there and dispatch's copies are left open.
   logic [3:0]  row_valid;
   logic [63:0] row_data [4];
   logic [9:0]  row_index [4];
@@ -218,7 +220,7 @@ module ilu_top (
     .scan_out         (scan_out[2:0]),
     .cfg_lane_id      (2'd0),
     .row_valid        (row_valid[0]),
-    .row_data         (row_data[0]),
+    .row_data         ({15'd0, row_data[0][48:0]}),
     .row_index        (row_index[0]),
     .row_block        (row_block[0]),
     .row_first        (row_first[0]),
@@ -282,7 +284,7 @@ module ilu_top (
     .scan_out         (scan_out[5:3]),
     .cfg_lane_id      (2'd1),
     .row_valid        (row_valid[1]),
-    .row_data         (row_data[1]),
+    .row_data         ({15'd0, row_data[1][48:0]}),
     .row_index        (row_index[1]),
     .row_block        (row_block[1]),
     .row_first        (row_first[1]),
@@ -346,7 +348,7 @@ module ilu_top (
     .scan_out         (scan_out[8:6]),
     .cfg_lane_id      (2'd2),
     .row_valid        (row_valid[2]),
-    .row_data         (row_data[2]),
+    .row_data         ({15'd0, row_data[2][48:0]}),
     .row_index        (row_index[2]),
     .row_block        (row_block[2]),
     .row_first        (row_first[2]),
@@ -410,7 +412,7 @@ module ilu_top (
     .scan_out         (scan_out[11:9]),
     .cfg_lane_id      (2'd3),
     .row_valid        (row_valid[3]),
-    .row_data         (row_data[3]),
+    .row_data         ({15'd0, row_data[3][48:0]}),
     .row_index        (row_index[3]),
     .row_block        (row_block[3]),
     .row_first        (row_first[3]),
