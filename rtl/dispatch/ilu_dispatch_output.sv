@@ -192,8 +192,10 @@ module ilu_dispatch_output
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= 1'b1;
+      m_axis_tlast <= head_last;
     end else if (transfer) begin
       m_axis_tvalid <= 1'b0;
     end
@@ -203,7 +205,6 @@ module ilu_dispatch_output
     if (load) begin
       m_axis_tdata <= head_data;
       out_keep_q <= head_keep;
-      m_axis_tlast <= head_last;
       out_user_q <= head_user;
     end
   end
