@@ -67,10 +67,14 @@
       "+test=reset_core +stall=20 +gaps=10",
       "+test=reset_all +stall=20",
       "+test=reset_ring +stall=20 +gaps=10"
-    ]
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/ilu_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

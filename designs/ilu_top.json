@@ -48,7 +48,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -84,10 +84,14 @@
       "+test=reset_core +stall=20 +gaps=10",
       "+test=reset_all +stall=20",
       "+test=reset_ring +stall=20 +gaps=10"
-    ]
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/ilu_model.py",
   "macros": [
     "ilu_lane",
     "ilu_dispatch",
