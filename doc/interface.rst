@@ -133,7 +133,10 @@ it stands. A valid row holds 1 to 128 entries, sorted by strictly increasing
 column, all columns below 1,024, and its diagonal (column equal to its row
 index). A block holds 1 to 1,024 rows.
 
-``s_axis_tready`` is 0 while the core domain is in reset. Outside reset the
+``s_axis_tready`` is 0 from the first core clock edge at which the core
+domain is in reset until the reset ends. A beat offered at that edge is
+discarded, and the drop rule of the Resets section then applies as for any
+beat of the block that the reset cut. Outside reset the
 input can take one entry a cycle on average (the row queue's rate), so
 ``s_axis_tready`` falls for about every other beat once the queue has filled.
 

@@ -121,16 +121,6 @@ module ilu_dispatch (
   // Scan chains are stitched in the layout.
   assign scan_out = 2'b00;
 
-  // STREAM HANDSHAKE IN RESET
-  // The handshake outputs are gated with the synchronizer's output, which falls
-  // as the reset is asserted, so that no transfer is offered in the cycle before
-  // the synchronous reset reaches their registers.
-  logic input_ready;
-  logic output_valid;
-
-  assign s_axis_tready = input_ready && reset_n;
-  assign m_axis_tvalid = output_valid && reset_n;
-
   // ROW INPUT
   logic        queue_write_valid;
   logic [63:0] queue_write_data;
@@ -147,7 +137,7 @@ module ilu_dispatch (
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tkeep (s_axis_tkeep),
     .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(input_ready),
+    .s_axis_tready(s_axis_tready),
     .s_axis_tlast (s_axis_tlast),
     .queue_valid  (queue_write_valid),
     .queue_data   (queue_write_data),
@@ -265,7 +255,7 @@ module ilu_dispatch (
     .bcast_crd      (bcast_crd),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tkeep   (m_axis_tkeep),
-    .m_axis_tvalid  (output_valid),
+    .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tuser   (m_axis_tuser),
