@@ -1,0 +1,381 @@
+Hobartin-ILU floorplan
+======================
+
+Floorplan and power grid
+------------------------
+
+The block is one row of partitions between two long edges. The matrix
+loader sits against the north edge and the triangular-solve engine against
+the south edge, so the row input enters from the north and the factors leave
+to the south. From west to east the row holds the PLL with the ring entry,
+``u_lane0``, ``u_lane1``, a hub column, ``u_dispatch``, a second hub column,
+``u_lane2``, ``u_lane3`` and the ring exit. Lanes 2 and 3 are placed mirrored
+(MY), so that every lane's port edge faces the hub. Partitions route on M1
+to M5 and the top on M1 to M7, crossing the partitions on M6 and M7. M8 and
+M9 carry only power.
+
+Each level is built by the stages in ``flow/``, which are plain OpenROAD
+commands. The settings of a level, with the targets that
+``scripts/check_floorplan.tcl`` holds the placed design to, are in
+``flow/<level>/settings.tcl``. The top places on abstracts written from the
+placed partitions (LEF with the signal pins on the edges and the M5 straps as
+supply pins, and a slow-corner timing view from placement estimates) until
+the partitions are routed.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition height is fixed by the top and the width follows from the
+area. We keep the core about 125 um high, as the neighbours on the long
+edges leave it, and take two port-buffer strips of 19 rows (5.13 um) off it.
+That leaves a partition die of 426 rows (115.02 um) and a partition core of
+422 rows (113.94 um) inside a margin of 0.54 um.
+
+The core width is the synthesized cell area, counted with the scan flops that
+will replace the plain ones, plus the SRAM area, over 52% of the core height:
+
+.. math::
+
+   W = \frac{A_{cells} + A_{SRAM}}{0.52 \times 113.94\ \mu m}
+
+The die width is rounded up to a multiple of 0.432 um, which is a multiple
+of both the site (0.054 um) and the M5 pitch (0.048 um). The top places every
+partition, channel and hub column on that step, so dispatch's M5 pins lie on
+the top's M5 tracks. The first placement of the synthesized
+netlists gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um2)
+     - SRAM (um2)
+     - core (um)
+     - die (um)
+   * - ``ilu_lane``
+     - 4,411
+     - 4,073
+     - 143.208 x 113.94
+     - 144.288 x 115.02
+   * - ``ilu_dispatch``
+     - 2,952
+     - 1,404
+     - 73.656 x 113.94
+     - 74.736 x 115.02
+
+The lane's cell area is about twice the estimate of 2,100 um2 made before
+synthesis, so a lane is 144.3 um wide instead of 100 um. The outline is
+rederived whenever the netlists change.
+
+Lane
+~~~~
+
+Note that the fakeram and fakeregfile views have every signal pin on one long
+edge (the west edge in R0), not on a short edge. The SRAMs therefore stand
+upright, and a pin edge faces east or west. Since the SRAMs block M1 to M4
+and the partition's M5 runs north-south, no east-west wire can cross an SRAM
+inside the lane, so a column of SRAMs is a wall for everything behind it.
+
+We place the SRAMs along the back (west) edge and keep the port (east) edge
+free:
+
+- The directory SRAM and the two working-row register files are stacked in
+  one column against the back edge, register file 1 at the bottom, the
+  directory in the middle and register file 0 at the top (109.2 um). They are
+  placed in MY, so their pins face east into the pin channel. Nothing lies
+  behind this column, so it blocks no route.
+- The column stands on the core's south edge, and the 4.74 um left above it
+  holds full rows. With the column centred, the row cutting dropped the two
+  slivers of about 1.8 um above and below it, and the M5 straps over the
+  column met no rail, so they reached the grid only through the SRAMs' own
+  supply pins.
+- The two bank SRAMs stand back to back beyond the channel, centred on the
+  core height. The first is placed in R0 with its pins west into the channel
+  and the second in MY with its pins east towards the logic.
+- The pin channel between the column and the first bank SRAM is 16.2 um. It
+  carries the pins of the directory and both register files (559) and of the
+  first bank SRAM (267), and these leave it around the ends of the 84 um bank
+  column, where about 15 um is left above and below. Half of the 826 signals
+  at each end, at about 26 usable M3 and M5 tracks per um, need 16 um.
+- The port edge is 77.4 um from the nearest SRAM, and all 762 ports are
+  placed on it on M4.
+- The corridors above and below the bank column, from the stack to 5.4 um
+  past the second bank SRAM, carry a partial placement blockage of 50%. It
+  steers global placement only and is removed before legalization, since the
+  taps under it would fail the placement check.
+
+The corridors were added after a trial global route of the first lane
+placement. Its tightest spot lay in the corridor above the second bank SRAM
+(128% of what detailed routing can fill, with 4.8% of the die over 100%),
+where the channel's signals turn east. With the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corridor density
+     - placed WNS (ps)
+     - placed TNS (ps)
+     - tightest spot
+     - die over 100%
+     - WNS after global route (ps)
+     - TNS after global route (ps)
+   * - no limit
+     - -102
+     - -1,223
+     - 128%
+     - 4.8%
+     - -171
+     - -5,082
+   * - 30%
+     - -65
+     - -11,098
+     - 117%
+     - 3.0%
+     - -82
+     - -20,799
+   * - 50%
+     - -48
+     - -1,232
+     - 117%
+     - 3.5%
+     - -76
+     - -6,592
+
+At 30% the logic behind the register files (``u_rows`` to ``u_merge``) was
+pushed away from them and the total negative slack grew ninefold, so we use
+50%. Each row is one placement, and the slack after global route is
+estimated from its wires.
+
+Dispatch
+~~~~~~~~
+
+The two queue SRAMs stand back to back in the middle of dispatch, the even
+one in R0 (pins west) and the odd one in MY (pins east), so that both pin
+edges face logic. Their top edge lies 10.26 um below the core's north edge,
+which leaves room for the input registers under the stream pins.
+
+The ports are placed by where their partner lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``s_axis_*``
+     - north
+   * - ``m_axis_*``
+     - south
+   * - ``row2_*``, ``row3_*``, ``chk2_*``, ``chk3_*``, and the lane 2 and 3
+       bits of ``diag_*`` and ``recip_valid``
+     - east
+   * - all other ports, lanes 0 and 1 among them
+     - west
+
+Top
+~~~
+
+The top's widths, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - reason
+   * - PLL, halo and west logic
+     - 36 + 8 + 8.1
+     - the ring entry, clock muxes and reset synchronizers beside the halo
+   * - ``u_lane0``, plain channel, ``u_lane1``
+     - 144.288 + 10.8 + 144.288
+     - the channel takes the via stacks of lane 0's ports to M6
+   * - hub column, ``u_dispatch``, hub column
+     - 15.12 + 74.736 + 15.12
+     - each hub column is 15.12 um or what the top's cells need at 52%
+   * - ``u_lane2``, plain channel, ``u_lane3``
+     - 144.288 + 10.8 + 144.288
+     -
+   * - ring exit
+     - 5.4
+     -
+
+With the first netlists the top's cells (1,449 um2) fit the strips, the
+channels and the west end, so both hub columns stay at 15.12 um. The core is
+761.616 x 125.28 um and the die 763.776 x 127.44 um. That is 6:1 rather than
+about 4:1, because of the wider lanes.
+
+The PLL is placed in R0 against the west edge of the core, halfway up, with
+its pins east. Its 8 um halo holds no rows, no cells and no metal of another
+net, and a placement blockage covers it. No west pin is placed beside the PLL
+or its halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``s_axis_*``, ``core_clk_north``
+     - north, over dispatch
+     - M5
+   * - ``m_axis_*``, ``core_clk_south``
+     - south, over dispatch
+     - M5
+   * - ``ring_out_*``
+     - east
+     - M4
+   * - ``ref_clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+       ``scan_*``
+     - west, outside the PLL's span
+     - M4
+
+Every top port gets a BUFx4 port buffer, which the placer puts into the
+strip under the pin.
+
+Rows, taps and halos
+~~~~~~~~~~~~~~~~~~~~
+
+Rows are cut 1.08 um around every macro. Taps are TAPCELL_ASAP7_75t_R at a
+distance of 25 um, inside the rule's 30 um. The end caps are the same cell,
+so every row piece beside a macro, however short, has a tap at each end.
+
+Power grid
+~~~~~~~~~~
+
+Every level has M1 and M2 rails (0.018 um) on the row pitch of 0.54 um and
+M5 straps, 0.12 um wide with 0.072 um between VDD and VSS. The strap pitch is
+5.52 um, so that at least three straps of each net cross every 16.72 um SRAM
+and reach its horizontal M4 supply stripes through M4 to M5 vias. In a
+partition the M5 straps are the supply pins.
+
+At the top, M8 (horizontal) and M9 (vertical) straps are 1.6 um wide with
+1.0 um between VDD and VSS at a pitch of 12.5 um. A 16 um bump pad therefore
+always covers an M9 strap of its own net, so the feed points of the 50 um
+bump pattern land on the grid. The top's M5 straps and the partitions' M5
+supply pins are joined to M8 by via stacks. These stacks and the M8 to M9
+vias use a cut pitch of 0.114 um, because the default via arrays break the
+V6 and V8 spacing rules.
+
+The PLL's supply never meets the core grid. Before the grid is built,
+obstructions on M4 to M9 over the halo east of the PLL keep the core straps
+out. Each PLL supply pin (``VDDA`` on net ``VDD_PLL``, ``VSSA`` on net
+``VSS_PLL``) then gets an M4 wire that abuts the pin at the PLL's edge, a
+3 x 3 via stack 4 um east of the edge and a 3.2 um M9 landing under its own
+west-end bump. The feed points themselves are set in the sign-off
+configuration.
+
+Scan chains
+~~~~~~~~~~~
+
+The library has no scan flop with an asynchronous reset, and synthesis maps
+every other register to a DFFHQN or DFFLQN cell. After the grid, each of
+these is replaced in place by the SDFH or SDFL cell of the same drive and
+threshold voltage, with ``SE`` on ``scan_en``. The flops with an asynchronous
+reset (the reset synchronizers) stay off the chains. DFFHQx4 has no scan twin
+and stops the flow.
+
+After global placement the chains are stitched by location. The scan flops
+have only QN, so every hop inverts. The port buffers are inserted before the
+stitch, while the scan outputs are still tied, so the stitch gives each chain
+its own BUFx4 at the ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - how they are built
+   * - ``ilu_lane``
+     - 3, on ``scan_in[2:0]``
+     - three slices across the lane by x, each snaking in 10 um bands
+   * - ``ilu_dispatch``
+     - 2, on ``scan_in[1:0]``
+     - two slices by x, each snaking in 10 um bands
+   * - ``ilu_top``
+     - 2, on ``scan_in[15:14]``
+     - chain 14 holds core flops only. Chain 15 takes the reference and ring
+       flops, then the westmost core flops until both chains are equally
+       long, with a DLLx1 lockup latch, clocked by the launching tree, at
+       each change of tree
+
+The clock tree of a flop is found by tracing its clock net back through
+buffers, inverters and clock gates to a port, the PLL output or a clock mux.
+A chain never ends on the first stage of a synchronizer. The top's chains 0
+to 13 are those of the partitions, on their own top pins.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.60, after the port buffers are inserted. Before the detailed placement,
+a fanout limit of 24 gives ``scan_en`` its buffer tree.
+
+First placement
+~~~~~~~~~~~~~~~
+
+These figures come from the synthesized netlists of the first RTL, with
+timing at the slow corner from placement estimates and ideal clocks. The
+top's figures rest on the partitions' abstracts and their estimated timing
+views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells
+     - cell area (um2)
+     - utilization
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - scan chains
+   * - ``ilu_lane``
+     - 31,500
+     - 4,644
+     - 53.8%
+     - -94
+     - -4,120
+     - 2,004, 2,004, 2,005
+   * - ``ilu_dispatch``
+     - 19,924
+     - 3,135
+     - 54.6%
+     - +19
+     - 0
+     - 2,057, 2,058
+   * - ``ilu_top``
+     - 17,236
+     - 2,345
+     - 82.3% with blocks
+     - -442
+     - -3,682
+     - 1,076, 1,076
+
+Cell counts leave out taps. Together the levels hold 163,160 placed cells,
+well over the 114,000 that the engine was sized for, because a lane places 31,500 cells
+against the estimate of 21,000. The top's count doubled from its netlist of
+8,825 cells: timing-driven placement, the port buffers and the repair of long
+wires between the west end, the hubs and the lanes added about 8,300
+buffers.
+
+The lane's worst paths run from ``u_rows`` to the merge queue
+(``u_merge.queue_value``). At the top the worst endpoints are:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` (-442 and -348 ps), reached from
+  the PLL's ``lock`` and the core reset through a combinational arc of
+  dispatch's timing view,
+- ``rst_n`` at the pins of ``u_dispatch`` and ``u_lane3`` (-406 and -78 ps),
+  bounded to one core period across the die,
+- the scan outputs in functional mode (down to -299 ps), which carry the
+  stream's 500 ps output budget from the far lanes to the west pins,
+- the CYCLES counter in ``u_core_regs`` (-161 ps).
+
+Hold slack at placement, with ideal clocks and no hold repair yet, is +27 ps
+in the lane, -8.2 ps in dispatch and +28 ps at the top.
+
+With the same netlist, the lane's figures moved between -48 and -94 ps and
+between -1.2 and -4.1 ns over three runs that differed only a little (the
+die 0.216 um narrower, then the stack moved to the south edge). Differences
+of this size between single placements are noise, which also bounds what the
+corridor comparison above can show.
+
+Not done yet: clock tree, routing, congestion and IR drop analysis, and a
+check of the via stacks against the sign-off deck.

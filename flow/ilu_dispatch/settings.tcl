@@ -1,0 +1,41 @@
+set design_top ilu_dispatch
+
+# FLOORPLAN
+set utilization 0.52
+set core_height 113.94        ;# 422 rows, the partition die is 115.02 high
+set core_margin 0.54
+set die_step 0.432            ;# common multiple of the site and M5 pitches
+set macro_halo 1.08
+set tap_distance 25
+set queue_offset 10.26        ;# room for the input registers above the queue SRAMs
+
+# POWER GRID
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.52
+
+# PLACEMENT
+set min_layer M2
+set max_layer M5
+set place_density 0.60
+set max_fanout 24
+
+# SCAN
+set scan_chain_count 2
+set scan_first_chain 0
+set sync_first_stage {*stage1*}
+
+# TARGETS
+# Held by scripts/check_floorplan.tcl. Pin rules are read in order and the
+# first that matches a port gives its edge.
+set utilization_tolerance 0.03
+set pin_sides {
+  {s_axis_* top} {m_axis_* bottom}
+  {row[23]_* right} {chk[23]_* right}
+  {{diag_valid\[[23]\]} right} {{recip_valid\[[23]\]} right}
+  {{diag_row\[[23]?\]} right}
+  {{diag_value\[6[4-9]\]} right} {{diag_value\[[7-9]?\]} right} {{diag_value\[1??\]} right}
+  {* left}
+}
+set pin_edge_channel 5.0
+set supply_pin_layer M5

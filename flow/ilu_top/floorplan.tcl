@@ -1,0 +1,102 @@
+# PARTITIONS
+set block [ord::get_db_block]
+set lanes {}
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+  lappend lanes [$block findInst $name]
+}
+set dispatch [$block findInst u_dispatch]
+set pll [lindex [insts_of core_pll] 0]
+set lane_width [um [[[lindex $lanes 0] getMaster] getWidth]]
+set partition_height [um [[[lindex $lanes 0] getMaster] getHeight]]
+set dispatch_width [um [[$dispatch getMaster] getWidth]]
+set pll_width [um [[$pll getMaster] getWidth]]
+set pll_height [um [[$pll getMaster] getHeight]]
+
+# DIE
+# Top cells that do not fit into the strips, the channels and the west and
+# east ends at the target utilization widen the two hub columns.
+set core_height [expr {$partition_height + 2 * $strip}]
+set fixed_width [expr {$pll_width + $pll_halo + $west_logic + 4 * $lane_width + $dispatch_width + 2 * $channel + $east_logic}]
+set free_area [expr {2 * $strip * ($fixed_width + 2 * $hub_min_width) + 2 * $channel * $partition_height \
+  + $west_logic * $core_height + $east_logic * $core_height}]
+set hub_width [expr {max($hub_min_width, ($cell_area / $utilization - $free_area) / (2 * $partition_height))}]
+set hub_width [snap $hub_width 0.432]
+set core_width [snap [expr {$fixed_width + 2 * $hub_width}] 0.432]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, hub columns %.3f um" \
+  $die_width $die_height $core_width $core_height $hub_width]
+
+# PLL
+# Against the west edge, halfway up, with its pins east. Its halo is kept
+# free of rows, cells and other metal.
+set pll_x $core_margin
+set pll_y [snap [expr {$core_margin + ($core_height - $pll_height) / 2}] 0.27]
+place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
+$pll setPlacementStatus FIRM
+set keepout [list [expr {$pll_x - $core_margin}] [expr {$pll_y - $pll_halo}] \
+  [expr {$pll_x + $pll_width + $pll_halo}] [expr {$pll_y + $pll_height + $pll_halo}]]
+
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x1 keep_y1 keep_x2 keep_y2
+odb::dbBlockage_create $block $keep_x1 $keep_y1 $keep_x2 $keep_y2
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_y1 || [$box yMin] >= $keep_y2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x_max [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set x [expr {int(ceil(double($keep_x2 - $core_margin * $dbu) / $site_width)) * $site_width + round($core_margin * $dbu)}]
+  set sites [expr {($x_max - $x) / $site_width}]
+  odb::dbRow_create $block ${name}_east $site $x $y $orient HORIZONTAL $sites $site_width
+}
+
+# PARTITIONS, WEST TO EAST
+# Lanes 2 and 3 are mirrored so that every port edge faces the hub.
+set y [expr {$core_margin + $strip}]
+set x [expr {$core_margin + $pll_width + $pll_halo + $west_logic}]
+set x [snap $x 0.432]
+foreach inst [list [lindex $lanes 0] [lindex $lanes 1] hub $dispatch hub [lindex $lanes 2] [lindex $lanes 3]] \
+    orient {R0 R0 {} R0 {} MY MY} gap [list $channel 0 0 0 0 $channel 0] {
+  if {$inst eq "hub"} {
+    set x [expr {$x + $hub_width}]
+    continue
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
+}
+
+# PINS
+# Streams and forwarded clocks over dispatch, test, reference and ring
+# input west, ring output east. No pin faces the PLL.
+set dispatch_box [$dispatch getBBox]
+set stream_span "[um [$dispatch_box xMin]]-[um [$dispatch_box xMax]]"
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match s_axis_* $name] || $name eq "core_clk_north"} {
+    lappend north $name
+  } elseif {[string match m_axis_* $name] || $name eq "core_clk_south"} {
+    lappend south $name
+  } elseif {[string match ring_out_* $name]} {
+    lappend east $name
+  } else {
+    lappend west $name
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:$stream_span
+set_io_pin_constraint -pin_names $south -region bottom:$stream_span
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $west -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
+  -exclude left:[lindex $keepout 1]-[lindex $keepout 3]

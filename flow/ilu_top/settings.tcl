@@ -1,0 +1,46 @@
+set design_top ilu_top
+
+# FLOORPLAN
+set utilization 0.52
+set core_margin 1.08
+set strip 5.13                ;# port buffer strips along the north and south edges, 19 rows
+set channel 10.8              ;# plain channel between two lanes
+set hub_min_width 15.12
+set pll_halo 8.0
+set west_logic 8.1            ;# ring entry, clock muxes and reset synchronizers beside the PLL halo
+set east_logic 5.4            ;# ring exit
+set macro_halo 1.08
+set tap_distance 25
+
+# POWER GRID
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.52
+set upper_strap_width 1.6
+set upper_strap_spacing 1.0
+set upper_strap_pitch 12.5
+set pll_supply_offset 4.0     ;# via stacks of the PLL supply, east of its edge
+set pll_landing 3.2           ;# M9 landing of each PLL bump
+
+# PLACEMENT
+set min_layer M2
+set max_layer M7
+set place_density 0.60
+set max_fanout 24
+
+# SCAN
+set scan_chain_count 2
+set scan_first_chain 14
+set sync_first_stage {*stage1*}
+set core_root {u_pll/*}       ;# the core tree starts at the PLL output
+
+# TARGETS
+# Held by scripts/check_floorplan.tcl. Pin rules are read in order and the
+# first that matches a port gives its edge.
+set pin_sides {
+  {s_axis_* top} {core_clk_north top}
+  {m_axis_* bottom} {core_clk_south bottom}
+  {ring_out_* right}
+  {* left}
+}
+set pin_edge_channel 5.0
