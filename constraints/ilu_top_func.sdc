@@ -60,20 +60,22 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data}]
 set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_data}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data}]
 
-# Scan ports carry nothing while scan_en is 0. They get the stream budget so that no port is left free.
-set_input_delay {*}$core -max 500 [get_ports scan_in]
+# Scan ports carry nothing while scan_en is 0, and the shift constraints give them their 3 ns.
+# Here they are timed against the core clock with no outside delay, so that no port is left free
+# while the chain ends in the far lanes stay within one core period of the west pins.
+set_input_delay {*}$core -max 0 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 500 [get_ports scan_out]
+set_output_delay {*}$core -max 0 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through a synchronizer in each domain.
-# Bound them to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound them to two core periods, which covers the run from the west pins to the far lanes.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers retime the release, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The partitions synchronize rst_n themselves. Bound it at their pins like the top's own synchronizers.
-set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_dispatch/rst_n}]
+set_max_delay 2500 -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_dispatch/rst_n}]
 
 # PLL LOCK
 # lock is asynchronous and reaches the ring through a synchronizer and the core reset synchronizer.

@@ -112,8 +112,8 @@ partitions' ports have 3.5 ns in shift.
    * - top
      - ``scan_in``, ``scan_out``
      - func
-     - 0, 500
-     - 0, 500
+     - 0, 0
+     - 0, 0
    * - top
      - every data port
      - shift
@@ -145,9 +145,17 @@ Every port is driven by a BUFx4_ASAP7_75t_R and loads its net with 5 fF.
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-The resets and the PLL lock are asynchronous. Each is bounded to one core
-period (1,250 ps) with no hold check, because a synchronizer in each domain
-retimes its release. Crossings between the ring and the core are bounded to
+The resets and the PLL lock are asynchronous, and each has no hold check,
+because a synchronizer in each domain retimes its release. The lock is bounded
+to one core period (1,250 ps). The resets are bounded to two core periods
+(2,500 ps), because the first placement showed about 1.4 ns of buffered wire
+from the west pins to the far lanes' reset pins, and an assertion that
+arrives a cycle later changes nothing.
+
+The scan pins carry nothing in functional mode. There they are timed against
+the core clock with no outside delay, which keeps every port constrained and
+still holds the chain ends in the far lanes to one core period from the west
+pins. Crossings between the ring and the core are bounded to
 one core period, and those between the ring and the reference domain to one
 ring period (10 ns). The handshake holds its request and response words for
 several destination cycles, so either bound leaves the synchronizer a full

@@ -24,6 +24,14 @@ sdc = ["constraints/ilu_top_shift.sdc"]
 # PORT BUDGETS
 # Scan, clock and reset ports, and every port in shift. The constraints document derives them.
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]

@@ -91,7 +91,15 @@ module ilu_core_regs (
   );
 
   assign status_clear = fire && write && address == ADDR_STATUS && wdata[1];
-  assign perf_clear = fire && write && address == ADDR_PERF && wdata[0];
+
+  // The counter clear is registered, because it resets some 200 flip-flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      perf_clear <= 1'b0;
+    end else begin
+      perf_clear <= fire && write && address == ADDR_PERF && wdata[0];
+    end
+  end
 
   // STATUS
   logic       error_sticky;
@@ -121,10 +129,11 @@ module ilu_core_regs (
   logic [31:0] elapsed;
   logic [31:0] elapsed_now;
   logic [31:0] cycles;
+  logic        elapsed_full;       // elapsed has reached COUNT_MAX
 
   always_comb begin
     if (timing) begin
-      elapsed_now = elapsed == COUNT_MAX ? COUNT_MAX : elapsed + 32'd1;
+      elapsed_now = elapsed_full ? COUNT_MAX : elapsed + 32'd1;
     end else begin
       elapsed_now = {31'd0, in_beat_q};
     end
@@ -134,12 +143,14 @@ module ilu_core_regs (
     if (!rst_n || perf_clear) begin
       timing <= 1'b0;
       elapsed <= 32'd0;
+      elapsed_full <= 1'b0;
       cycles <= 32'd0;
     end else begin
       if (in_beat_q) begin
         timing <= 1'b1;
       end
       elapsed <= elapsed_now;
+      elapsed_full <= timing && (elapsed_full || elapsed == COUNT_MAX - 32'd1);
       if (out_beat_q && (timing || in_beat_q)) begin
         cycles <= elapsed_now;
       end
