@@ -148,9 +148,9 @@ Resets and crossings
 The resets and the PLL lock are asynchronous, and each has no hold check,
 because a synchronizer in each domain retimes its release. The lock is bounded
 to one core period (1,250 ps). The resets are bounded to two core periods
-(2,500 ps), because the first placement showed about 1.4 ns of buffered wire
-from the west pins to the far lanes' reset pins, and an assertion that
-arrives a cycle later changes nothing.
+(2,500 ps), because the first top placement missed one period at the far
+lanes' reset pins, and an assertion that arrives a cycle later changes
+nothing.
 
 The scan pins carry nothing in functional mode. There they are timed against
 the core clock with no outside delay, which keeps every port constrained and
