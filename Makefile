@@ -51,6 +51,7 @@ build/%/synth.sha256: FORCE
 
 include tools/tools.mk
 -include flow/layout.mk
+include model/murphi/model.mk
 
 # SYNTHESIS
 .PHONY: synth-lane synth-dispatch synth-top

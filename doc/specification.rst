@@ -216,7 +216,9 @@ k it takes a hint of 1 as final, otherwise it checks k and watches the
 broadcast, and it fetches k once k is finished, unless it has captured k's
 broadcast. While pivot k is merged, the next pivot is checked and fetched
 (prefetch), and a broadcast of the next pivot that fits the free pivot-buffer
-words is captured. The pivot buffer is a flip-flop FIFO of 8 words ahead of
+words is captured. The pivot buffer is a FIFO in pivot order, so a broadcast
+is captured only when every earlier pivot of the row is wholly in the buffer;
+the protocol model shows words merged out of order without this rule. The pivot buffer is a flip-flop FIFO of 8 words ahead of
 the merge.
 
 The merge keeps a pointer into the working row's columns and takes
