@@ -1,0 +1,103 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with the locked uncertainty and 5% derates; placed
+figures use placement estimates and ideal clocks. Area is standard-cell area
+without taps. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - 17865f7
+     - lane, dispatch, top
+     - synthesis
+     - estimate met
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - first synthesis (below)
+   * - P1
+     - 13ca170
+     - ilu_lane
+     - detailed placement
+     - -94
+     - -4,120
+     - +27
+     - \-
+     - \-
+     - 4,644
+     - first_placement
+   * - P2
+     - 13ca170
+     - ilu_lane
+     - global route trial, corridor limit 50%
+     - -76
+     - -6,592
+     - \-
+     - 3.5% of the die over capacity
+     - \-
+     - 4,644
+     - first_placement
+   * - P3
+     - 13ca170
+     - ilu_dispatch
+     - detailed placement
+     - +19
+     - 0
+     - -8.2
+     - \-
+     - \-
+     - 3,135
+     - first_placement
+   * - P4
+     - 13ca170
+     - ilu_top
+     - detailed placement
+     - -442
+     - -3,682
+     - +28
+     - \-
+     - \-
+     - 2,345
+     - first_placement
+
+Bench and mutant runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+     - figures
+     - record
+   * - B1
+     - e19833f
+     - 12 of 12 bench runs pass
+     - updates_per_cycle 1.29, cycles 29,191, fetch_latency_cycles 8
+     - first_bench
+   * - M1
+     - a4b203b
+     - coverage passes, mutants fail
+     - 23 of 30 caught over all modules (76.7%), control draw passed
+     - first_mutants
+
+First synthesis (S1): lane 28,410 cells (6,015 flip-flops, 5.6% SLVT),
+dispatch 17,590 (3.3% SLVT), top 8,825 with the partitions as black boxes
+(0.4% SLVT). Synthesis's own layout estimate met 1,250 ps on every level with
+4 to 5 ps to spare.
