@@ -4,7 +4,9 @@ Runs
 One line for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with the locked uncertainty and 5% derates; placed
 figures use placement estimates and ideal clocks. Area is standard-cell area
-without taps. A dash means the run did not reach that figure.
+without taps. A dash means the run did not reach that figure. The commit is
+the one whose RTL the run used, with the flow scripts of a later commit where
+they were committed after the run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ without taps. A dash means the run did not reach that figure.
      - \-
      - first synthesis (below)
    * - P1
-     - 13ca170
+     - 1482e20 + flow of 13ca170
      - ilu_lane
      - detailed placement
      - -94
@@ -43,7 +45,7 @@ without taps. A dash means the run did not reach that figure.
      - 4,644
      - first_placement
    * - P2
-     - 13ca170
+     - 1482e20 + flow of 13ca170
      - ilu_lane
      - global route trial, corridor limit 50%
      - -76
@@ -54,7 +56,7 @@ without taps. A dash means the run did not reach that figure.
      - 4,644
      - first_placement
    * - P3
-     - 13ca170
+     - 1482e20 + flow of 13ca170
      - ilu_dispatch
      - detailed placement
      - +19
@@ -65,7 +67,7 @@ without taps. A dash means the run did not reach that figure.
      - 3,135
      - first_placement
    * - P4
-     - 13ca170
+     - 1482e20 + flow of 13ca170
      - ilu_top
      - detailed placement
      - -442
@@ -92,7 +94,7 @@ Bench and mutant runs:
      - updates_per_cycle 1.29, cycles 29,191, fetch_latency_cycles 8
      - first_bench
    * - M1
-     - a4b203b
+     - 1482e20
      - coverage passes, mutants fail
      - 23 of 30 caught over all modules (76.7%), control draw passed
      - first_mutants
