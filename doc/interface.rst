@@ -373,7 +373,10 @@ Registers (32 bits; RW read and write, RO read only, W1C write one to clear):
 
 A request to a core register made while the core domain is in reset, or
 pending when it enters reset, is answered with status 2 and read data 0, and a
-write is then not carried out. CYCLES, UPDATES, ROWS and DROPPED saturate at
+write is then not carried out. The ring sees the core reset through a
+synchronizer, so a response that begins within three ``ring_clk`` cycles after
+the core reset is asserted may still have status 0; the access was then
+carried out before the reset. CYCLES, UPDATES, ROWS and DROPPED saturate at
 ``32'hffffffff``.
 
 Fetch latency is counted from the cycle in which the request leaves the

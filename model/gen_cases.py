@@ -97,8 +97,8 @@ class Case:
         if address == STATUS and value & (1 << 31):
             self.window = []
 
-    def reset(self, kind):
-        self.items.append((OP_RESET, kind))
+    def reset(self, kind, delay=0):
+        self.items.append((OP_RESET, kind, delay))
 
     def counters(self):
         # the bench compares ROWS and DROPPED with its own counts
@@ -134,8 +134,11 @@ class Case:
             if op == OP_BEAT:
                 beat = item[1]
                 data, keep, last = beat.data, beat.keep, int(beat.last)
-            elif op in (OP_IDLE, OP_DRAIN, OP_RESET):
+            elif op in (OP_IDLE, OP_DRAIN):
                 argument = item[1]
+            elif op == OP_RESET:
+                argument = item[1]
+                data = item[2] if len(item) > 2 else 0
             elif op == OP_READ:
                 data = item[1] | (item[2] << 32) | (item[4] << 72)
                 argument = item[3]
@@ -448,12 +451,40 @@ def errors(folder):
         values.append({index: f32(1.0 + index)})
     pattern = [sorted(row) for row in values]
     single_error_block(case, rows_from(pattern, values))
+    single_error_block(case, signed_zero_rows())
 
     case.check_updates()
     case.write(PERF, 1)
     for address in (CYCLES, UPDATES, ROWS, DROPPED, FETCH, FETCH + 15):
         case.read(address, 0)
     case.write_files(folder)
+
+
+def signed_zero_rows():
+    """Zero and near-normal results in every lane, each from the first pivot's scale or update."""
+    values = []
+    for k in range(4):
+        values.append({k: f32(2.0), 40 + k: 0x00000000})
+    for i in range(4, 24):
+        k = i % 4
+        group = i // 4
+        row = {i: f32(3.0 + group)}
+        if group == 1:
+            row[k] = f32(-1.0)
+            row[40 + k] = 0x80000000
+        elif group == 2:
+            row[k] = 0x00FFFFFF if k % 2 else 0x80FFFFFF
+        elif group == 3:
+            row[k] = 0x80FFFDFF if k % 2 else 0x00FFFDFF
+        elif group == 4:
+            row[k] = f32(-0.75)
+            row[40 + k] = 0x80000003
+        else:
+            row[k] = f32(0.5)
+            row[40 + k] = 0x80000000
+        values.append(row)
+    pattern = [sorted(row) for row in values]
+    return rows_from(pattern, values)
 
 
 def overflow_block():
@@ -517,6 +548,15 @@ def back_to_back(folder):
         second[1] = sorted(set(second[1]) | {0})
         case.block(rows_from(second, dominant_values(second, rng)))
     case.drain()
+
+    # Row 0 of the third block reaches lane 0 while lane 1 still broadcasts the first block's
+    # long row 1. It has the first block's parity and must wait for the clear.
+    first = [[0, 1], [0, 1] + list(range(3, 129)), [2]]
+    case.block(rows_from(first, dominant_values(first, rng)))
+    for _ in range(2):
+        single = [[0]]
+        case.block(rows_from(single, dominant_values(single, rng)))
+    case.drain()
     case.check_status()
     case.check_updates()
     case.write_files(folder)
@@ -539,6 +579,14 @@ def sweep_block(gap, spacing):
         for beat in m.row_beats(entries, index == size - 1):
             items.append((OP_BEAT, beat))
     return rows, items
+
+
+def far_pivot_pattern(lane):
+    """Row 8 + lane skips a long stretch of its columns for pivot 0, while pivots 1 and 2 are fetched."""
+    target = 8 + lane
+    pattern = [[0, 1000], [1, 2], [2]] + [[index] for index in range(3, target)]
+    pattern.append([0, 1, 2, target] + list(range(target + 1, target + 101)))
+    return pattern
 
 
 def pivot_stress(folder):
@@ -581,6 +629,15 @@ def pivot_stress(folder):
     # dense rows, so that both merge slots match in every cycle
     pattern = random_symmetric(24, 1.0, rng, dense=True)
     case.block(rows_from(pattern, dominant_values(pattern, rng)))
+    case.drain()
+
+    # the scale of a pivot right behind the update of its own slot by the pivot before
+    for lane in range(4):
+        pattern = far_pivot_pattern(lane)
+        rows = rows_from(pattern, dominant_values(pattern, rng))
+        beats = m.block_beats(rows)
+        waiting = len(beats) - len(m.row_beats(rows[-1]))
+        case.block(None, beats=beats, tail=(waiting, (OP_IDLE, 40)))
 
     case.drain()
     case.check_status()
@@ -650,6 +707,19 @@ def reset_all(folder):
     case.block(rows_from(pattern, dominant_values(pattern, rng)))
     case.drain()
     case.check_status()
+    case.check_updates()
+
+    # rst_n at each step of a STATUS read, from its last word to its response
+    for delay in range(1, 11):
+        case.reset(RESET_ALL, delay)
+        case.drain()
+        case.window = []
+        case.updates = 0
+        case.rows = 0
+        pattern = random_symmetric(6, 0.4, rng)
+        case.block(rows_from(pattern, dominant_values(pattern, rng)))
+        case.drain()
+        case.check_status()
     case.check_updates()
     case.write_files(folder)
 

@@ -377,7 +377,7 @@ module ilu_tb;
         OP_RESET: begin
           if (line > last_reset_line) begin
             last_reset_line = line;
-            start_reset(int'(word[191:160]));
+            start_reset(int'(word[191:160]), int'(word[31:0]));
           end
         end
         OP_COUNTERS: begin
@@ -693,7 +693,7 @@ module ilu_tb;
 
   // RESET SEQUENCES
 
-  task automatic start_reset(int kind);
+  task automatic start_reset(int kind, int delay);
     case (kind)
       RESET_CORE: begin
         reset_active = 1'b1;
@@ -708,7 +708,7 @@ module ilu_tb;
       RESET_ALL: begin
         reset_active = 1'b1;
         fork
-          pin_reset();
+          pin_reset(delay);
         join_none
       end
       RESET_RING: begin
@@ -766,27 +766,50 @@ module ilu_tb;
   endtask
 
   // RST_N WITH A CORE REGISTER READ PENDING
-  task automatic pin_reset();
+  // rst_n falls a given number of ring cycles after the read's last word. The ring sees the
+  // core reset only through a synchronizer, so a response that starts within three ring
+  // cycles of rst_n may still carry the read with status 0.
+  task automatic pin_reset(int delay);
     realtime last_time;
+    realtime reset_time;
     int status;
+    bit answered;
+    real late;
     logic [31:0] value;
+    string when;
     ring_lock();
     ring_send(1'b0, A_STATUS, 32'h0, last_time);
+    if (delay > 0) begin
+      repeat (delay) @(negedge ring_clk);
+      #1;
+    end
+    answered = response_word != 0 || response_status.size() != 0;
     rst_n = 1'b0;
+    reset_time = $realtime;
 
     // Core registers reset synchronously, so a beat can still be taken at the first edge.
     @(posedge core_clk_south);
     #0.1;
-    $display("bench: rst_n asserted with a STATUS read pending, %s", in_block ? "inside a block" : "between blocks");
+    when = answered ? "answered" : "pending";
+    $display("bench: rst_n asserted %0d ring cycles after a STATUS read, %s, %s", delay, when,
+             in_block ? "inside a block" : "between blocks");
     core_reset_event(1'b1);
     rows_count = 0;
     dropped_count = 0;
     ring_receive(A_STATUS, last_time, status, value);
     ring_busy = 1'b0;
-    if (status != 2 || value != 32'h0)
-      fail($sformatf("STATUS read pending at rst_n: status %0d data 0x%08x, expected status 2, data 0", status, value));
-    else
+    late = (response_first_time - reset_time) / 10.0;
+    if (answered) begin
+      if (status != 0)
+        fail($sformatf("STATUS read answered before rst_n: status %0d, expected 0", status));
+    end else if (status == 2 && value == 32'h0) begin
       $display("bench: STATUS read pending at rst_n aborted with status 2");
+    end else if (status == 0 && late < 3.5) begin
+      $display("bench: STATUS read answered with status 0, %0.1f ring cycles after rst_n", late);
+    end else begin
+      fail($sformatf("STATUS read pending at rst_n: status %0d data 0x%08x %0.1f ring cycles later, expected status 2, data 0",
+                     status, value, late));
+    end
     repeat (4) @(negedge core_clk_south);
     check_in_reset = 1'b1;
     #300;
