@@ -402,8 +402,10 @@ reset bit and by loss of PLL lock.
        value, PLL enable 1 and divider 8. The loader must restart at the first
        row of a block.
    * - core reset alone (CONTROL bit or lock loss)
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during the reset. Rows in
-       the engine are lost. If the reset came in the middle of an input block,
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the first core clock
+       edge in reset until it ends; a beat that either side takes at that edge
+       counts as transferred (an output row that ends there counts in ROWS).
+       Rows in the engine are lost. If the reset came in the middle of an input block,
        every input beat up to and including the next ``tlast`` is accepted and
        dropped, and counted in DROPPED. The first row output after the reset has
        the restart flag. STATUS and the performance counters keep their

@@ -112,10 +112,17 @@ Fetch (requester, hub, owner)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requester sends ``fetch_req_valid`` for one cycle with the row k (bank
-k mod 4) and its initial credit, in words (1 to 8). It has at most one fetch
-outstanding, from the request until the word with ``fetch_rsp_last``. The hub
-registers the request and passes it to the owner's ``bank_req_*`` once the
-owner has no fetch in progress; requests waiting for one owner are served in
+k mod 4) and its initial credit, in words (1 to 15). It has at most two fetches
+outstanding, each from its request until its word with ``fetch_rsp_last``. It
+sends the second request only after the header of the first has arrived and
+every word that follows that header is covered by a credit already sent.
+
+The hub registers the request and passes it to the owner's ``bank_req_*``
+once the owner has no fetch in progress, or in the cycle in which the last
+word of the owner's fetch is in the hub's input. A request also waits while an
+earlier fetch of the same requester is at an owner, up to the cycle in which
+that fetch's last word is in the hub's input, so the responses to one
+requester never interleave. Requests waiting for one owner are served in
 round-robin order of the requesting lanes. An owner serves one fetch at a
 time.
 
@@ -146,14 +153,33 @@ gives the header alone, with ``first`` and ``last``. The header holds:
      - zero
 
 The owner sends a word only against a credit. Each ``fetch_crd`` pulse from
-the requester gives its current fetch one more credit. While the request
-waits in the hub for its owner, the hub adds the pulse to the request's
+the requester gives its newest fetch one more credit. While that request waits
+in the hub, or is at the hub's input, the hub adds the pulse to the request's
 credit, because a pulse dropped there would leave the requester counting a
-word that never comes. From the cycle in which the hub forwards the request
-until the last word of the response has passed the hub, it passes the pulse
-to the owner as ``bank_crd``, and it drops a pulse that comes later. An owner
-with no fetch in progress ignores ``bank_crd``. The requester never grants
-more credits than it has free pivot-buffer words.
+word that never comes. This holds even while the requester's older fetch is
+still at its owner. Otherwise, from the cycle in which the hub forwards the
+request until the last word of the response has passed the hub, it passes the
+pulse to the owner as ``bank_crd``, and it drops a pulse that comes later. An
+owner with no fetch in progress ignores ``bank_crd``.
+
+The requester never grants more credits than it has free pivot-buffer words.
+When a header arrives, it counts every credit beyond the words that follow the
+header as free again, because the owner ends the fetch at its last word and
+never uses them. After that it sends a pulse only for a word still due, so a
+fetch with all its words covered needs no further pulse.
+
+Two outstanding fetches stay free of deadlock and keep the credits exact for
+these reasons:
+
+- The older fetch has a credit for every remaining word when the newer request
+  leaves, so it ends whatever happens to the newer one.
+- Every pulse after the newer request belongs to it. The hub adds the pulse to
+  the waiting request, or passes it to the newer fetch's owner, and never to
+  the older fetch's owner.
+- The newer request reaches its owner only when the older fetch's last word is
+  in the hub, so no word of the newer fetch can pass it.
+- A broadcast is captured only while no fetch is arriving, so the pivot buffer
+  keeps every row's words together and in slot order.
 
 The owner's arbiter gives its own bank writes priority over a fetch. A fetch
 of a row whose bank write has not finished waits until it has.
@@ -161,7 +187,16 @@ of a row whose bank write has not finished waits until it has.
 Broadcast
 ~~~~~~~~~
 
-A lane with a finished row whose reciprocal has returned raises ``fin_req``.
+A lane raises ``fin_req`` for a factored row as soon as it has sent the row's
+diagonal for its reciprocal, and for a row that was not factored as soon as
+the lane reaches it. It sends the header when the reciprocal has
+returned and every update of the row is written, and the grant stays open
+until then. This cannot deadlock, because the diagonal is sent only after
+every pivot header of the row has been taken. The rest of the last pivot then
+comes through the crossbar, or from a broadcast that holds the grant already
+and ends before this lane is granted. A fetch reaches only rows whose
+broadcast has begun, and their bank writes end with that broadcast.
+
 The hub grants one lane at a time, in round-robin order, with a ``fin_gnt``
 pulse, and ignores ``fin_req`` until that lane's ``fin_last`` has reached it.
 A lane lowers ``fin_req`` when it sees ``fin_gnt`` and raises it again only
@@ -189,10 +224,14 @@ from it.
 Reciprocal
 ~~~~~~~~~~
 
-A lane sends ``diag_valid`` for one cycle with its row index and final
-diagonal a(i,i), at most one outstanding. Dispatch returns r on the shared
-``recip_value`` and ``recip_bad`` buses with the lane's ``recip_valid`` bit.
-A bad diagonal gives ``recip_bad`` and r = ``32'h7fc00000``, and dispatch
+A lane sends ``diag_valid`` for one cycle with its row index and the final
+diagonal a(i,i), at most one outstanding. It sends it as soon as the
+diagonal's last update is written, while the row's other updates go on. That
+update is known to be the last once the merge has taken the last pivot header
+and passed the diagonal's column, and no update of the diagonal is left in the
+match queue or the multiply-subtract. Dispatch returns r on the shared
+``recip_value`` and ``recip_bad`` buses with the lane's ``recip_valid`` bit. A
+bad diagonal gives ``recip_bad`` and r = ``32'h7fc00000``, and dispatch
 reports error code 7 for the row.
 
 Status
@@ -211,15 +250,21 @@ The lane holds two working-row buffers (``fakeregfile_128x64``), each with a
 copy of the row's columns in flip-flops for the merge. One buffer loads while
 the other is factored and then broadcast.
 
-The scheduler walks the working row's lower entries in order. For each pivot
-k it takes a hint of 1 as final, otherwise it checks k and watches the
+The scheduler walks the working row's lower entries in order. For each pivot k
+it takes a hint of 1 as final, otherwise it checks k and watches the
 broadcast, and it fetches k once k is finished, unless it has captured k's
 broadcast. While pivot k is merged, the next pivot is checked and fetched
 (prefetch), and a broadcast of the next pivot that fits the free pivot-buffer
-words is captured. The pivot buffer is a FIFO in pivot order, so a broadcast
-is captured only when every earlier pivot of the row is wholly in the buffer;
-the protocol model shows words merged out of order without this rule. The pivot buffer is a flip-flop FIFO of 8 words ahead of
-the merge.
+words is captured. The next fetch is sent as soon as the current fetch's
+header has arrived and its remaining words are covered by credits. When every
+pivot of the row is in the pivot buffer, the scheduler goes on to the row in
+the other buffer, so the first pivots of that row wait in the pivot buffer
+while the current row ends. The pivot buffer is a FIFO in pivot order, so a
+broadcast is captured only when every earlier pivot of the row is wholly in
+the buffer; the protocol model shows words merged out of order without this
+rule. The pivot buffer is a flip-flop FIFO of 16 words ahead of the merge. The
+scheduler grants credits for at most 15 of them, so that a fetch's credit fits
+its 4-bit fields.
 
 The merge keeps a pointer into the working row's columns and takes
 MERGE_WIDTH pivot entries a cycle, comparing and advancing in one cycle.
@@ -232,8 +277,10 @@ in place, and forwards its result into the subtraction of a following update
 of the same slot. The scheduler stalls only where forwarding cannot cover a
 hazard (l(i,k) needs the final a(i,k)).
 
-When the last pivot's updates are written, the row sends its diagonal for the
-reciprocal, writes its directory entry when r returns, and broadcasts.
+The row sends its diagonal for the reciprocal as soon as the diagonal's last
+update is written, and asks for the broadcast grant at the same time. Once r
+has returned and every update is written, it writes its directory entry and
+broadcasts.
 
 Dispatch
 --------

@@ -224,14 +224,17 @@ module ilu_dispatch_output
     if (!reset_n) begin
       credits_q <= '0;
       bcast_crd <= 1'b0;
-      stat_out_beat <= 1'b0;
-      stat_out_row <= 1'b0;
     end else begin
       credits_q <= credits - 4'(credits != '0);
       bcast_crd <= credits != '0;
-      stat_out_beat <= transfer;
-      stat_out_row <= transfer && m_axis_tlast;
     end
+  end
+
+  // A beat taken at the clock edge that starts a core reset is still counted,
+  // so the status pulses have no reset.
+  always_ff @(posedge clk) begin
+    stat_out_beat <= transfer;
+    stat_out_row <= transfer && m_axis_tlast;
   end
 
 endmodule

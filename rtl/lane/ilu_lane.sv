@@ -1,6 +1,6 @@
 // Lane partition: factors rows i with i mod 4 equal to its lane number and keeps them as pivots.
 module ilu_lane #(
-  parameter int MERGE_WIDTH = 2
+  parameter int MERGE_WIDTH = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -183,8 +183,10 @@ module ilu_lane #(
   logic [1:0][7:0]   buffer_upper;
   logic [1:0][7:0]   buffer_entries;
   logic [1:0][6:0]   buffer_diagonal;
+  logic [1:0][31:0]  buffer_diagonal_value;
   logic [127:0][9:0] factor_columns;
-  logic [127:0]      factor_hints;
+  logic [127:0][9:0] schedule_columns;
+  logic [127:0]      schedule_hints;
   logic [63:0]       factor_read_data;
   logic [63:0]       finish_read_data;
   logic              mulsub_read_enable;
@@ -211,15 +213,60 @@ module ilu_lane #(
   logic [6:0] pivots;
   logic       merge_idle;
   logic       merge_mark;
+  logic [7:0] merge_started;
   logic       mulsub_busy;
   logic       sched_idle;
+  logic       diagonal_sent;           // the factoring row's diagonal has gone for its reciprocal
+  logic       diagonal_send;
 
   assign row_factored = buffer_code[factor_buffer] == ilu_pkg::ERR_NONE || buffer_code[factor_buffer] == ilu_pkg::ERR_STRIPE;
   assign pivots = row_factored ? buffer_diagonal[factor_buffer] : 7'd0;
-  assign factor_start = !factoring && loaded[factor_buffer] && !factored[factor_buffer]
-                     && buffer_block[factor_buffer] == parity && sched_idle;
-  assign factor_done = factoring && merge_idle && !mulsub_busy && sched_idle;
-  assign finish_start = !finishing && factored[finish_buffer];
+
+  // SCHEDULING AHEAD OF FACTORING
+  // The scheduler takes up the next row as soon as it has delivered every pivot of the current
+  // one, so the first pivots of the next row wait in the pivot buffer while the current row ends.
+  logic       schedule_buffer;         // buffer of the row that the scheduler works on
+  logic       schedule_next;
+  logic       schedule_start;
+  logic       schedule_factored;
+  logic [6:0] schedule_pivots;
+  logic [7:0] schedule_started;        // headers of the scheduled row that the merge has taken
+  logic [1:0] scheduled;
+
+  assign schedule_next = factoring ? !factor_buffer : factor_buffer;
+  assign schedule_factored = buffer_code[schedule_next] == ilu_pkg::ERR_NONE
+                          || buffer_code[schedule_next] == ilu_pkg::ERR_STRIPE;
+  assign schedule_pivots = schedule_factored ? buffer_diagonal[schedule_next] : 7'd0;
+  assign schedule_start = sched_idle && loaded[schedule_next] && !factored[schedule_next]
+                       && !scheduled[schedule_next] && buffer_block[schedule_next] == parity;
+  assign schedule_started = (factoring && factor_buffer == schedule_buffer) ? merge_started : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      schedule_buffer <= 1'b0;
+      scheduled <= 2'b00;
+    end else begin
+      if (schedule_start) begin
+        schedule_buffer <= schedule_next;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (schedule_start && schedule_next == 1'(b)) begin
+          scheduled[b] <= 1'b1;
+        end else if (factor_done && factor_buffer == 1'(b)) begin
+          scheduled[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign factor_start = !factoring && scheduled[factor_buffer] && !factored[factor_buffer];
+  assign factor_done = factoring && merge_idle && !mulsub_busy
+                    && (diagonal_sent || diagonal_send || !row_factored);
+
+  // A finish starts early, once the factoring row's diagonal has been sent, so that the broadcast
+  // grant is in place when the reciprocal returns. The finish then waits for the last update.
+  assign finish_start = !finishing && (factored[finish_buffer]
+                     || (factoring && factor_buffer == finish_buffer && diagonal_sent));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -284,11 +331,14 @@ module ilu_lane #(
     .upper              (buffer_upper),
     .entries            (buffer_entries),
     .diagonal           (buffer_diagonal),
+    .diagonal_value     (buffer_diagonal_value),
     .factor_buffer      (factor_buffer),
     .factor_buffer_next (factor_buffer ^ factor_done),
     .factor_active      (factoring),
     .factor_columns     (factor_columns),
-    .factor_hints       (factor_hints),
+    .schedule_buffer_next(schedule_start ? schedule_next : schedule_buffer),
+    .schedule_columns   (schedule_columns),
+    .schedule_hints     (schedule_hints),
     .factor_read_enable (mulsub_read_enable),
     .factor_read_slot   (mulsub_read_slot),
     .factor_read_data   (factor_read_data),
@@ -309,8 +359,7 @@ module ilu_lane #(
   logic         push_first;
   logic         push_last;
   logic         push_fetched;
-  logic [3:0]   buffer_used;
-  logic [7:0]   merge_started;
+  logic [4:0]   buffer_used;
   logic         first_compare;
   logic [1:0]   first_compare_slot;
   logic [7:0]   latency;
@@ -319,11 +368,12 @@ module ilu_lane #(
   ilu_lane_sched u_sched (
     .clk              (clk),
     .reset_n          (reset_n),
-    .start            (factor_start),
-    .pivots           (pivots),
-    .columns          (factor_columns),
-    .hints            (factor_hints),
-    .merge_started    (merge_started),
+    .start            (schedule_start),
+    .pivots           (schedule_pivots),
+    .buffer           (schedule_buffer),
+    .columns          (schedule_columns),
+    .hints            (schedule_hints),
+    .merge_started    (schedule_started),
     .idle             (sched_idle),
     .buffer_used      (buffer_used),
     .buffer_pop       (head_pop),
@@ -350,7 +400,7 @@ module ilu_lane #(
     .bcast_data       (in_bcast_data),
     .bcast_keep       (in_bcast_keep),
     .bcast_first      (in_bcast_first),
-    .first_compare_slot(first_compare_slot),
+    .first_compare_slot({factor_buffer, first_compare_slot}),
     .latency          (latency),
     .latency_bank     (latency_bank)
   );
@@ -389,6 +439,8 @@ module ilu_lane #(
   logic [9:0]  op_column;
   logic [31:0] op_value;
   logic        op_ready;
+  logic        diagonal_hit;
+  logic        diagonal_passed;
 
   ilu_lane_merge #(
     .MERGE_WIDTH(MERGE_WIDTH)
@@ -399,6 +451,7 @@ module ilu_lane #(
     .pivots           (pivots),
     .entries          (buffer_entries[factor_buffer]),
     .columns          (factor_columns),
+    .diagonal_column  (buffer_index[factor_buffer]),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_keep        (head_keep),
@@ -415,6 +468,8 @@ module ilu_lane #(
     .started          (merge_started),
     .idle             (merge_idle),
     .mark             (merge_mark),
+    .diagonal_hit     (diagonal_hit),
+    .diagonal_passed  (diagonal_passed),
     .first_compare    (first_compare),
     .first_compare_slot(first_compare_slot)
   );
@@ -442,6 +497,67 @@ module ilu_lane #(
     .update_written(update_written)
   );
 
+  // EARLY DIAGONAL
+  // The diagonal goes for its reciprocal as soon as its last update is written, while the
+  // row's other updates go on.
+  logic [31:0] diagonal;               // current a(i,i) of the factoring row
+  logic [3:0]  diagonal_due;           // updates of the diagonal queued or in the pipeline
+  logic        diagonal_write;
+  logic        diagonal_final;
+  logic        recip_waiting;
+  logic        recip_buffer;
+  logic [1:0]  recip_ready;
+  logic [1:0][31:0] recip_values;
+  logic [1:0]  recip_bads;
+
+  assign diagonal_write = mulsub_write_enable && mulsub_write_slot == buffer_diagonal[factor_buffer];
+  assign diagonal_final = diagonal_passed
+                       && (diagonal_due == 4'd0 || (diagonal_due == 4'd1 && diagonal_write));
+  assign diagonal_send = factoring && row_factored && !diagonal_sent && diagonal_final && !recip_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      diagonal_sent <= 1'b0;
+      diagonal_due <= 4'd0;
+      recip_waiting <= 1'b0;
+      recip_ready <= 2'b00;
+      diag_valid <= 1'b0;
+    end else begin
+      if (factor_start) begin
+        diagonal_sent <= 1'b0;
+        diagonal_due <= 4'd0;
+        recip_ready[factor_buffer] <= 1'b0;
+      end else begin
+        diagonal_sent <= diagonal_sent || diagonal_send;
+        diagonal_due <= diagonal_due + {3'd0, diagonal_hit} - {3'd0, diagonal_write};
+      end
+      if (diagonal_send) begin
+        recip_waiting <= 1'b1;
+      end else if (in_recip_valid) begin
+        recip_waiting <= 1'b0;
+        recip_ready[recip_buffer] <= 1'b1;
+      end
+      diag_valid <= diagonal_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_start) begin
+      diagonal <= buffer_diagonal_value[factor_buffer];
+    end else if (diagonal_write) begin
+      diagonal <= mulsub_write_data[31:0];
+    end
+    if (diagonal_send) begin
+      recip_buffer <= factor_buffer;
+      diag_row <= buffer_index[factor_buffer];
+      diag_value <= diagonal_write ? mulsub_write_data[31:0] : diagonal;
+    end
+    if (in_recip_valid) begin
+      recip_values[recip_buffer] <= in_recip_value;
+      recip_bads[recip_buffer] <= in_recip_bad;
+    end
+  end
+
   // FINISH AND BROADCAST
   logic        directory_write;
   logic [31:0] directory_recip;
@@ -461,16 +577,14 @@ module ilu_lane #(
     .row_entries    (buffer_entries[finish_buffer]),
     .row_diagonal   (buffer_diagonal[finish_buffer]),
     .row_marked     (marked[finish_buffer]),
+    .row_complete   (factored[finish_buffer]),
     .done           (finish_done),
     .read_enable    (finish_read_enable),
     .read_slot      (finish_read_slot),
     .read_data      (finish_read_data),
-    .diag_valid     (diag_valid),
-    .diag_row       (diag_row),
-    .diag_value     (diag_value),
-    .recip_valid    (in_recip_valid),
-    .recip_value    (in_recip_value),
-    .recip_bad      (in_recip_bad),
+    .recip_ready    (recip_ready[finish_buffer] || (in_recip_valid && recip_buffer == finish_buffer)),
+    .recip_value    (recip_values[finish_buffer]),
+    .recip_bad      (recip_bads[finish_buffer]),
     .directory_write(directory_write),
     .directory_recip(directory_recip),
     .directory_mark (directory_mark),

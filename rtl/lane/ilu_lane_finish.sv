@@ -1,4 +1,4 @@
-// Finish of a factored row: reciprocal, directory entry and broadcast.
+// Finish of a factored row: directory entry and broadcast once its reciprocal is back.
 module ilu_lane_finish (
   input  logic         clk,
   input  logic         reset_n,
@@ -11,6 +11,7 @@ module ilu_lane_finish (
   input  logic [7:0]   row_entries,
   input  logic [6:0]   row_diagonal,
   input  logic         row_marked,           // a pivot that the row used was marked
+  input  logic         row_complete,         // every update of the row is written
   output logic         done,
 
   // WORKING ROW
@@ -20,11 +21,8 @@ module ilu_lane_finish (
   input  logic [63:0]  read_data,          // end-of-row and spare bits are rebuilt
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // RECIPROCAL
-  output logic         diag_valid,
-  output logic [9:0]   diag_row,
-  output logic [31:0]  diag_value,
-  input  logic         recip_valid,
+  // RECIPROCAL OF THE DIAGONAL
+  input  logic         recip_ready,
   input  logic [31:0]  recip_value,
   input  logic         recip_bad,
 
@@ -48,10 +46,9 @@ module ilu_lane_finish (
   output logic         fin_last
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    DIAGONAL,
-    RECIPROCAL,
+    WAIT,
     DIRECTORY,
     SEND
   } state_t;
@@ -61,10 +58,11 @@ module ilu_lane_finish (
   logic        kept;
   logic        marked;
   logic [31:0] recip;
-  logic        diagonal_landing;
 
   assign factored = row_code == ilu_pkg::ERR_NONE || row_code == ilu_pkg::ERR_STRIPE;
   assign kept = row_code == ilu_pkg::ERR_NONE;
+  assign marked = row_code != ilu_pkg::ERR_NONE || row_marked || (factored && recip_bad);
+  assign recip = kept ? recip_value : ilu_pkg::QNAN;
 
   // ENTRY READS IN OUTPUT ORDER
   localparam int BEATS = 4;
@@ -90,8 +88,8 @@ module ilu_lane_finish (
 
   assign read_issue = reading && index != row_entries
                    && (index[0] || ({1'b0, beats_used} + {3'd0, beat_open}) < 4'(BEATS) + {3'd0, send});
-  assign read_enable = read_issue || state == DIAGONAL;
-  assign read_slot = state == DIAGONAL ? row_diagonal : entry_slot;
+  assign read_enable = read_issue;
+  assign read_slot = entry_slot;
 
   // BEAT ASSEMBLY
   logic        landing;
@@ -161,35 +159,27 @@ module ilu_lane_finish (
       fin_req <= 1'b0;
       granted <= 1'b0;
       reading <= 1'b0;
-      diag_valid <= 1'b0;
       fin_valid <= 1'b0;
       done <= 1'b0;
       beats_used <= 3'd0;
       beat_open <= 1'b0;
       queue_write <= 2'd0;
       queue_read <= 2'd0;
-      diagonal_landing <= 1'b0;
     end else begin
-      diag_valid <= 1'b0;
       done <= 1'b0;
-      diagonal_landing <= state == DIAGONAL;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= factored ? DIAGONAL : DIRECTORY;
+            fin_req <= 1'b1;
+            state <= WAIT;
           end
         end
-        DIAGONAL: begin
-          state <= RECIPROCAL;
-        end
-        RECIPROCAL: begin
-          diag_valid <= diagonal_landing;
-          if (recip_valid) begin
+        WAIT: begin
+          if (row_complete && (recip_ready || !factored)) begin
             state <= DIRECTORY;
           end
         end
         DIRECTORY: begin
-          fin_req <= 1'b1;
           reading <= 1'b1;
           state <= SEND;
         end
@@ -205,7 +195,7 @@ module ilu_lane_finish (
           state <= IDLE;
         end
       endcase
-      if (fin_gnt && state == SEND) begin
+      if (fin_gnt && state != IDLE) begin
         fin_req <= 1'b0;
         granted <= 1'b1;
       end
@@ -237,17 +227,6 @@ module ilu_lane_finish (
       index <= 8'd0;
     end else if (read_issue) begin
       index <= index + 8'd1;
-    end
-    if (state == IDLE) begin
-      marked <= row_code != ilu_pkg::ERR_NONE || row_marked;
-      recip <= ilu_pkg::QNAN;
-    end else if (state == RECIPROCAL && recip_valid) begin
-      marked <= marked || recip_bad;
-      recip <= kept ? recip_value : ilu_pkg::QNAN;
-    end
-    if (diagonal_landing) begin
-      diag_row <= row_index;
-      diag_value <= read_data[31:0];
     end
     if (send) begin
       fin_data <= queue_data[queue_read];

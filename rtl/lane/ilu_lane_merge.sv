@@ -10,6 +10,7 @@ module ilu_lane_merge #(
   input  logic [6:0]        pivots,            // lower entries to merge, 0 for a row not factored
   input  logic [7:0]        entries,
   input  logic [127:0][9:0] columns,
+  input  logic [9:0]        diagonal_column,   // row index of the working row
 
   // PIVOT BUFFER HEAD
   input  logic              head_valid,
@@ -32,6 +33,8 @@ module ilu_lane_merge #(
   output logic [7:0]        started,           // pivot headers taken
   output logic              idle,              // every pivot merged and every operation issued
   output logic              mark,              // pulse: a pivot header carries the mark
+  output logic              diagonal_hit,      // an update of the diagonal enters the queue
+  output logic              diagonal_passed,   // no later update of the diagonal can come
   output logic              first_compare,     // pulse: first compare of a fetched pivot row
   output logic [1:0]        first_compare_slot // low bits of that pivot's slot
 );
@@ -191,6 +194,19 @@ module ilu_lane_merge #(
       pointer <= pointer + advance;
     end
   end
+
+  // DIAGONAL PROGRESS
+  // Pivot count equals the diagonal's slot, and every pivot header has been taken once started reaches it.
+  always_comb begin
+    diagonal_hit = 1'b0;
+    for (int c = 0; c < MERGE_WIDTH; c++) begin
+      if (take[c] && hit[c] && offer_column[c] == diagonal_column) begin
+        diagonal_hit = 1'b1;
+      end
+    end
+  end
+
+  assign diagonal_passed = started == {1'b0, pivot_count} && (!active || pointer > {1'b0, pivot_count});
 
   assign first_compare = data_cycle && compare_pending && head_fetched;
   assign first_compare_slot = started[1:0] - 2'd1;

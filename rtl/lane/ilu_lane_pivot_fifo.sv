@@ -1,4 +1,4 @@
-// Pivot buffer: eight words of pivot row in flip-flops ahead of the merge.
+// Pivot buffer: sixteen words of pivot row in flip-flops ahead of the merge.
 module ilu_lane_pivot_fifo (
   input  logic         clk,
   input  logic         reset_n,
@@ -18,18 +18,18 @@ module ilu_lane_pivot_fifo (
   output logic         head_last,
   output logic         head_fetched,
 
-  output logic [3:0]   used
+  output logic [4:0]   used
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
 
   logic [127:0] data [DEPTH];
   logic [1:0]   keep [DEPTH];
   logic [DEPTH-1:0] first;
   logic [DEPTH-1:0] last;
   logic [DEPTH-1:0] fetched;
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
+  logic [3:0]   write_pointer;
+  logic [3:0]   read_pointer;
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -45,21 +45,21 @@ module ilu_lane_pivot_fifo (
   // POINTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      used <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      used <= 5'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      used <= used + {3'd0, push} - {3'd0, pop};
+      used <= used + {4'd0, push} - {4'd0, pop};
     end
   end
 
-  assign head_valid = used != 4'd0;
+  assign head_valid = used != 5'd0;
   assign head_data = data[read_pointer];
   assign head_keep = keep[read_pointer];
   assign head_first = first[read_pointer];

@@ -22,19 +22,24 @@ module ilu_lane_rows (
   output logic [1:0][7:0]   upper,
   output logic [1:0][7:0]   entries,
   output logic [1:0][6:0]   diagonal,
+  output logic [1:0][31:0]  diagonal_value,     // a(i,i) as loaded
 
   // FACTORING BUFFER
   input  logic              factor_buffer,
   input  logic              factor_buffer_next,  // value of factor_buffer in the next cycle
   input  logic              factor_active,
   output logic [127:0][9:0] factor_columns,
-  output logic [127:0]      factor_hints,
   input  logic              factor_read_enable,
   input  logic [6:0]        factor_read_slot,
   output logic [63:0]       factor_read_data,
   input  logic              factor_write_enable,
   input  logic [6:0]        factor_write_slot,
   input  logic [63:0]       factor_write_data,
+
+  // SCHEDULED BUFFER
+  input  logic              schedule_buffer_next,
+  output logic [127:0][9:0] schedule_columns,
+  output logic [127:0]      schedule_hints,
 
   // FINISHING BUFFER
   input  logic              finish_buffer,
@@ -88,6 +93,15 @@ module ilu_lane_rows (
     end
   end
 
+  // LOADED DIAGONAL
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (entry_write && load_buffer == 1'(b) && load_data[41:32] == load_index) begin
+        diagonal_value[b] <= load_data[31:0];
+      end
+    end
+  end
+
   // COLUMNS AND HINTS FOR THE MERGE
   logic [1:0][127:0][9:0] columns;
   logic [1:0][127:0]      hints;
@@ -115,7 +129,23 @@ module ilu_lane_rows (
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
       factor_columns[slot] = columns[select_copy[slot / 16]][slot];
-      factor_hints[slot] = hints[select_copy[slot / 16]][slot];
+    end
+  end
+
+  logic [7:0] schedule_copy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      schedule_copy <= 8'h00;
+    end else begin
+      schedule_copy <= {8{schedule_buffer_next}};
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 128; slot++) begin
+      schedule_columns[slot] = columns[schedule_copy[slot / 16]][slot];
+      schedule_hints[slot] = hints[schedule_copy[slot / 16]][slot];
     end
   end
 

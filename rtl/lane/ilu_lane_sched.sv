@@ -6,13 +6,14 @@ module ilu_lane_sched (
   // WORKING ROW
   input  logic              start,
   input  logic [6:0]        pivots,
+  input  logic              buffer,            // working-row buffer of the row
   input  logic [127:0][9:0] columns,
   input  logic [127:0]      hints,
   input  logic [7:0]        merge_started,
   output logic              idle,
 
   // PIVOT BUFFER
-  input  logic [3:0]        buffer_used,
+  input  logic [4:0]        buffer_used,
   input  logic              buffer_pop,
   output logic              push,
   output logic [127:0]      push_data,
@@ -45,7 +46,7 @@ module ilu_lane_sched (
   input  logic              bcast_first,
 
   // FETCH LATENCY
-  input  logic [1:0]        first_compare_slot,
+  input  logic [2:0]        first_compare_slot,  // buffer and low bits of the slot
   output logic [7:0]        latency,
   output logic [1:0]        latency_bank
 );
@@ -63,7 +64,10 @@ module ilu_lane_sched (
   logic [6:0] slot;
   logic [6:0] pivot_count;
   logic       check_outstanding;
-  logic [3:0] in_flight;               // fetch credits granted and not yet used
+  logic [3:0] in_flight;               // fetch credits granted and not yet used, both fetches
+  logic       draining;                // the older fetch has all its credits and is still arriving
+  logic       header_in;               // header of the current fetch received
+  logic [6:0] fetch_left;              // words of the current fetch after its header
   logic [6:0] beats_left;
   logic [6:0] beat_index;
   logic [7:0] capture_upper;
@@ -72,12 +76,13 @@ module ilu_lane_sched (
   logic       pivot_hint;
   logic [3:0] free_words;
 
-  assign idle = state == IDLE;
+  assign idle = state == IDLE && !draining;
   assign pivot_row = columns[slot];
   assign pivot_hint = hints[slot];
 
-  // A word popped this cycle is already counted as free.
-  assign free_words = 4'd8 - buffer_used - in_flight + {3'd0, buffer_pop};
+  // A word popped this cycle is already counted as free. One word of the sixteen stays unused, so
+  // that credits fit the four-bit fields.
+  assign free_words = 4'(5'd15 - buffer_used - {1'b0, in_flight} + {4'd0, buffer_pop});
 
   // BROADCAST OF THE PIVOT
   logic       header_seen;
@@ -88,7 +93,7 @@ module ilu_lane_sched (
   assign header_seen = state == WATCH && bcast_valid && bcast_first && bcast_data[41:32] == pivot_row;
   assign header_upper = bcast_data[ilu_pkg::H_UPPER_LSB +: 8];
   assign header_words = (bcast_data[ilu_pkg::H_KEPT] && header_upper != 8'd0) ? 8'd1 + ((header_upper + 8'd2) >> 1) : 8'd1;
-  assign header_fits = header_words <= {4'd0, free_words};
+  assign header_fits = header_words <= {4'd0, free_words} && !draining;
 
   // Only the diagonal and the upper entries of a captured row go to the merge.
   logic [7:0] entry_index;
@@ -98,19 +103,77 @@ module ilu_lane_sched (
   assign capture_keep[0] = bcast_keep[0] && entry_index != 8'd0 && entry_index <= capture_upper;
   assign capture_keep[1] = bcast_keep[1] && (entry_index + 8'd1) <= capture_upper;
 
+  // FETCH REQUESTS AND CREDITS
+  logic       request_now;
+  logic       current_word;
+  logic       current_last;
+  logic [6:0] follow_words;
+  logic       credit_now;
+  logic       covered;
+
+  assign request_now = (state == FETCH || (state == NEXT && slot != pivot_count && pivot_hint
+                        && {1'b0, slot} <= merge_started + 8'd1)) && free_words != 4'd0;
+  assign current_word = state == FETCHING && fetch_rsp_valid && !draining;
+  assign current_last = current_word && fetch_rsp_last;
+  assign follow_words = 7'((fetch_rsp_data[ilu_pkg::H_UPPER_LSB +: 8] + 8'd1) >> 1);
+
+  // After the header only the words still due get credits, so the next fetch can be issued
+  // as soon as they are covered.
+  assign credit_now = state == FETCHING && !fetch_req_valid && free_words != 4'd0
+                   && (!header_in || {3'd0, in_flight} < fetch_left);
+  assign covered = state == FETCHING && header_in && {3'd0, in_flight} == fetch_left && !current_last;
+
+  // Credits beyond the words that follow the header are dropped from the count, because the owner
+  // ends the fetch at its last word and never uses them.
+  logic [3:0] due;
+
+  assign due = in_flight - 4'd1 + {3'd0, credit_now};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_flight <= 4'd0;
+      draining <= 1'b0;
+      fetch_crd <= 1'b0;
+    end else begin
+      fetch_crd <= credit_now;
+      if (request_now) begin
+        in_flight <= in_flight - {3'd0, fetch_rsp_valid} + free_words;
+      end else if (current_word && fetch_rsp_first) begin
+        in_flight <= 4'(follow_words < {3'd0, due} ? follow_words : {3'd0, due});
+      end else if (current_last) begin
+        in_flight <= 4'd0;
+      end else begin
+        in_flight <= in_flight - {3'd0, fetch_rsp_valid} + {3'd0, credit_now};
+      end
+      if (covered) begin
+        draining <= 1'b1;
+      end else if (fetch_rsp_valid && fetch_rsp_last) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_now) begin
+      header_in <= 1'b0;
+    end else if (current_word && fetch_rsp_first) begin
+      header_in <= 1'b1;
+      fetch_left <= follow_words;
+    end else if (current_word) begin
+      fetch_left <= fetch_left - 7'd1;
+    end
+  end
+
   // STATE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
       check_outstanding <= 1'b0;
-      in_flight <= 4'd0;
       chk_req_valid <= 1'b0;
       fetch_req_valid <= 1'b0;
-      fetch_crd <= 1'b0;
     end else begin
       chk_req_valid <= 1'b0;
-      fetch_req_valid <= 1'b0;
-      fetch_crd <= 1'b0;
+      fetch_req_valid <= request_now;
       if (chk_rsp_valid) begin
         check_outstanding <= 1'b0;
       end
@@ -124,9 +187,7 @@ module ilu_lane_sched (
           if (slot == pivot_count) begin
             state <= IDLE;
           end else if ({1'b0, slot} <= merge_started + 8'd1) begin
-            if (pivot_hint && free_words != 4'd0) begin
-              fetch_req_valid <= 1'b1;
-              in_flight <= free_words;
+            if (request_now) begin
               state <= FETCHING;
             end else if (pivot_hint) begin
               state <= FETCH;
@@ -150,21 +211,13 @@ module ilu_lane_sched (
           end
         end
         FETCH: begin
-          if (free_words != 4'd0) begin
-            fetch_req_valid <= 1'b1;
-            in_flight <= free_words;
+          if (request_now) begin
             state <= FETCHING;
           end
         end
         FETCHING: begin
-          if (fetch_rsp_valid && fetch_rsp_last) begin
-            in_flight <= 4'd0;
+          if (current_last || covered) begin
             state <= NEXT;
-          end else begin
-            if (!fetch_req_valid && free_words != 4'd0) begin
-              fetch_crd <= 1'b1;
-            end
-            in_flight <= in_flight - {3'd0, fetch_rsp_valid} + {3'd0, !fetch_req_valid && free_words != 4'd0};
           end
         end
         default: begin
@@ -179,7 +232,7 @@ module ilu_lane_sched (
 
   assign slot_done = (state == WATCH && header_seen && header_fits && header_words == 8'd1)
                   || (state == CAPTURE && bcast_valid && beats_left == 7'd1)
-                  || (state == FETCHING && fetch_rsp_valid && fetch_rsp_last);
+                  || current_last || covered;
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
@@ -213,8 +266,8 @@ module ilu_lane_sched (
     push_first = fetch_rsp_first;
     push_last = fetch_rsp_last;
     push_fetched = 1'b1;
-    if (state == FETCHING) begin
-      push = fetch_rsp_valid;
+    if (fetch_rsp_valid) begin
+      push = 1'b1;
     end else if (header_seen && header_fits) begin
       push = 1'b1;
       push_data = bcast_data;
@@ -232,17 +285,13 @@ module ilu_lane_sched (
     end
   end
 
-  // FETCH LATENCY, ONE COUNTER FOR EACH OF FOUR SLOTS IN FLIGHT
-  logic [3:0][7:0] counter;
-  logic [3:0][1:0] counter_bank;
-  logic            request_now;
-
-  assign request_now = (state == FETCH || (state == NEXT && pivot_hint && slot != pivot_count
-                        && {1'b0, slot} <= merge_started + 8'd1)) && free_words != 4'd0;
+  // FETCH LATENCY, ONE COUNTER FOR EACH OF FOUR SLOTS IN FLIGHT IN EACH BUFFER
+  logic [7:0][7:0] counter;
+  logic [7:0][1:0] counter_bank;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (request_now && slot[1:0] == 2'(p)) begin
+    for (int p = 0; p < 8; p++) begin
+      if (request_now && {buffer, slot[1:0]} == 3'(p)) begin
         counter[p] <= 8'd0;
         counter_bank[p] <= pivot_row[1:0];
       end else if (counter[p] != 8'hff) begin

@@ -45,7 +45,9 @@ module ilu_hub (
 );
 
   // FETCH REQUESTS WAITING FOR THEIR OWNER
-  logic [3:0]      serving_any;        // requesting lane has a fetch at some owner
+  logic [3:0]      lane_busy;          // requesting lane has a fetch at an owner
+  logic [3:0][1:0] lane_owner;         // owner of that fetch
+  logic [3:0]      serving_open;       // the same, unless its last word is at the hub's input
   logic [3:0]      waiting;
   logic [3:0][9:0] waiting_row;
   logic [3:0][3:0] waiting_credit;
@@ -53,32 +55,34 @@ module ilu_hub (
   logic [3:0][9:0] candidate_row;
   logic [3:0][3:0] candidate_credit;
 
-  // A credit pulse that meets a request still waiting here is added to its credit, so that none is lost.
+  // A credit pulse that meets a request still here belongs to that request, even while the lane's
+  // previous fetch is at its owner, and is added to its credit so that none is lost.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       candidate_valid[lane] = waiting[lane] || fetch_req_valid[lane];
       candidate_row[lane] = waiting[lane] ? waiting_row[lane] : fetch_req_row[lane*10 +: 10];
       candidate_credit[lane] = (waiting[lane] ? waiting_credit[lane] : fetch_req_credit[lane*4 +: 4])
-                             + {3'd0, fetch_crd[lane] && !serving_any[lane]};
+                             + {3'd0, fetch_crd[lane]};
     end
   end
 
   // OWNER ARBITRATION, ROUND ROBIN OVER REQUESTING LANES
+  // A lane's second request waits until the last word of its first is at the hub's input, so the
+  // responses to one lane never interleave.
   logic [3:0]      busy;
+  logic [3:0]      ending;             // last word of the owner's fetch is at the hub's input
   logic [3:0][1:0] serving;            // requesting lane of each owner's fetch
   logic [3:0][1:0] priority_lane;
   logic [3:0]      grant;
   logic [3:0][1:0] grant_lane;
   logic [3:0]      taken;              // requesting lane forwarded this cycle
 
+  assign ending = busy & bank_rsp_valid & bank_rsp_last;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      serving_any[lane] = 1'b0;
-      for (int owner = 0; owner < 4; owner++) begin
-        if (busy[owner] && serving[owner] == 2'(lane)) begin
-          serving_any[lane] = 1'b1;
-        end
-      end
+      serving_open[lane] = lane_busy[lane]
+                         && !(bank_rsp_valid[lane_owner[lane]] && bank_rsp_last[lane_owner[lane]]);
     end
   end
 
@@ -89,8 +93,9 @@ module ilu_hub (
       grant_lane[owner] = 2'd0;
       for (int step = 3; step >= 0; step--) begin
         if (candidate_valid[2'(priority_lane[owner] + 2'(step))]
+            && !serving_open[2'(priority_lane[owner] + 2'(step))]
             && candidate_row[2'(priority_lane[owner] + 2'(step))][1:0] == 2'(owner)) begin
-          grant[owner] = !busy[owner];
+          grant[owner] = !busy[owner] || ending[owner];
           grant_lane[owner] = 2'(priority_lane[owner] + 2'(step));
         end
       end
@@ -116,9 +121,20 @@ module ilu_hub (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 4'b0000;
+      lane_busy <= 4'b0000;
       priority_lane <= '0;
       bank_req_valid <= 4'b0000;
     end else begin
+      for (int owner = 0; owner < 4; owner++) begin
+        if (ending[owner]) begin
+          lane_busy[serving[owner]] <= 1'b0;
+        end
+      end
+      for (int owner = 0; owner < 4; owner++) begin
+        if (grant[owner]) begin
+          lane_busy[grant_lane[owner]] <= 1'b1;
+        end
+      end
       for (int owner = 0; owner < 4; owner++) begin
         bank_req_valid[owner] <= grant[owner];
         if (grant[owner]) begin
@@ -131,6 +147,7 @@ module ilu_hub (
     end
     for (int owner = 0; owner < 4; owner++) begin
       if (grant[owner]) begin
+        lane_owner[grant_lane[owner]] <= 2'(owner);
         serving[owner] <= grant_lane[owner];
         bank_req_row[owner*10 +: 10] <= candidate_row[grant_lane[owner]];
         bank_req_credit[owner*4 +: 4] <= candidate_credit[grant_lane[owner]];
@@ -153,7 +170,7 @@ module ilu_hub (
         end
       end
       for (int owner = 0; owner < 4; owner++) begin
-        bank_crd[owner] <= busy[owner] && fetch_crd[serving[owner]];
+        bank_crd[owner] <= busy[owner] && fetch_crd[serving[owner]] && !candidate_valid[serving[owner]];
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
