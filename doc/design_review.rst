@@ -32,7 +32,7 @@ First review
      - Pivot entries from a broadcast have nowhere to wait while the
        multiply-subtract is busy, and the bus cannot stall for one lane.
      - serious
-     - 8-word pivot buffer with credits on fetch responses, match FIFO
+     - 16-word pivot buffer with credits on fetch responses, match FIFO
        between merge and multiply-subtract, a broadcast that doesn't fit is
        dropped and fetched.
      - ``pivot_stress`` (127-entry pivot row broadcast to a busy lane, both
