@@ -174,7 +174,8 @@ pattern is unchanged.
    * - 11
      - restart: the first row after a core reset
    * - 15:12
-     - zero
+     - the row's own error code (Errors), 0 for a row that is marked only
+       because a pivot row that it uses is marked
 
 A block's rows are complete when as many rows as the block held (at most
 1,024) have left. The engine marks no block end in ``m_axis_tuser``, because

@@ -149,7 +149,9 @@ gives the header alone, with ``first`` and ``last``. The header holds:
      - row marked
    * - 59
      - row kept in its bank
-   * - 127:60
+   * - 63:60
+     - the row's own error code (0 when it is marked only through a pivot)
+   * - 127:64
      - zero
 
 The owner sends a word only against a credit. Each ``fetch_crd`` pulse from

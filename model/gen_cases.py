@@ -156,8 +156,8 @@ class Case:
             output_rows = [row for row in model["rows"] if row.code != m.ROWS]
             lines.append("%020x" % ((3 << 72) | (number << 56) | (len(output_rows) << 40) | model["updates"]))
             for row in output_rows:
-                header = ((1 << 72) | (number << 56) | (row.index << 40) | (int(row.marked) << 32)
-                          | len(row.output))
+                header = ((1 << 72) | (number << 56) | (row.index << 40) | (row.code << 33)
+                          | (int(row.marked) << 32) | len(row.output))
                 lines.append("%020x" % header)
                 for word in row.output:
                     lines.append("%020x" % ((2 << 72) | word))

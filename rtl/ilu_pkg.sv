@@ -30,6 +30,7 @@ package ilu_pkg;
   localparam int H_UPPER_LSB = 50;    // upper entries that follow, [57:50]
   localparam int H_MARK = 58;         // row marked
   localparam int H_KEPT = 59;         // row kept in its bank
+  localparam int H_CODE_LSB = 60;     // the row's own error code, [63:60]
 
   // ERROR CODES
   localparam logic [3:0] ERR_NONE = 4'd0;

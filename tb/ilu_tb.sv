@@ -520,8 +520,8 @@ module ilu_tb;
     if (user[11] != expect_restart)
       fail($sformatf("block %0d row %0d: restart flag %b, expected %b", block, row, user[11], expect_restart));
     expect_restart = 1'b0;
-    if (user[15:12] != 4'b0000)
-      fail($sformatf("block %0d row %0d: tuser bits 15:12 are %b", block, row, user[15:12]));
+    if (user[15:12] != out_mem[line][36:33])
+      fail($sformatf("block %0d row %0d: error code %0d, expected %0d", block, row, user[15:12], out_mem[line][36:33]));
 
     copy_received[output_copy]++;
     rows_count++;

@@ -37,7 +37,7 @@ module ilu_dispatch_output
 );
 
   localparam int DEPTH = 7;         // the output register holds the eighth beat
-  localparam int USER_W = 12;
+  localparam int USER_W = 16;
 
   // BROADCAST REGISTER
   logic         beat_valid_q;
@@ -108,6 +108,7 @@ module ilu_dispatch_output
   logic        restart_q;
   logic [9:0]  row_q;
   logic        mark_q;
+  logic [3:0]  code_q;
   logic        row_restart_q;
 
   always_ff @(posedge clk) begin
@@ -122,6 +123,7 @@ module ilu_dispatch_output
     if (header) begin
       row_q <= beat_data_q[H_ROW_LSB +: 10];
       mark_q <= beat_data_q[H_MARK];
+      code_q <= beat_data_q[H_CODE_LSB +: 4];
       row_restart_q <= restart_q;
     end
   end
@@ -181,7 +183,7 @@ module ilu_dispatch_output
       buffer_data_q[buffer_write_q] <= {beat_keep_q[1] ? beat_data_q[127:64] : 64'd0, beat_data_q[63:0]};
       buffer_keep_q[buffer_write_q] <= beat_keep_q;
       buffer_last_q[buffer_write_q] <= beat_last_q;
-      buffer_user_q[buffer_write_q] <= {row_restart_q, mark_q, row_q};
+      buffer_user_q[buffer_write_q] <= {code_q, row_restart_q, mark_q, row_q};
     end
   end
 
@@ -210,7 +212,7 @@ module ilu_dispatch_output
   end
 
   assign m_axis_tkeep = {{8{out_keep_q[1]}}, {8{out_keep_q[0]}}};
-  assign m_axis_tuser = {4'd0, out_user_q};
+  assign m_axis_tuser = out_user_q;
 
   // CREDITS AND STATUS
   // A header and an output beat can free two words in one cycle, and the second

@@ -57,11 +57,13 @@ module ilu_lane_finish (
   logic        factored;
   logic        kept;
   logic        marked;
+  logic [3:0]  own_code;           // the row's own error code, 0 when marked only through a pivot
   logic [31:0] recip;
 
   assign factored = row_code == ilu_pkg::ERR_NONE || row_code == ilu_pkg::ERR_STRIPE;
   assign kept = row_code == ilu_pkg::ERR_NONE;
   assign marked = row_code != ilu_pkg::ERR_NONE || row_marked || (factored && recip_bad);
+  assign own_code = row_code != ilu_pkg::ERR_NONE ? row_code : (factored && recip_bad ? ilu_pkg::ERR_DIAG : ilu_pkg::ERR_NONE);
   assign recip = kept ? recip_value : ilu_pkg::QNAN;
 
   // ENTRY READS IN OUTPUT ORDER
@@ -132,7 +134,7 @@ module ilu_lane_finish (
 
   always_ff @(posedge clk) begin
     if (header_push) begin
-      queue_data[queue_write] <= {68'd0, kept, marked, factored ? row_upper : 8'd0, row_entries, row_index, recip};
+      queue_data[queue_write] <= {64'd0, own_code, kept, marked, factored ? row_upper : 8'd0, row_entries, row_index, recip};
       queue_keep[queue_write] <= 2'b00;
       queue_first[queue_write] <= 1'b1;
       queue_last[queue_write] <= 1'b0;
