@@ -61,11 +61,11 @@ set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_data}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data}]
 
 # Scan ports carry nothing while scan_en is 0, and the shift constraints give them their 3 ns.
-# Here they are timed against the core clock with no outside delay, so that no port is left free
+# Here they are timed against the core clock with 100 ps outside, so that no port is left free
 # while the chain ends in the far lanes stay within one core period of the west pins.
-set_input_delay {*}$core -max 0 [get_ports scan_in]
+set_input_delay {*}$core -max 100 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 0 [get_ports scan_out]
+set_output_delay {*}$core -max 100 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # RESETS

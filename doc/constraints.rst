@@ -112,8 +112,8 @@ partitions' ports have 3.5 ns in shift.
    * - top
      - ``scan_in``, ``scan_out``
      - func
-     - 0, 0
-     - 0, 0
+     - 0, 100
+     - 0, 100
    * - top
      - every data port
      - shift
@@ -153,7 +153,7 @@ lanes' reset pins, and an assertion that arrives a cycle later changes
 nothing.
 
 The scan pins carry nothing in functional mode. There they are timed against
-the core clock with no outside delay, which keeps every port constrained and
+the core clock with 100 ps outside, which keeps every port constrained and
 still holds the chain ends in the far lanes to one core period from the west
 pins. Crossings between the ring and the core are bounded to
 one core period, and those between the ring and the reference domain to one

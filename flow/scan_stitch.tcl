@@ -159,4 +159,7 @@ foreach members $chains {
 close $report
 puts "Lockup latches: $lockups"
 
+# The new cells' supply pins join the grid by the stored rules
+global_connect
+
 save_stage 2_scan_stitch

@@ -49,4 +49,7 @@ foreach name [lsort $kept] {
   puts "  $name"
 }
 
+# The new cells' supply pins join the grid by the stored rules
+global_connect
+
 save_stage 1_scan_swap
