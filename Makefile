@@ -86,3 +86,5 @@ lock:
 
 .PRECIOUS: build/%/synth.sha256
 FORCE:
+
+-include ci.mk
