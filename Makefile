@@ -88,3 +88,4 @@ lock:
 FORCE:
 
 -include ci.mk
+include checks.mk

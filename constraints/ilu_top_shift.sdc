@@ -52,14 +52,14 @@ set_output_delay {*}$scan -min 0 $outputs
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through a synchronizer in each domain.
-# Bound them as in functional mode.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound them to one scan_clk period, the clock that every register runs on in shift.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers retime the release, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The partitions synchronize rst_n themselves. Bound it at their pins like the top's own synchronizers.
-set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_dispatch/rst_n}]
+set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_dispatch/rst_n}]
 
 # PLL LOCK
 # lock is asynchronous and reaches the ring's synchronizer. It has no arc in the PLL's views, so only
-# this bound times it.
-set_max_delay 1250 -ignore_clock_latency -from [get_pins u_pll/lock]
+# this bound, one scan_clk period, times it.
+set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock]

@@ -152,6 +152,11 @@ to one core period (1,250 ps). The resets are bounded to two core periods
 lanes' reset pins, and an assertion that arrives a cycle later changes
 nothing.
 
+In shift every register runs on the 10 ns scan clock, and the top bounds the
+resets and the lock to one period of it. Flat timing of the first routed
+levels showed the lock's path into the far lane at 1,586 ps, which a
+functional-mode bound would fail for no reason in shift.
+
 The scan pins carry nothing in functional mode. There they are timed against
 the core clock with 100 ps outside, which keeps every port constrained and
 still holds the chain ends in the far lanes to one core period from the west

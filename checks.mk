@@ -1,0 +1,108 @@
+CHECKS_DIR := build/checks
+include tools/sim_scan.mk
+
+.PHONY: scan-shift scan-shift-ilu_lane scan-shift-ilu_dispatch scan-shift-ilu_top flat-timing design-figures
+
+# SCAN SHIFT
+# Each level runs on the netlist of its newest stitched stage. The top takes
+# the partitions' netlists in place of their black boxes, so chains 0 to 13
+# are shifted through the partitions' own flops.
+SCAN_STAGES := 6_final 5_fill 5_route 4_global_route 3_repair 3_cts 2_place 2_scan_stitch
+SCAN_CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/models/cells_$(vt).v)
+SCAN_MACROS := $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
+SCAN_PARTS_ilu_lane := ilu_lane
+SCAN_PARTS_ilu_dispatch := ilu_dispatch
+SCAN_PARTS_ilu_top := ilu_top ilu_lane ilu_dispatch
+SCAN_MODELS_ilu_top := tb/models/core_pll_model.sv
+scan_dir = $(CHECKS_DIR)/scan/$*
+
+scan-shift: scan-shift-ilu_lane scan-shift-ilu_dispatch scan-shift-ilu_top
+
+$(SCAN_CELL_MODELS) &: scripts/scan_chains.py
+	python3 scripts/scan_chains.py models --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(CHECKS_DIR)/models
+
+# A final.v older than the stitch belongs to an earlier run, so the newest
+# stage written since the stitch is taken instead. SCAN_NETLIST_<level>
+# names another netlist, such as an ECO's.
+$(CHECKS_DIR)/scan/%/netlist.v: FORCE
+	@mkdir -p $(@D)
+	@if [ -n "$(SCAN_NETLIST_$*)" ]; then \
+	  test -f "$(SCAN_NETLIST_$*)" || { echo "FAIL: $(SCAN_NETLIST_$*) is missing"; exit 1; }; \
+	  cp $(SCAN_NETLIST_$*) $@; echo "$*: netlist $(SCAN_NETLIST_$*)"; exit 0; \
+	fi; \
+	stitch=build/$*/2_scan_stitch.odb; \
+	test -f $$stitch || { echo "FAIL: $$stitch is missing, so $* has no chains yet"; exit 1; }; \
+	if [ -f build/$*/final.v ] && [ ! build/$*/final.v -ot $$stitch ]; then \
+	  cp build/$*/final.v $@; echo "$*: netlist build/$*/final.v"; \
+	else \
+	  for stage in $(SCAN_STAGES); do \
+	    odb=build/$*/$$stage.odb; \
+	    if [ -f $$odb ] && [ ! $$odb -ot $$stitch ]; then break; fi; \
+	  done; \
+	  echo "$*: netlist written from $$odb"; \
+	  ODB=$$odb NETLIST=$@ $(SCAN_WRITE_NETLIST) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlist.log; exit 1; }; \
+	fi
+
+scan-shift-ilu_lane: $(CHECKS_DIR)/scan/ilu_lane/netlist.v
+scan-shift-ilu_dispatch: $(CHECKS_DIR)/scan/ilu_dispatch/netlist.v
+scan-shift-ilu_top: $(foreach part,$(SCAN_PARTS_ilu_top),$(CHECKS_DIR)/scan/$(part)/netlist.v)
+
+scan-shift-ilu_lane scan-shift-ilu_dispatch scan-shift-ilu_top: scan-shift-%: $(SCAN_CELL_MODELS) scripts/scan_chains.py FORCE
+	@rm -f $(scan_dir)/shift.dump $(scan_dir)/sim.log
+	python3 scripts/scan_chains.py trace --top $* --out $(scan_dir) \
+	  --netlist $(foreach part,$(SCAN_PARTS_$*),$(CHECKS_DIR)/scan/$(part)/netlist.v) \
+	  --stitch-report $(foreach part,$(SCAN_PARTS_$*),build/$(part)/scan_chains.txt)
+	@printf '%s\n' $(abspath $(SCAN_CELL_MODELS) $(SCAN_MACROS) $(SCAN_MODELS_$*) \
+	  $(foreach part,$(SCAN_PARTS_$*),$(CHECKS_DIR)/scan/$(part)/netlist.v)) scan_shift_tb.sv > $(scan_dir)/files.f
+	cd $(scan_dir) && $(SCAN_SIM) > sim.log 2>&1 || { tail -n 30 sim.log; exit 1; }
+	@grep -v warning $(scan_dir)/sim.log | tail -n 20
+	@grep -qx 'SCAN SHIFT PASS' $(scan_dir)/sim.log || { echo "FAIL: no pass line in $(scan_dir)/sim.log"; exit 1; }
+	python3 scripts/scan_chains.py analyze --chains $(scan_dir)/chains.json --dump $(scan_dir)/shift.dump
+
+# FLAT TIMING
+# Every level's netlist and parasitics as sign-off wrote them for its layout,
+# taken from its output folder (signoff run --out).
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_SIGNOFF_ilu_lane ?= build/signoff/ilu_lane
+FLAT_SIGNOFF_ilu_dispatch ?= build/signoff/ilu_dispatch
+FLAT_SIGNOFF_ilu_top ?= build/signoff/ilu_top
+FLAT_SKEW_LIMIT_PS := 62
+
+FLAT_FILES := layout/final.v parasitics/SS.spef parasitics/FF.spef
+
+# The inputs are linked into the run's own folder first, because a sign-off
+# run that starts meanwhile empties its folder.
+flat-timing:
+	@rm -rf $(FLAT_DIR)/inputs $(FLAT_DIR)/summary*.txt
+	@$(foreach level,ilu_lane ilu_dispatch ilu_top,$(foreach file,$(FLAT_FILES), \
+	  mkdir -p $(dir $(FLAT_DIR)/inputs/$(level)/$(file)); \
+	  if [ -f $(FLAT_SIGNOFF_$(level))/$(file) ]; then \
+	    ln -f $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_DIR)/inputs/$(level)/$(file) \
+	      || cp $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_DIR)/inputs/$(level)/$(file); \
+	  else echo "$(level): $(FLAT_SIGNOFF_$(level))/$(file) is missing"; fi;))
+	@status=0; for mode in func shift; do \
+	  echo "flat timing, $$mode mode"; \
+	  OUT=$(FLAT_DIR) MODE=$$mode THREADS=$(THREADS) SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	    FLAT_DIRS="$(foreach level,ilu_lane ilu_dispatch ilu_top,$(level) $(FLAT_DIR)/inputs/$(level))" \
+	    $(PNR) -exit -no_splash -threads $(THREADS) -log $(FLAT_DIR)/$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	  grep -qx 'FLAT TIMING PASS' $(FLAT_DIR)/$$mode.log || { status=1; grep 'FLAT TIMING FAIL\|^Error' $(FLAT_DIR)/$$mode.log; }; \
+	done; \
+	{ printf '%-4s %-6s %-6s %-6s %10s %12s  %s\n' '' mode corner check wns_ps tns_ps 'worst path'; \
+	  cat $(FLAT_DIR)/summary_func.txt $(FLAT_DIR)/summary_shift.txt 2>/dev/null; } > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# DESIGN FIGURES
+# Counts come from each level's final DEF, or its placement where it has not
+# been routed, and utilization from the first placement, where its target
+# applies. FIGURE_DEF_<level> names another DEF for the counts.
+FIGURE_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT_LEF)/$(macro).lef) \
+  views/core_pll.lef build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef
+figure_def = $(or $(FIGURE_DEF_$(1)),$(firstword $(wildcard build/$(1)/final.def) build/$(1)/2_place.def))
+
+design-figures:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/design_figures.py --lef $(FIGURE_LEFS) \
+	  $(foreach level,ilu_lane ilu_dispatch ilu_top,--level $(level) $(call figure_def,$(level)) build/$(level)/2_place.def) \
+	  | tee $(CHECKS_DIR)/design_figures.txt; exit $${PIPESTATUS[0]}

@@ -1,0 +1,165 @@
+Hobartin-ILU checks
+===================
+
+Three scripts of our own measure what the sign-off command leaves out: the
+scan chains in simulation, timing across the hierarchy, and the design figures
+that the requirements set. Each writes under ``build/checks``, prints what it
+measured and exits non-zero on a miss. A missing input, a trace that can't be
+followed or a run that ends early is a failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input
+   * - ``make scan-shift-<level>``
+     - ``scripts/scan_chains.py``
+     - netlist of the newest stitched stage
+   * - ``make flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - each level's netlist and SPEF from its sign-off run
+   * - ``make design-figures``
+     - ``scripts/design_figures.py``
+     - final DEF, or placed DEF where a level is not routed
+
+Scan shift
+----------
+
+The script first traces every chain in the netlist, from ``scan_in[c]``
+through buffers, inverters and lockup latches to each scan flop's ``SI`` and on
+from its ``QN``, until it reaches ``scan_out[c]``. A net that leads to no
+stage or to two stages fails the trace, and so does a scan flop that no chain
+passes. The trace gives each chain's length and its inversions, one for every
+flop (SDFH and SDFL have only ``QN``) plus any inverter that repair put on the
+way. At the top the partitions' netlists are read in place of their black
+boxes, so chains 0 to 13 are traced and shifted through the partitions' own
+flops.
+
+The simulation then runs the netlist with the kit's functional cell models
+and specify blocks off. The kit has RVT models only, so the LVT and SLVT cells
+are copies of them with the suffix changed. With ``scan_mode`` and ``scan_en``
+at 1 and the shift clock at 10 ns, every chain gets its own random pattern at
+once. Outputs are sampled just before each rising edge, and each chain must
+repeat its pattern at the traced length with the traced polarity, over 200
+bits beyond the longest chain. The dump is then searched for the length and
+polarity at which each output really repeats its input, so that a mismatch
+shows what was measured. After the shift the testbench leaves test mode and
+holds ``rst_n`` and ``ring_rst_n`` low for 100 ns. At the top it then waits
+500 ns for the PLL model to lock and counts the rising edges of
+``core_clk_north`` and ``core_clk_south`` over 200 ns, which must be 160 plus
+or minus one (800 MHz from the reset divider of 8).
+
+The netlist is ``final.v`` where it is newer than the stitch. Otherwise the
+netlist is written from the newest stage database since the stitch, because a
+``final.v`` older than the stitch belongs to an earlier run.
+``SCAN_NETLIST_<level>`` names another netlist, such as an ECO's.
+
+The chain plan comes from the floorplan notes (Scan chains) and the interface
+(Scan). We saw the check fail on two broken copies of the lane netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - report
+   * - ``SI`` of one flop taken from its neighbour's ``QN``
+     - ``FAIL: net _00722_ reaches 0 chain stages (none)``
+   * - ``SE`` of one flop tied low, which the trace can't see
+     - ``chain 1: 200 of 200 bits wrong at latency 2316, inverted 0``
+
+Flat timing
+-----------
+
+The script links the top with the partitions' netlists and reads the
+extracted parasitics of each level, the top's for its own nets and each
+partition's into every instance of it (``read_spef -path``). Netlists and SPEF
+come from each level's sign-off output folder (``layout/final.v``,
+``parasitics/SS.spef`` and ``FF.spef``), which ``FLAT_SIGNOFF_<level>`` names
+and which defaults to the folder that ``signoff run`` uses. ASAP7 has one set
+of extraction rules, so the SS (max RC) and FF (min RC) files are the same
+extraction, and only the cell views differ between corners. A driver without
+parasitics fails the run unless nothing loads it (unused adder carries and
+SRAM outputs), so that a SPEF read into the wrong instance can't pass.
+
+Each mode of the top is timed in a session of its own at both corners, from
+the top's functional or shift SDC read as after the clock tree, so that port
+budgets count from the registers' mean clock arrival. The modes run apart
+because a scene added for a second mode has no parasitics until they are read
+again for it. The SDC gives 5% derates on cells and nets. The SRAM views are
+typical only, and the partitions' own SDC gives them 10%, so the script gives
+them the same, since the top's SDC does not. Every setup and hold slack must
+be zero or more. ``build/checks/flat_timing`` holds a summary with WNS, TNS
+and the worst path for each mode, corner and check, and the five worst paths
+of each in a report of its own. The inputs are hard-linked into that folder
+first, because a sign-off run that starts meanwhile empties its own.
+
+The script also measures the forwarded clocks. The neighbours clock their side
+of each stream from ``core_clk_north`` (input stream) and ``core_clk_south``
+(output stream), while the 500 ps stream budgets count from the mean clock
+arrival at the registers behind the stream ports. Any offset between the two
+moves time from one side's budget to the other's. We hold each pin within 5%
+of the period (62 ps) of the mean arrival at its own stream's registers, the
+same window in which sign-off holds the port registers themselves around that
+mean. The registers are found as the ends of the timed paths from and to the
+stream ports, because a fanout walk stops at the partitions' pins.
+
+We saw it fail on two bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - report
+   * - dispatch folder without ``FF.spef``
+     - ``FLAT TIMING FAIL: missing .../dispatch_no_spef/parasitics/FF.spef``
+   * - dispatch SPEF in the lane folder
+     - ``STA-1644 ... net bcast_crd leaves u_lane0 by a port``, and the run
+       stops
+
+Design figures
+--------------
+
+The script reads the level's DEF with the LEF sizes of the kit, the SRAMs, the
+PLL and the partitions, and prints every figure as ``FIGURE name value``.
+Counts come from the final DEF, or from the placed one where a level is not
+routed yet (``FIGURE_DEF_<level>`` names another). Standard cells exclude
+taps, fillers and decaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - source
+   * - utilization of a partition at its first placement
+     - 52% within 3 points
+     - Requirements (Targets). The outline is sized from the synthesized
+       area, and the scan swap and port buffers add to it afterwards.
+   * - utilization of the top's own cells at its first placement
+     - at most 52% of the core that the partitions, the PLL and its halo
+       leave
+     - Requirements (Targets)
+   * - SLVT share of the standard cells, per level
+     - at most 25%
+     - Requirements (Targets)
+   * - SRAMs over the block
+     - exactly 22, with two 256x128, one 256x64 and two 128x64 per lane and
+       two 256x64 in dispatch
+     - Requirements (Function)
+   * - plain channel between two lanes side by side
+     - at most 12 um
+     - Requirements (Targets)
+
+The hub columns beside dispatch hold the top's logic and are printed without
+a limit. We saw the script fail on two altered copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - report
+   * - lane DEF with every RVT cell swapped for SLVT
+     - ``FAIL ilu_lane.slvt_share: 0.9386, at most 0.25``
+   * - top DEF with ``u_lane1`` moved 3 um east
+     - ``FAIL ilu_top.channel.u_lane0.u_lane1: 13.8000, at most 12.0 um``
