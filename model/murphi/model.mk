@@ -21,4 +21,11 @@ model: model-tools
 	$(MURPHI_CHECK) $(MURPHI_DIR)/scheduler.m scheduler_capture_early "pivot words merged out of order" CAPTURE_AFTER=false || status=1; \
 	$(MURPHI_CHECK) $(MURPHI_DIR)/scheduler.m scheduler_check_in_order pass EARLY_CHECK=false CAPTURE_AFTER=false || status=1; \
 	$(MURPHI_CHECK) $(MURPHI_DIR)/scheduler.m scheduler_watch_late "no pivot watches for a header that has passed" WATCH_DELAY=1 || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/crossbar.m crossbar pass || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/crossbar.m crossbar_older_owner "credit counted by another fetch" HUB_RULE=1 || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/crossbar.m crossbar_no_wait "two fetch words for one lane" HUB_RULE=2 || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/crossbar.m crossbar_early_second "deadlock" EARLY_SECOND=true || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/crossbar.m crossbar_capture_draining "pivot words merged out of order" CAPTURE_DRAINING=true || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/grant.m grant pass || status=1; \
+	$(MURPHI_CHECK) $(MURPHI_DIR)/grant.m grant_at_start "deadlock" REQUEST_AT_START=true || status=1; \
 	exit $$status

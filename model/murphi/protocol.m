@@ -138,7 +138,7 @@ type
 var
   s : sys_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function block_rows(b : block_t) : row_x;
 begin

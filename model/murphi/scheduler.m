@@ -95,7 +95,7 @@ type
 var
   s : sys_t;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure idle_beat(var b : beat_t);
 begin
