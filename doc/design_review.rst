@@ -168,3 +168,86 @@ Second reading
      - Ring-side request, payload and pending state of the PLL crossing are
        reset by ``rst_n`` only; a write in flight completes.
      - ``reset_ring``
+
+Throughput change
+-----------------
+
+We reviewed the change that lets a lane hold a second fetch, send its
+diagonal as soon as its last update is written and ask for the broadcast
+grant at that moment. Each case was worked through the specification's
+Partition protocols and Lane sections and through the RTL, and the model runs
+named below are described in Protocol model (Two outstanding fetches, Early
+broadcast request). We found no fault in the change as built. Cases T6 and T7
+rest on reading the RTL alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A ``fetch_crd`` pulse sent for the newer fetch reaches the older
+       fetch's owner and is counted there, so the newer fetch waits for a
+       word that its requester has already counted.
+     - serious
+     - The hub adds every pulse to a request that waits or is at its input,
+       and passes pulses only to the owner of the lane's newest fetch (as
+       built).
+     - ``crossbar``, ``crossbar_older_owner``
+   * - T2
+     - The newer request reaches its owner while the older fetch is stalled
+       at another owner, and both owners answer the lane in one cycle.
+     - serious
+     - The hub forwards the newer request only from the cycle in which the
+       older fetch's last word is in its input (as built).
+     - ``crossbar``, ``crossbar_no_wait``
+   * - T3
+     - The requester takes a fetch as covered once its header is in, moves
+       on, and the fetch stops one word short.
+     - serious
+     - The next request waits until every word after the header has a credit
+       (as built).
+     - ``crossbar``, ``crossbar_early_second``
+   * - T4
+     - The next pivot's broadcast is captured while the last words of the
+       older fetch are still arriving, and its header enters the pivot
+       buffer ahead of them.
+     - serious
+     - A broadcast is captured only while no fetch is arriving (as built).
+     - ``crossbar``, ``crossbar_capture_draining``
+   * - T5
+     - A lane is granted the bus before it has taken every pivot header of
+       its row, and waits for a broadcast that can only be sent once it
+       releases the bus.
+     - serious
+     - ``fin_req`` is raised only once the diagonal is sent, which follows
+       the last pivot header (as built).
+     - ``grant``, ``grant_at_start``
+   * - T6
+     - An update of the diagonal slot is written after the diagonal has gone
+       for its reciprocal.
+     - serious
+     - None needed. The diagonal goes only after every pivot header is
+       taken, the merge has passed the diagonal's slot and no update of the
+       slot is queued or in the multiply-subtract.
+     - no model; testbench case with the last pivot row ending at the
+       diagonal's column while the match queue is full
+   * - T7
+     - A row of the next block is scheduled ahead before ``row_clear`` and
+       checks pivots against the ended block's map.
+     - serious
+     - None needed. The scheduler takes up only rows whose ``row_block``
+       equals the lane's parity, which changes at the clear.
+     - no model; ``back_to_back`` with long rows at the end of the first
+       block
+   * - T8
+     - A lane granted early holds the bus while it waits for its reciprocal,
+       and a full output buffer stalls the lanes behind it.
+     - minor
+     - None needed. The wait ends when ``m_axis`` takes beats, and the cost
+       is bus time only.
+     - ``grant``

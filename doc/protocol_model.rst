@@ -1,14 +1,16 @@
 Protocol model
 ==============
 
-We checked the row lifecycle between the lanes, the hub and dispatch in two
-Murphi models before the RTL relies on it. Both are cycle models: every rule
-firing is one core cycle, every partition port has its output and input
-register, and the hub adds one stage, as the specification's Levels section
-states. Nondeterministic choices stand for what the protocol must tolerate
-(load gaps, broadcast credit stalls, reciprocal latency, merge stalls and the
-capture decision). The verifier is Rumur, and ``make model`` runs both models
-and every fault variant. It is not part of CI.
+We checked the row lifecycle between the lanes, the hub and dispatch in
+Murphi models before the RTL relies on it. The message, pipeline and crossbar
+models are cycle models: every rule firing is one core cycle, every partition
+port has its output and input register, and the hub adds one stage, as the
+specification's Levels section states. Nondeterministic choices stand for what
+the protocol must tolerate (load gaps, broadcast credit stalls, reciprocal
+latency, merge stalls and the capture decision). The grant model, added for
+the early broadcast request, is an event model. The verifier is Rumur, and
+``make model`` runs every model and every fault variant. It is not part of
+CI.
 
 The message model
 -----------------
@@ -77,6 +79,51 @@ Sizes: the pivot buffer holds 3 words, and each pivot row is a header and one
 or two data words, chosen at reset. Pivot 0 may have finished before the row
 was loaded, with a hint of 0 or 1.
 
+The crossbar model
+------------------
+
+``model/murphi/crossbar.m`` checks the second outstanding fetch. It is a
+cycle model of one requester (lane 0) with the scheduler's credit counters as
+the Lane section and the Fetch section give them, the hub's waiting request,
+its owner arbitration and its credit routing, and two owners with the bank
+port's credit counter. The owners broadcast their rows on a bus, write their
+banks as the beats leave, and hold a fetch of a row until its broadcast has
+ended. Lane 0 takes each pivot by a fetch or, for a pivot broadcast during the
+run, by a capture when the header passes and the rule allows it. A second
+requester (lane 1) with one fetch of its own can compete for the owners, but
+the run with it did not finish in 300 s, so ``make model`` leaves it out.
+
+Every fetch request and every ``fetch_crd`` pulse carries a reference tag,
+the fetch it belongs to, so that the model can tell where a credit ends up.
+
+Sizes:
+
+- three pivots, each a header and 0 to 2 words, which gives two outstanding
+  fetches with the older one still arriving
+- pivot 0 is finished at reset and owned by owner 0, and pivots 1 and 2 are
+  each finished at reset or broadcast during the run, by either owner, which
+  gives 432 start states
+- the requester grants at most 3 words (``LIMIT``) in place of 15
+- any owner may stall a data word in any cycle, for its own bank writes of a
+  long broadcast
+
+The grant model
+---------------
+
+``model/murphi/grant.m`` checks the early broadcast request for deadlock. It
+is an event model, not a cycle model: each rule is one step of one row
+(load, scheduling, a fetch, a capture, a header taken by the merge, the
+diagonal sent, the reciprocal back, the last update written, the end of
+factoring, a grant, a broadcast beat, a beat leaving ``m_axis``), and the
+steps interleave freely. Two lanes factor rows 0 to 3, row ``i`` on lane
+``i mod 2``, each with two working-row buffers. Row 1 uses row 0, and rows 2
+and 3 may each use the two rows before them, chosen at reset, which gives 16
+start states. The scheduler takes up a lane's next row once every pivot word of the
+current row has arrived, so the model also covers scheduling ahead. The
+granted lane keeps the bus until its reciprocal is back and every update is
+written, and every beat needs a free word of dispatch's output buffer
+(``OUTPUT`` words), which ``m_axis`` empties at any time.
+
 Properties
 ----------
 
@@ -97,6 +144,10 @@ Properties
        pivot buffer in pivot order, the buffer never overflows, no row starts
        before the block ahead of it has ended, and ``row_clear`` finds no row
        of the ended block in a lane
+   * - credits
+     - every ``fetch_crd`` pulse is added to, or counted by, the fetch it was
+       sent for, an owner sends a word only against a credit, and a lane gets
+       the words of its two fetches one fetch after the other (crossbar model)
    * - deadlock
      - no lane watches for a header that has already passed, and no state is
        left in which every choice keeps the state unchanged (the end state
@@ -195,8 +246,50 @@ other jobs, so they are only a guide.
      - no pivot watches for a header that has passed
      - 3,608
      - 0
+   * - ``crossbar``
+     - none
+     - pass
+     - no error
+     - 1,175,995
+     - 194
+   * - ``crossbar_older_owner``
+     - ``HUB_RULE = 1``
+     - fail
+     - credit counted by another fetch
+     - 537,047
+     - 74
+   * - ``crossbar_no_wait``
+     - ``HUB_RULE = 2``
+     - fail
+     - two fetch words for one lane
+     - 567,520
+     - 79
+   * - ``crossbar_early_second``
+     - ``EARLY_SECOND = true``
+     - fail
+     - deadlock
+     - 1,190,435
+     - 192
+   * - ``crossbar_capture_draining``
+     - ``CAPTURE_DRAINING = true``
+     - fail
+     - pivot words merged out of order
+     - 366,160
+     - 48
+   * - ``grant``
+     - none
+     - pass
+     - no error
+     - 1,248,056
+     - 26
+   * - ``grant_at_start``
+     - ``REQUEST_AT_START = true``
+     - fail
+     - deadlock
+     - 326,052
+     - 6
 
-The whole target took 11 minutes. A failing variant passes ``make model``
+The whole target took 24 minutes. A failing variant passes ``make model``
 only when the verifier stops with the expected message. A variant constant
 that the model does not contain, a translation or compile error, a missing
 state count or a run past 300 s fails the target.
@@ -278,6 +371,57 @@ exactly, and a watch that starts one cycle late hangs the lane
 cycle of a 0 answer, which must win over the answer. Both points are
 requirements on the RTL, and the protocol itself is sound here.
 
+Two outstanding fetches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar model passes with the hub and requester as built. Each of the
+rules that the Fetch section gives for a second fetch is needed, and a
+run without it fails:
+
+- ``crossbar_older_owner`` routes pulses as the hub did before the change,
+  to whichever owner serves the lane. Pivot 0 (one word) is covered, and
+  pivot 1, kept by the same owner, is requested while that owner stalls the
+  last word of pivot 0. The next pulse, sent for pivot 1, reaches owner 0
+  while it still serves pivot 0 and is counted by the older fetch (15
+  cycles). Pivot 1 then lacks that credit for good.
+- ``crossbar_no_wait`` lets the hub forward the newer request while the
+  older fetch is still at its owner. With pivot 0 at owner 0 stalled and
+  pivot 1 at owner 1, both owners answer lane 0 in the same cycle (15
+  cycles).
+- ``crossbar_early_second`` takes the older fetch as covered as soon as its
+  header is in. The scheduler moves on, sends no further pulse for it, and
+  the fetch stops one word short, so the row never ends (22 cycles, with
+  pivot 2 of two words on an initial credit of two).
+- ``crossbar_capture_draining`` drops the capture rule's condition that no
+  fetch is arriving. The header of pivot 1 is captured while the last word
+  of pivot 0 is still on its way, and the merge takes it ahead of that word
+  (12 cycles).
+
+Note that the hub adds a pulse to a request that waits, or is at its input,
+in the same cycle in which it forwards that request. The owner drops a pulse
+that arrives with a request, so a pulse for the newer fetch must never reach
+the owner in that cycle. The hub as built never sends one, and the passing run
+shows that no credit is lost there.
+
+Early broadcast request
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant model passes with ``fin_req`` raised when the diagonal is sent. A
+granted lane then waits only for its reciprocal and for pivot words whose
+header it has taken, and those come from the crossbar or from a broadcast
+that was granted earlier. The run ``grant_at_start`` raises ``fin_req`` when
+the row starts factoring and deadlocks: lane 1 starts row 1 and is granted,
+while row 1 needs the broadcast of row 0, which lane 0 can never send (21
+steps).
+
+We did not find a case in which the early diagonal misses an update of the
+diagonal slot. The merge sends the diagonal only once it has taken every
+pivot header and its pointer has passed the diagonal's slot, or the last
+pivot has ended, and once no update of the slot is queued or in the
+multiply-subtract. No model holds the merge, so this rests on reading the RTL.
+A testbench case should end the last pivot row exactly at the diagonal's
+column with the match queue full.
+
 Faults from the design review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -329,6 +473,13 @@ Decisions
 - The requester sends a fetch with all its free words as initial credit, sends
   one ``fetch_crd`` a cycle while it has free words, and releases its unused
   credits when ``fetch_rsp_last`` arrives.
+- In the crossbar model the owner sends its header in the cycle after the
+  request reaches it, and one word a cycle after that while it has credits.
+  The SRAM read latency is left out.
+- In the grant model a capture may start at any time while the pivot's
+  broadcast runs, not only in the cycle of its header, and the diagonal may
+  be sent as soon as every header is taken. Both allow more than the RTL
+  does.
 
 Left out
 --------
@@ -349,3 +500,10 @@ Left out
 - Credit return through ``row_done`` has one register instead of two.
 - Four lanes, rows of more than two data words and blocks of more than three
   rows. The faults above need no more than these sizes.
+- In the crossbar model, a competing requester. Its run (one fetch of
+  lane 1, pivot rows of at most one word) was stopped at 300 s, so owner
+  contention is only the free stall of each owner.
+- In the grant model, the pivot-buffer size, credits and the check path.
+  A fetch takes one step once the pivot's broadcast has ended.
+- The block clear with scheduling ahead. The scheduler takes up only rows of
+  the lane's own parity, and no model has both.
