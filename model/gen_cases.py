@@ -30,6 +30,7 @@ OP_READ = 3
 OP_WRITE = 4
 OP_RESET = 5
 OP_COUNTERS = 6
+OP_RATE = 7
 OP_END = 15
 
 RESET_CORE = 1
@@ -104,6 +105,9 @@ class Case:
         # the bench compares ROWS and DROPPED with its own counts
         self.items.append((OP_COUNTERS,))
 
+    def rate(self, beats, refused):
+        self.items.append((OP_RATE, beats, refused))
+
     # CHECKS AFTER A DRAIN
 
     def check_status(self, clear=True):
@@ -136,6 +140,9 @@ class Case:
                 data, keep, last = beat.data, beat.keep, int(beat.last)
             elif op in (OP_IDLE, OP_DRAIN):
                 argument = item[1]
+            elif op == OP_RATE:
+                argument = item[1]
+                data = item[2]
             elif op == OP_RESET:
                 argument = item[1]
                 data = item[2] if len(item) > 2 else 0
@@ -251,6 +258,33 @@ def stripe_entries(pattern):
 def garbage_filler(seed):
     rng = random.Random(seed)
     return lambda number: rng.getrandbits(64)
+
+
+def end_on_empty_beat(beats, rng):
+    """Move tlast from the last beat to an extra beat with tkeep all zero."""
+    beats[-1].last = False
+    beats.append(m.Beat(rng.getrandbits(128), 0x0000, True))
+    return beats
+
+
+def cut_block(rows, rng):
+    """The last row stays open, and tlast comes on an empty beat after it."""
+    beats = m.block_beats(rows[:-1])
+    beats[-1].last = False
+    cut = [word & ~(1 << 48) for word in rows[-1]]
+    beats += m.row_beats(cut)
+    return end_on_empty_beat(beats, rng)
+
+
+def linked_rows(size, rng, long_last=False):
+    """Random rows where every row after the first uses the row before it."""
+    pattern = random_symmetric(size, 0.3, rng)
+    for index in range(1, size):
+        pattern[index] = sorted(set(pattern[index]) | {index - 1})
+        pattern[index - 1] = sorted(set(pattern[index - 1]) | {index})
+    if long_last:
+        pattern[-1] = sorted(set(pattern[-1]) | set(range(size, size + 7)))
+    return rows_from(pattern, dominant_values(pattern, rng))
 
 
 # CASES
@@ -533,6 +567,21 @@ def range_cases(folder):
     case.block(rows_from(small, dominant_values(small, random.Random(22))))
     case.drain()
     case.check_status()
+
+    # stripe counts restart at an empty beat with tlast, then every stripe fills to exactly
+    # 1,024 entries and the next row of each lane overflows
+    rng = random.Random(23)
+    small = stencil_9(3, 3)
+    beats = m.block_beats(rows_from(small, dominant_values(small, rng)))
+    case.block(None, beats=end_on_empty_beat(beats, rng))
+    pattern = [list(range(index, index + 128)) for index in range(32)]
+    pattern += [[index] for index in range(32, 36)]
+    model = case.block(rows_from(pattern, dominant_values(pattern, rng)))
+    stripe = [row for kind, row, code in model["failures"] if code == m.STRIPE]
+    if stripe != [32, 33, 34, 35]:
+        raise SystemExit("full stripes flag rows %s, not 32 to 35" % stripe)
+    case.drain()
+    case.check_status()
     case.check_updates()
     case.write_files(folder)
 
@@ -558,8 +607,62 @@ def back_to_back(folder):
         case.block(rows_from(single, dominant_values(single, rng)))
     case.drain()
     case.check_status()
+
+    block_ends(case, rng)
     case.check_updates()
     case.write_files(folder)
+
+
+def queue_burst(case, rng):
+    """Every row after row 3 uses row 0, whose fetches from bank 0 go one at a time."""
+    size = 180
+    pattern = [[0] + list(range(4, 68)), [1], [2], [3]]
+    pattern += [[0, index] for index in range(4, size)]
+    rows = rows_from(pattern, dominant_values(pattern, rng))
+
+    # While the queue has room, the input takes one queue word a cycle (each entry and each
+    # row's trailer), so a beat of two entries is refused for one cycle. The first rows are
+    # checked up to 480 words, counting none that the lanes take, and 16 cycles are allowed
+    # for the pipeline.
+    words = 0
+    beats = 0
+    for entries in rows:
+        if words + len(entries) + 1 > 480:
+            break
+        words += len(entries) + 1
+        beats += len(m.row_beats(entries))
+    case.rate(beats, words - beats + 16)
+    case.block(rows)
+
+
+def block_ends(case, rng):
+    # tlast on an empty beat right behind the burst, while the queue is full
+    queue_burst(case, rng)
+    case.block(None, beats=end_on_empty_beat(m.block_beats(linked_rows(7, rng)), rng))
+    case.block(None, beats=cut_block(linked_rows(9, rng, long_last=True), rng))
+    case.block(None, beats=end_on_empty_beat(m.block_beats(linked_rows(6, rng)), rng))
+    case.block(linked_rows(12, rng))
+    case.drain()
+    case.check_status()
+
+    # the same from an empty queue
+    case.block(None, beats=end_on_empty_beat(m.block_beats(linked_rows(5, rng)), rng))
+    case.block(linked_rows(8, rng))
+    case.drain()
+    case.block(None, beats=cut_block(linked_rows(4, rng, long_last=True), rng))
+    case.block(linked_rows(8, rng))
+    case.drain()
+    case.check_status()
+
+    # every row of a full block leaves before the empty beat with tlast comes
+    pattern = [[index] for index in range(1024)]
+    rows = rows_from(pattern, dominant_values(pattern, rng))
+    beats = end_on_empty_beat(m.block_beats(rows), rng)
+    case.block(None, beats=beats, tail=(len(beats) - 1, (OP_DRAIN, 1024)))
+    case.block(None, beats=end_on_empty_beat(m.block_beats(linked_rows(5, rng)), rng))
+    case.block(linked_rows(10, rng))
+    case.drain()
+    case.check_status()
 
 
 def sweep_block(gap, spacing):

@@ -10,6 +10,7 @@ module ilu_tb;
   localparam int OP_WRITE = 4;
   localparam int OP_RESET = 5;
   localparam int OP_COUNTERS = 6;
+  localparam int OP_RATE = 7;
   localparam int OP_END = 15;
 
   localparam int RESET_CORE = 1;
@@ -150,6 +151,11 @@ module ilu_tb;
   bit rewind_request = 1'b0;
   bit core_synced = 1'b0;
   int last_reset_line = -1;
+
+  // INPUT RATE OVER A BURST
+  int rate_beats = 0;       // beats of the burst still to be taken
+  int rate_limit = 0;
+  int rate_refused = 0;
 
   // COUNTS SINCE THE COUNTERS WERE CLEARED
   int rows_count = 0;
@@ -296,10 +302,29 @@ module ilu_tb;
         sent = 1'b1;
         progress++;
         accept_beat(word[144]);
+        count_rate(1'b1);
+      end else begin
+        count_rate(1'b0);
       end
       @(negedge core_clk_north);
     end
     s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic count_rate(bit taken);
+    if (rate_beats == 0)
+      return;
+    if (!taken) begin
+      rate_refused++;
+      return;
+    end
+    rate_beats--;
+    if (rate_beats > 0)
+      return;
+    if (rate_refused > rate_limit)
+      fail($sformatf("input burst refused for %0d cycles, limit %0d", rate_refused, rate_limit));
+    else
+      $display("bench: input burst refused for %0d cycles, limit %0d", rate_refused, rate_limit);
   endtask
 
   task automatic accept_beat(bit last);
@@ -341,7 +366,7 @@ module ilu_tb;
       end
       word = in_mem[line];
       op = int'(word[159:152]);
-      if (op != OP_BEAT && op != OP_IDLE)
+      if (op != OP_BEAT && op != OP_IDLE && op != OP_RATE)
         core_synced = 1'b0;
       case (op)
         OP_BEAT: begin
@@ -379,6 +404,11 @@ module ilu_tb;
             last_reset_line = line;
             start_reset(int'(word[191:160]), int'(word[31:0]));
           end
+        end
+        OP_RATE: begin
+          rate_beats = int'(word[191:160]);
+          rate_limit = int'(word[31:0]);
+          rate_refused = 0;
         end
         OP_COUNTERS: begin
           wait_resets();
@@ -1029,6 +1059,8 @@ module ilu_tb;
       fail("rows still outstanding at the end of the run");
     if (packet_data.size() != 0)
       fail($sformatf("%0d beats of an unfinished row at the end of the run", packet_data.size()));
+    if (rate_beats != 0)
+      fail($sformatf("input burst unfinished, %0d beats left", rate_beats));
     finished = 1'b1;
     $display("bench: longest ring answer %0d cycles for ring registers, %0d for the others",
              worst_ring_latency, worst_other_latency);
