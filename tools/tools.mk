@@ -3,6 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 THREADS ?= 4
 
 # SYNTHESIS
