@@ -377,5 +377,247 @@ die 0.216 um narrower, then the stack moved to the south edge). Differences
 of this size between single placements are noise, which also bounds what the
 corridor comparison above can show.
 
-Not done yet: clock tree, routing, congestion and IR drop analysis, and a
-check of the via stacks against the sign-off deck.
+Not done yet: IR drop analysis and a check of the via stacks against the
+sign-off deck.
+
+Clock tree, routing and views
+-----------------------------
+
+Each level goes on from its placement through the stages below, each of
+which saves a database (``build/<level>/<stage>.odb`` with its DEF). Make
+redoes a stage only when the content of its inputs changes, and a stage
+whose database comes out the same stops the chain there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``3_cts``
+     - ``cts.tcl``
+     - clock tree, SRAM clock pins hung on it, port budgets from the tree
+   * - ``3_repair``
+     - ``repair.tcl``
+     - slew and load limits, setup and hold at SS and FF
+   * - ``4_global_route``
+     - ``global_route.tcl``
+     - global route, then repair on its wires and an incremental reroute
+   * - ``5_route``
+     - ``detail_route.tcl``
+     - detailed route
+   * - ``5_fill``
+     - ``fill.tcl``
+     - filler and decap cells in every free site, taps kept
+   * - ``6_final``
+     - ``final.tcl``
+     - ``final.def`` and ``final.v``, then timing on extracted wires
+
+``final.gds`` is streamed from ``final.def`` by ``flow/gds.py`` in KLayout,
+with the platform's layer map and every standard cell kept as an instance of
+its own layout. The SRAMs, register files and the PLL have no layout and stay
+empty cells. At the top, each partition's cell is filled from its own
+``final.gds``. The settings of these stages are in
+``flow/<level>/routing.tcl``, and ``flow/eco.tcl`` takes a routed level
+through a round of repairs and back to ``final.def``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12f, no inverters)
+with a skew limit of 25 ps and a slew aim of 45 ps at SS, so that the clock
+pins stay under the 60 ps limit at TT. Its wires are estimated on M5, whose
+resistance is about a third of the platform's default clock figure.
+
+The tree builder would put the SRAMs and register files on a macro tree of
+their own, clocked well ahead of the flops. We therefore take their clock
+pins off the clock net before the tree is built and connect each to the
+nearest leaf net of the register tree afterwards, a leaf that reaches the
+old clock net through buffers alone.
+
+At the top, the tree builder moved the ring's clock mux about 300 um east,
+into the middle of the ring's registers, and its ``scan_clk`` and select
+inputs, which come from the west end, then broke the 320 ps slew limit.
+Both clock muxes are therefore held where placement put them, beside their
+inputs, while the tree is built.
+
+Port buffering in placement runs before the scan chains are stitched, and it
+skips inputs under case analysis. Before the tree is built, every input that
+is not a clock and still reaches a cell other than a buffer straight from its
+pin therefore gets a BUFx4 port buffer (``scan_in``, ``scan_en`` and
+``scan_mode``, and ``scan_clk`` at the top). Without it, sign-off failed the
+lane's ``scan_in[2]`` on port buffering and on hold by 17 ps.
+
+Once the tree stands, the SDC is read again with ``::clock_tree_built`` set,
+so that the port budgets count from the registers' mean clock arrival. From
+here on every stage times two modes at SS and FF: the functional SDC, with
+``scan_en`` left free of its case analysis, and the shift SDC. The first
+top-level route was repaired in the functional mode alone. Sign-off then
+found hold and removal misses in shift of up to 100 ps on paths from the ring
+into the core domain, which share one clock there, and setup misses of up to
+694 ps on the paths from ``ring_rst_n``, which the shift SDC bounds to one
+core period. During repair the SRAM clock pins get
+23 ps of hold uncertainty instead of 8 ps, because their views are typical
+only.
+
+Routing
+~~~~~~~
+
+Partitions route on M2 to M5 and the top on M2 to M7. Global routing reserves
+30% of M2 and 25% of M3 to M5 (20% of M6 and M7 at the top). Slew and load
+limits, setup and hold are repaired again on the global routes, before the
+changed nets are rerouted. The margins are 15 ps for setup and 10 ps for
+hold, and in the lane 15 ps for hold and 20% on the slew and load limits.
+
+The fakeram and fakeregfile pins are on M4 and lie on a 0.048 um grid from
+the macro's origin, which is the M4 track pitch. The first detailed route
+found no access to 276 SRAM pins in dispatch and 1,057 in the lane, because
+the macros stood on the 0.27 um row grid. Every macro, the PLL and the
+partitions at the top are now placed at a y on the 0.048 um M4 pitch.
+
+In the lane, the directory SRAM and the register files were stacked without
+a gap. One M4 wire to the lowest pin of register file 0 then broke the
+spacing to the directory's obstruction, and the router could not clear it.
+The stack now leaves 0.096 um between macros.
+
+Views
+~~~~~
+
+Each partition's ``<p>.lef`` and ``<p>_ss.lib``, ``<p>_tt.lib`` and
+``<p>_ff.lib`` come from ``6_final`` on extracted wires, and each Liberty
+file from a session with that corner alone, because a session with several
+corners gives every view the slow corner's clock to output. The SDC is read with
+``SDC_NO_DRIVERS`` set, so no arc carries the input driver. The LEF keeps the
+signal pins on the edges and the M5 straps as supply pins, and blocks M1 to
+M5 over the rest of the die. The top reads the views at SS and FF, and its
+tree builder takes the partitions' clock tree delays from them. ``VIEW_STAGE = 2_place`` writes views from
+placement, so that the top can start before the partitions are routed.
+
+Results
+~~~~~~~
+
+The figures below are the flow's own, from the netlists that were current
+when this section was written. Setup is the worst slack at SS and hold at
+FF, over both modes. Up to ``4_global_route`` the wires are estimated, and
+``6_final`` is timed on extracted wires. The top is timed on the
+partitions' views, so paths inside the partitions are not in its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - ``ilu_lane``
+     - ``3_cts``
+     - -94
+     - -921
+     - -41
+   * - ``ilu_lane``
+     - ``3_repair``
+     - +12
+     - 0
+     - +15
+   * - ``ilu_lane``
+     - ``4_global_route``, before repair
+     - -70
+     - -689
+     - -16
+   * - ``ilu_lane``
+     - ``4_global_route``
+     - -109
+     - -659
+     - +15
+   * - ``ilu_lane``
+     - ``6_final``
+     - -83
+     - -317
+     - +11
+   * - ``ilu_dispatch``
+     - ``3_cts``
+     - +7
+     - 0
+     - -49
+   * - ``ilu_dispatch``
+     - ``4_global_route``
+     - +37
+     - 0
+     - +10
+   * - ``ilu_dispatch``
+     - ``6_final``
+     - +35
+     - 0
+     - +12
+   * - ``ilu_top``
+     - ``3_cts``
+     - -75
+     - -1,764
+     - -266
+   * - ``ilu_top``
+     - ``4_global_route``, before repair
+     - -17
+     - -77
+     - -110
+   * - ``ilu_top``
+     - ``4_global_route``
+     - +16
+     - 0
+     - +12
+   * - ``ilu_top``
+     - ``6_final``
+     - +23
+     - 0
+     - +10
+
+No level overflows in global routing. The edges that run over the reserved
+capacity all still have free tracks (1,385 in the lane, 4 in dispatch and
+755 at the top), and the detailed route of every level ends with no
+violation. Cell area after routing is 9,601 um2 in the lane (55%), 4,743 um2
+in dispatch (56%) and 83,572 um2 at the top with the partitions (84%).
+
+The lane missed setup by 83 ps on extracted wires in that run. Its worst
+paths run from ``u_mulsub.m2_kind`` into the multiplier's first stage
+(``u_mulsub.u_mul.s1_low`` and ``s1_high``), and 1,026 ps of the worst one is
+logic, a chain of full adders, against 102 ps of buffers and 67 ps of wire.
+Eight pins also broke the 320 ps slew limit (up to 386 ps), on nets of about
+40 fF that run from the logic round the bank SRAMs to the register files'
+pins. A round of ``flow/eco.tcl`` on that layout mended the slew and raised
+hold to +17 ps, but left setup at -83 ps, so it is not part of the build.
+
+Two later runs of the lane, on the same netlist, changed only the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - pins over the slew limit
+   * - as above
+     - -83
+     - -317
+     - +11
+     - 8
+   * - port buffers on ``scan_in``, ``scan_en`` and ``scan_mode``
+     - +31
+     - 0
+     - +13
+     - 7
+   * - and a 20% slew and load margin in the repair at global route
+     - -30
+     - -60
+     - +13
+     - 0
+
+Neither change touches the multiplier's paths, and the placement is the same
+in all three, so the swing of setup comes from the repairs and the router
+reacting to small changes elsewhere. The multiplier's first stage has too
+little slack for layout to hold it steadily.
+
+In the lane, setup on the extracted wires came out 7 to 185 ps better than
+at the global route of the same run, in the six runs where we noted both.
+We judged the lane at the detailed route for that reason. The hold margin of its repairs is 15 ps,
+because at 10 ps it came out at +5 to +7 ps once extracted.

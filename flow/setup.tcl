@@ -16,24 +16,92 @@ foreach lef $::env(EXTRA_LEFS) {
   read_lef $lef
 }
 
-# LIBERTY AT THE SLOW CORNER
-foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
-    read_liberty $lib
+# LIBERTY
+# Placement reads the slow corner alone. Later stages may name several corners,
+# and the macro views, which are typical only, stand in each of them. The
+# partitions' and the PLL's views are named by their slow file.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
+set several [expr {[llength $corners] > 1}]
+if {$several} {
+  define_corners {*}$corners
+}
+set corner_files {}
+foreach corner $corners {
+  set kit [string toupper $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_$date.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  foreach lib $::env(EXTRA_LIBS) {
+    lappend files [regsub {_ss\.lib$} $lib _$corner.lib]
+  }
+  foreach file $files {
+    read_liberty {*}[expr {$several ? [list -corner $corner] : {}}] $file
+  }
+  dict set corner_files $corner $files
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
-foreach lib $::env(EXTRA_LIBS) {
-  read_liberty $lib
+
+# From the tree on, scan_en is left free, so that the shift paths get hold
+# repair in the same session as the functional ones.
+proc free_scan_enable {} {
+  set port [get_ports -quiet scan_en]
+  if {[llength $port] > 0} {
+    unset_case_analysis $port
+  }
+}
+
+# Once the tree stands, the SDC is read with ::clock_tree_built set, so that
+# the port budgets count from the registers' mean clock arrival. Where
+# SHIFT_SDC is given, the shift constraints are timed as a second mode beside
+# the functional one, at the same corners, so that repairs see both.
+set scenes $corners
+proc read_constraints {} {
+  global corners corner_files scenes
+  if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    read_sdc $::env(SDC)
+    return
+  }
+  if {![info exists ::env(SHIFT_SDC)] || $::env(SHIFT_SDC) eq ""} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+    return
+  }
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+
+  # The shift scenes must exist before their SDC is read, or its port
+  # budgets find no clock arrival to count from.
+  set_mode shift
+  set scenes $corners
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $corner_files $corner]
+    lappend scenes shift_$corner
+  }
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc load_stage {name} {
   global build
   read_db $build/$name.odb
-  read_sdc $::env(SDC)
+  read_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
 
@@ -59,4 +127,53 @@ proc um {dbu} {
 
 proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+# STEPS THAT DIFFER BETWEEN TOOLS
+# These plain versions stand unless LAYOUT_HOOKS names a file that replaces them.
+proc build_clock_tree {buffers root_buffer max_skew max_slew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer
+}
+
+proc extract_for_timing {rules corners} {
+  global build
+  extract_parasitics -ext_model_file $rules
+  write_spef $build/extracted.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/extracted.spef
+  }
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc report_stage {} {
+  global scenes
+  foreach scene $scenes {
+    puts "Scene $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_design_area
+}
+
+# The SRAM and register file views are typical only, so their clock pins get
+# more hold uncertainty than the flops while the flow repairs hold.
+proc add_sram_hold_margin {uncertainty} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fake* [[$inst getMaster] getName]]} {
+      foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name =~ *clk"] {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
 }

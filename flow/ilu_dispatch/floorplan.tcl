@@ -16,7 +16,8 @@ lassign [insts_of fakeram_256x64] even odd
 set width [um [[$even getMaster] getWidth]]
 set height [um [[$even getMaster] getHeight]]
 set x [snap [expr {$die_width / 2 - $width}] 0.054]
-set y [snap [expr {$die_height - $core_margin - $queue_offset - $height}] 0.27]
+# The SRAM pins meet the M4 tracks only where y is a multiple of their 0.048 um pitch.
+set y [snap [expr {$die_height - $core_margin - $queue_offset - $height}] 0.048]
 place_macro -macro_name [$even getName] -location [list $x $y] -orientation R0 -exact
 place_macro -macro_name [$odd getName] -location [list [expr {$x + $width}] $y] -orientation MY -exact
 $even setPlacementStatus FIRM

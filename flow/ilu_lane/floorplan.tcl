@@ -20,11 +20,17 @@ set column [list $regfile1 {*}[insts_of fakeram_256x64] $regfile0]
 # The column stands on the core's south edge. Row slivers of a few microns
 # beside it are dropped by the row cutting, and the M5 straps over the column
 # then meet no rail, so the free rows are all kept above it.
+#
+# The SRAM pins meet the M4 tracks only where the macro's y is a multiple of
+# the 0.048 um M4 pitch. Two pitches are left between stacked macros, because
+# the lowest pin of the upper one had no clean access beside the lower one's
+# obstruction when they abutted.
 set x $core_margin
-set y $core_margin
+set y [snap $core_margin 0.048]
+set stack_gap 0.096
 foreach inst $column {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-  set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + $stack_gap}]
 }
 
 set column_width [um [[$regfile0 getMaster] getWidth]]
@@ -34,7 +40,7 @@ foreach inst $column {
 set x [snap [expr {$core_margin + $column_width + $pin_channel}] 0.054]
 lassign [insts_of fakeram_256x128] bank0 bank1
 set bank_height [um [[$bank0 getMaster] getHeight]]
-set y [snap [expr {$core_margin + ($core_height - $bank_height) / 2}] 0.27]
+set y [snap [expr {$core_margin + ($core_height - $bank_height) / 2}] 0.048]
 place_macro -macro_name [$bank0 getName] -location [list $x $y] -orientation R0 -exact
 set x [expr {$x + [um [[$bank0 getMaster] getWidth]]}]
 place_macro -macro_name [$bank1 getName] -location [list $x $y] -orientation MY -exact

@@ -33,9 +33,10 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, hub columns %.3f um" \
 
 # PLL
 # Against the west edge, halfway up, with its pins east. Its halo is kept
-# free of rows, cells and other metal.
+# free of rows, cells and other metal. Its pins, like the SRAMs', meet the M4
+# tracks only at a y on the 0.048 um pitch.
 set pll_x $core_margin
-set pll_y [snap [expr {$core_margin + ($core_height - $pll_height) / 2}] 0.27]
+set pll_y [snap [expr {$core_margin + ($core_height - $pll_height) / 2}] 0.048]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM
 set keepout [list [expr {$pll_x - $core_margin}] [expr {$pll_y - $pll_halo}] \
@@ -63,7 +64,9 @@ foreach row [$block getRows] {
 
 # PARTITIONS, WEST TO EAST
 # Lanes 2 and 3 are mirrored so that every port edge faces the hub.
-set y [expr {$core_margin + $strip}]
+# The partitions' M4 pins meet the top's M4 tracks only where y is a
+# multiple of the 0.048 um M4 pitch.
+set y [snap [expr {$core_margin + $strip}] 0.048]
 set x [expr {$core_margin + $pll_width + $pll_halo + $west_logic}]
 set x [snap $x 0.432]
 foreach inst [list [lindex $lanes 0] [lindex $lanes 1] hub $dispatch hub [lindex $lanes 2] [lindex $lanes 3]] \

@@ -1,0 +1,22 @@
+# CLOCK TREE
+# The partitions' views carry their own insertion delay, which the tree
+# builder balances the top's registers against.
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25         ;# ps
+set clock_max_slew 45         ;# ps at SS
+
+# The tree builder moved the ring's clock mux 300 um east, into the middle of
+# the ring's registers. Its scan_clk and select inputs, which come from the
+# west end, then broke the slew limit.
+set held_clock_cells {u_ring_clock_mux.u_clock_ao u_ref_clock_mux.u_clock_ao}
+
+# REPAIR
+set setup_margin 15           ;# ps
+set hold_margin 10
+set sram_hold_uncertainty 23  ;# no SRAMs at the top, kept for the common stages
+
+# GLOBAL ROUTE
+set route_slew_margin 0       ;# percent
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
