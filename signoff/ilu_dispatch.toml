@@ -68,6 +68,8 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "core_pll"
+lef = "views/core_pll.lef"
+lib = { slow = "views/core_pll_ss.lib", typical = "views/core_pll_tt.lib", fast = "views/core_pll_ff.lib" }
 model = ["tb/models/core_pll_model.sv"]
 
 # SCAN
