@@ -83,7 +83,10 @@ module ilu_lane_mulsub (
                      || (m3_valid && m3_kind == KIND_UPDATE && m3_slot == op_slot);
 
   assign issue_load = load_pending;
-  assign issue_update = !load_pending && op_valid && !op_scale && !(issue_valid && issue_kind == KIND_SCALE);
+  // The first update after a scale waits until l(i,k) is in the multiplier register, so that no
+  // forward from the product reaches the multiplier's inputs.
+  assign issue_update = !load_pending && op_valid && !op_scale && !(issue_valid && issue_kind == KIND_SCALE)
+                     && !(m1_valid && m1_kind == KIND_SCALE);
   assign issue_scale = !load_pending && op_valid && op_scale && !scale_hazard;
   assign op_ready = issue_update || issue_scale;
 
@@ -114,8 +117,6 @@ module ilu_lane_mulsub (
   always_comb begin
     if (issue_kind == KIND_SCALE) begin
       multiply_x = (s_valid && s_slot == next_slot) ? s_value : next_value;
-    end else if (m2_valid && m2_kind == KIND_SCALE) begin
-      multiply_x = product;
     end else begin
       multiply_x = multiplier;
     end
