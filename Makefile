@@ -89,3 +89,32 @@ FORCE:
 
 -include ci.mk
 include checks.mk
+
+# SIGN-OFF AND HAND-OFF
+# Every level from a clean checkout to GDS, then the sign-off command at each level, partitions first,
+# and the project's own checks. The top reads the partitions' GDS, LEF and views.
+.PHONY: signoff handoff
+SIGNOFF_THREADS ?= 6
+
+signoff: gds views
+	@status=0; \
+	for level in ilu_lane ilu_dispatch ilu_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) scan-shift flat-timing design-figures || status=1; \
+	exit $$status
+
+# The hand-off views of every level, with the parasitics that sign-off extracted.
+handoff: signoff
+	@for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/handoff/$$level/; \
+	  cp build/signoff/$$level/parasitics/*.spef build/handoff/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
+	done
+	@for level in ilu_lane ilu_dispatch; do \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
+	     build/$$level/$${level}_ff.lib build/handoff/$$level/; \
+	done
+	@mkdir -p build/handoff/core_pll
+	@cp views/core_pll.lef views/core_pll_ss.lib views/core_pll_tt.lib views/core_pll_ff.lib views/core_pll.v build/handoff/core_pll/

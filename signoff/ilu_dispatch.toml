@@ -84,3 +84,39 @@ reason = "the scan flip-flops are swapped in and the chains stitched after place
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset, released through the synchronizer of dispatch"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+  "row0_data[49]", "row0_data[50]", "row0_data[51]", "row0_data[52]", "row0_data[53]",
+  "row0_data[54]", "row0_data[55]", "row0_data[56]", "row0_data[57]", "row0_data[58]",
+  "row0_data[59]", "row0_data[60]", "row0_data[61]", "row0_data[62]", "row0_data[63]",
+  "row1_data[49]", "row1_data[50]", "row1_data[51]", "row1_data[52]", "row1_data[53]",
+  "row1_data[54]", "row1_data[55]", "row1_data[56]", "row1_data[57]", "row1_data[58]",
+  "row1_data[59]", "row1_data[60]", "row1_data[61]", "row1_data[62]", "row1_data[63]",
+  "row2_data[49]", "row2_data[50]", "row2_data[51]", "row2_data[52]", "row2_data[53]",
+  "row2_data[54]", "row2_data[55]", "row2_data[56]", "row2_data[57]", "row2_data[58]",
+  "row2_data[59]", "row2_data[60]", "row2_data[61]", "row2_data[62]", "row2_data[63]",
+  "row3_data[49]", "row3_data[50]", "row3_data[51]", "row3_data[52]", "row3_data[53]",
+  "row3_data[54]", "row3_data[55]", "row3_data[56]", "row3_data[57]", "row3_data[58]",
+  "row3_data[59]", "row3_data[60]", "row3_data[61]", "row3_data[62]", "row3_data[63]"
+]
+reason = "bits 63:49 of an entry and of a trailer word carry nothing by the entry format, so dispatch drives them zero and the top leaves them open"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]",
+  "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[56]",
+  "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]",
+  "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "s_axis_tdata[113]",
+  "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]",
+  "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]",
+  "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]",
+  "s_axis_tdata[126]", "s_axis_tdata[127]", "s_axis_tkeep[1]", "s_axis_tkeep[2]",
+  "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[7]",
+  "s_axis_tkeep[9]", "s_axis_tkeep[10]", "s_axis_tkeep[11]", "s_axis_tkeep[12]",
+  "s_axis_tkeep[13]", "s_axis_tkeep[14]", "s_axis_tkeep[15]"
+]
+reason = "bits 63:49 of each input entry are zero by the entry format, and each half of tkeep is all ones or all zeros, so bits 0 and 8 stand for their halves"
