@@ -6,6 +6,10 @@ LAYOUT_LEVELS := ilu_lane ilu_dispatch ilu_top
 PARTITIONS := ilu_lane ilu_dispatch
 LAYOUT_THREADS ?= 4
 PICTURE_RESOLUTION ?= 0.1
+# um a pixel of the committed pictures, so that each stays near 1,000 pixels wide
+FINAL_PICTURE_RESOLUTION_ilu_lane ?= 0.25
+FINAL_PICTURE_RESOLUTION_ilu_dispatch ?= 0.25
+FINAL_PICTURE_RESOLUTION_ilu_top ?= 0.6
 
 NETLIST_ilu_lane ?= build/ilu_lane/synth.v
 NETLIST_ilu_dispatch ?= build/ilu_dispatch/synth.v
@@ -96,7 +100,7 @@ build/$(1)/final.gds: build/$(1)/6_final.odb flow/gds.py $(GDS_BLOCKS_$(1))
 	  -rd blocks="$(GDS_BLOCKS_$(1))" -rd empty="$(GDS_EMPTY)" -r flow/gds.py > build/$(1)/gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/gds.log; exit 1; }
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: picture-final-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1)
 .PHONY: picture-$(1) check-floorplan-$(1)
 floorplan-$(1): build/$(1)/1_power_grid.odb
 place-$(1): build/$(1)/2_place.odb
@@ -111,6 +115,12 @@ build/$(1)/2_place.png: build/$(1)/2_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/$(1)/2_place.def EXTRA_LEFS="$(EXTRA_LEFS_$(1))" \
 	  RESOLUTION=$(PICTURE_RESOLUTION) IMAGE=$$@ openroad -exit -no_splash scripts/picture.tcl \
 	  > build/$(1)/picture.log 2>&1
+
+# The committed picture of the finished level
+picture-final-$(1): build/$(1)/6_final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/$(1)/final.def EXTRA_LEFS="$(EXTRA_LEFS_$(1))" \
+	  RESOLUTION=$(FINAL_PICTURE_RESOLUTION_$(1)) IMAGE=doc/layout_$(1).png openroad -exit -no_splash scripts/picture.tcl \
+	  > build/$(1)/picture_final.log 2>&1
 
 check-floorplan-$(1): build/$(1)/2_place.odb
 	LEVEL=$(1) DEF=build/$(1)/2_place.def \

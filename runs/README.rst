@@ -78,6 +78,18 @@ they were committed after the run.
      - 2,345
      - first_placement
 
+   * - R1 to R5
+     - see record
+     - every level
+     - GDS
+     - see record
+     - see record
+     - see record
+     - none
+     - 0 router violations
+     - see record
+     - first_route
+
 Bench and mutant runs:
 
 .. list-table::
@@ -98,6 +110,26 @@ Bench and mutant runs:
      - coverage passes, mutants fail
      - 23 of 30 caught over all modules (76.7%), control draw passed
      - first_mutants
+   * - M2
+     - 6496002
+     - top draw passes
+     - 26 of 30 over all modules, 15 of 20 in control logic
+     - first_mutants
+   * - M3
+     - 6496002
+     - dispatch draw fails
+     - 24 of 30 over dispatch's modules
+     - first_mutants
+   * - M4
+     - e5b32c2
+     - dispatch draw passes
+     - 27 of 30 and 18 of 20
+     - first_mutants
+   * - B2
+     - ec2cc81
+     - 12 of 12 bench runs pass, MERGE_WIDTH 1
+     - updates_per_cycle 1.622, cycles 23,223, fetch_latency_cycles 8
+     - throughput
 
 First synthesis (S1): lane 28,410 cells (6,015 flip-flops, 5.6% SLVT),
 dispatch 17,590 (3.3% SLVT), top 8,825 with the partitions as black boxes
