@@ -3,6 +3,10 @@
 # Tcl stages in flow/.
 
 LAYOUT_LEVELS := ilu_lane ilu_dispatch ilu_top
+# The lane's routed database gets an ECO round for its last slew misses.
+LAST_STAGE_ilu_lane := 7_eco
+LAST_STAGE_ilu_dispatch := 6_final
+LAST_STAGE_ilu_top := 6_final
 PARTITIONS := ilu_lane ilu_dispatch
 LAYOUT_THREADS ?= 4
 PICTURE_RESOLUTION ?= 0.1
@@ -94,8 +98,15 @@ build/$(1)/$(stage).odb: build/$(1)/$(stage).sha256
 	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/$(1)/$(stage).log flow/$(STAGE_SCRIPT_$(stage)).tcl
 )
 
-# 6_final writes final.def and final.v beside its database.
-build/$(1)/final.gds: build/$(1)/6_final.odb flow/gds.py $(GDS_BLOCKS_$(1))
+# ECO
+# A scripted round on the routed database for the levels that need one. It
+# writes 7_eco.odb and replaces final.def and final.v.
+build/$(1)/7_eco.odb: build/$(1)/6_final.odb flow/eco.tcl $(wildcard flow/$(1)/eco.tcl)
+	$(call layout_env,$(1)) CORNERS="$(LAYOUT_CORNERS)" SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/$(1)/7_eco.log flow/eco.tcl
+
+# The last stage writes final.def and final.v beside its database.
+build/$(1)/final.gds: build/$(1)/$(LAST_STAGE_$(1)).odb flow/gds.py $(GDS_BLOCKS_$(1))
 	klayout -zz -rd def=build/$(1)/final.def -rd out=$$@ -rd lefs="$(EXTRA_LEFS_$(1))" \
 	  -rd blocks="$(GDS_BLOCKS_$(1))" -rd empty="$(GDS_EMPTY)" -r flow/gds.py > build/$(1)/gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/gds.log; exit 1; }
@@ -133,7 +144,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # The top places on views of the partitions: a LEF abstract and one timing
 # view for each corner, each written in a session of its own. They come from
 # the routed partition, or from its placement while VIEW_STAGE = 2_place.
-VIEW_STAGE ?= 6_final
+VIEW_STAGE ?= $(LAST_STAGE_$(1))
 define partition_views
 build/$(1)/views.sha256: build/$(1)/$(VIEW_STAGE).odb flow/abstract.tcl $(SDC_$(1)) $(LAYOUT_HOOKS) FORCE
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR) $(VIEW_STAGE)'; } | sha256sum > $$@.new
