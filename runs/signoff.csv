@@ -1,0 +1,17 @@
+name,figure,value
+ilu_dispatch,bench_cycles,23223
+ilu_dispatch,bench_fetch_latency_cycles,8
+ilu_dispatch,bench_updates_per_cycle,1.622
+ilu_dispatch,cell_area_um2,3301.61
+ilu_dispatch,core_area_um2,8441.59
+ilu_dispatch,die_area_um2,8645.82
+ilu_dispatch,excepted_endpoints,2436
+ilu_dispatch,exceptions,8
+ilu_dispatch,hold_slack_ns,0.012083
+ilu_dispatch,max_delays_ns,1.25
+ilu_dispatch,period_ns,1.25
+ilu_dispatch,power_mw,13.7037
+ilu_dispatch,setup_slack_ns,0.045906
+ilu_dispatch,synth_cells,17678
+ilu_dispatch,timed_endpoints,17881
+ilu_dispatch,wire_length_um,130569
