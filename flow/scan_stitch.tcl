@@ -109,7 +109,7 @@ foreach members $chains {
     set tree [clock_root [$inst findITerm CLK]]
     if {$previous_tree ne "" && $tree ne $previous_tree} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
-      set latch_out [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set latch_out [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm D] connect $previous
       [$latch findITerm Q] connect $latch_out
