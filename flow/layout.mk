@@ -3,8 +3,9 @@
 # Tcl stages in flow/.
 
 LAYOUT_LEVELS := ilu_lane ilu_dispatch ilu_top
-# The lane's routed database gets an ECO round for its last slew misses.
-LAST_STAGE_ilu_lane := 7_eco
+# The ECO stage (7_eco) stands ready for any level; its first round on the lane
+# left a router short, so no level takes it yet.
+LAST_STAGE_ilu_lane := 6_final
 LAST_STAGE_ilu_dispatch := 6_final
 LAST_STAGE_ilu_top := 6_final
 PARTITIONS := ilu_lane ilu_dispatch

@@ -15,3 +15,19 @@ ilu_dispatch,setup_slack_ns,0.045906
 ilu_dispatch,synth_cells,17678
 ilu_dispatch,timed_endpoints,17881
 ilu_dispatch,wire_length_um,130569
+ilu_lane,bench_cycles,23223
+ilu_lane,bench_fetch_latency_cycles,8
+ilu_lane,bench_updates_per_cycle,1.622
+ilu_lane,cell_area_um2,5409.49
+ilu_lane,core_area_um2,17350.8
+ilu_lane,die_area_um2,17639.5
+ilu_lane,excepted_endpoints,308
+ilu_lane,exceptions,8
+ilu_lane,hold_slack_ns,0.005631
+ilu_lane,max_delays_ns,1.25
+ilu_lane,period_ns,1.25
+ilu_lane,power_mw,35.4212
+ilu_lane,setup_slack_ns,0.07891
+ilu_lane,synth_cells,31126
+ilu_lane,timed_endpoints,29451
+ilu_lane,wire_length_um,321800

@@ -66,3 +66,26 @@ reason = "the scan flip-flops are swapped in and the chains stitched after place
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset, released through the lane's own synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "bcast_last", "bcast_data[42]", "bcast_data[43]", "bcast_data[44]", "bcast_data[45]",
+  "bcast_data[46]", "bcast_data[47]", "bcast_data[48]", "bcast_data[49]", "bcast_data[60]",
+  "bcast_data[61]", "bcast_data[62]", "bcast_data[63]", "bcast_data[106]", "bcast_data[107]",
+  "bcast_data[108]", "bcast_data[109]", "bcast_data[110]", "bcast_data[111]", "bcast_data[112]",
+  "bcast_data[113]", "bcast_data[114]", "bcast_data[115]", "bcast_data[116]", "bcast_data[117]",
+  "bcast_data[118]", "bcast_data[119]", "bcast_data[120]", "bcast_data[121]", "bcast_data[122]",
+  "bcast_data[123]", "bcast_data[124]", "bcast_data[125]", "bcast_data[126]", "bcast_data[127]",
+  "cfg_lane_id[0]", "cfg_lane_id[1]", "fetch_rsp_data[42]", "fetch_rsp_data[43]",
+  "fetch_rsp_data[44]", "fetch_rsp_data[45]", "fetch_rsp_data[46]", "fetch_rsp_data[47]",
+  "fetch_rsp_data[48]", "fetch_rsp_data[49]", "fetch_rsp_data[60]", "fetch_rsp_data[61]",
+  "fetch_rsp_data[62]", "fetch_rsp_data[63]", "fetch_rsp_data[106]", "fetch_rsp_data[107]",
+  "fetch_rsp_data[108]", "fetch_rsp_data[109]", "fetch_rsp_data[110]", "fetch_rsp_data[111]",
+  "fetch_rsp_data[112]", "fetch_rsp_data[113]", "fetch_rsp_data[114]", "fetch_rsp_data[115]",
+  "fetch_rsp_data[116]", "fetch_rsp_data[117]", "fetch_rsp_data[118]", "fetch_rsp_data[119]",
+  "fetch_rsp_data[120]", "fetch_rsp_data[121]", "fetch_rsp_data[122]", "fetch_rsp_data[123]",
+  "fetch_rsp_data[124]", "fetch_rsp_data[125]", "fetch_rsp_data[126]", "fetch_rsp_data[127]"
+]
+reason = "a lane reads column bits 9:0 and no end-of-row bit of a pivot's entries, and none of the header's entry count and error code, which only dispatch uses; a broadcast ends by its count, not by bcast_last; a lane's stripe follows from the row indices, so cfg_lane_id is only a strap for integration"
