@@ -304,6 +304,97 @@ The register ring runs on ``ring_clk`` and reaches core registers and the
 reference-domain PLL controls through handshake synchronizers. ``cfg_in_block``
 is a top register that only ``rst_n`` resets.
 
+Throughput
+----------
+
+The sustained workload is a block from a 27-point stencil on a 6 x 6 x 8 grid
+in natural order (288 rows, 19.6 entries and 65.4 updates a row on average,
+at most 760 upper entries a stripe), with blocks back to back. Updates per
+cycle count the updates over the core cycles from the first input beat to the
+last output beat. The bar is 1.5 updates a cycle with MERGE_WIDTH 1 and 2.0
+with MERGE_WIDTH 2, so a row may take 43.6 or 32.7 cycles on average.
+
+Fetch pipeline
+~~~~~~~~~~~~~~
+
+An uncontended fetch, counted from the cycle in which the request leaves the
+requesting lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - request in the requester's output register
+   * - 1
+     - request in the hub
+   * - 2
+     - request in the owner's input register, directory read starts
+   * - 3
+     - directory entry read, start word decoded, bank read starts
+   * - 4
+     - header (r(k)) in the owner's output register
+   * - 5
+     - first entry word in the owner's output register, header in the hub
+   * - 6
+     - header in the requester's input register, first word in the hub
+   * - 7
+     - first word in the requester's input register and pivot buffer
+   * - 8
+     - first compare in the merge
+
+The fetch-latency run measures 8 cycles for every lane and bank. A lane may
+hold a second fetch in the hub once the first one's header has arrived, so
+its words follow the first fetch's last word with no new latency.
+
+Row-to-row recurrence
+~~~~~~~~~~~~~~~~~~~~~
+
+Row i needs row i - 1 as its last pivot. Counting from the cycle in which the
+last update of a(i-1,i-1) is written in lane (i - 1) mod 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - a(i-1,i-1) written; the broadcast grant is asked for now
+   * - 1
+     - diagonal in the lane's output register
+   * - 2
+     - diagonal in dispatch's input register
+   * - 9
+     - r(i-1) in dispatch's output register (7-cycle reciprocal)
+   * - 10
+     - r(i-1) in the lane, which already holds the grant
+   * - 11
+     - header in the lane's output register
+   * - 12
+     - header in the hub's broadcast register
+   * - 13
+     - header in every lane; lane i mod 4 starts the scale l(i,i-1)
+   * - 15
+     - first entry beat (u(i-1,i-1), u(i-1,i)) in the lanes
+   * - 17
+     - l(i,i-1) in the multiplier register, u(i-1,i) matched
+   * - 18
+     - update of a(i,i) issued
+   * - 23
+     - a(i,i) written, and the recurrence repeats for row i + 1
+
+The chain therefore allows about 23 cycles a row, when every update of row
+i - 1 is written by cycle 10 and lane i mod 4 is waiting on row i - 1 with
+every earlier pivot in its buffer. The fetches of a row's other twelve pivots
+(8 cycles each, overlapped two at a time) and its 65 updates, one a cycle in
+each lane, must fit in the four rows' time that each lane has. The workload
+run measures 40.3 cycles a row on average with MERGE_WIDTH 1 (1.62 updates a
+cycle) and 41.5 cycles between broadcasts with MERGE_WIDTH 2 (1.63), because
+about a quarter of the rows miss capturing row i - 1's broadcast while an
+earlier fetch is still arriving, owners are contended (9.3 cycles of fetch
+latency on average), and a broadcast moves one beat every two cycles.
+
 Clocks, modes and resets
 ------------------------
 
