@@ -112,3 +112,9 @@ scheme = "qualified"
 from = ["u_ring.core_write", "u_ring.core_address", "u_ring.core_wdata", "u_ring.pll_write", "u_ring.pll_wdata",
         "u_core_regs.rdata", "u_pll_regs.rdata"]
 reason = "request and response words, held while the handshake that carries them is up"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches of scan chain 15 where it changes from the core tree to the west-end trees; transparent only in shift, with scan_clk low"
