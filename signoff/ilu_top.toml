@@ -117,4 +117,4 @@ reason = "request and response words, held while the handshake that carries them
 [[allow]]
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
-reason = "lockup latches of scan chain 15 where it changes from the core tree to the west-end trees; transparent only in shift, with scan_clk low"
+reason = "lockup latches of scan chain 15 where it changes clock tree; they carry scan data only and hold it through the launching clock's high phase"
