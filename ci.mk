@@ -89,8 +89,9 @@ check-stage-ilu_lane check-stage-ilu_dispatch: check-stage-%: build/%/2_global_p
 ci-synth-dispatch:
 	$(MAKE) synth-dispatch THREADS=$(CI_THREADS)
 
+# CI takes the partitions' views from their placement, which is enough for the top's early check.
 ci-views:
-	$(MAKE) build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef LAYOUT_THREADS=$(CI_THREADS)
+	$(MAKE) build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef LAYOUT_THREADS=$(CI_THREADS) VIEW_STAGE=2_place
 
 ci-synth-top:
 	$(MAKE) synth-top THREADS=$(CI_THREADS)
