@@ -87,6 +87,20 @@ stage = "layout"
 reason = "the scan flip-flops are swapped in and the chains stitched after placement"
 
 # CROSSINGS
+# The core reset enters each partition at its rst_n pin, where the partition's own synchronizer
+# takes it; that crossing is checked at the partition's level.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll/lock", "u_ring.control_core_reset"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_dispatch.rst_n"]
+reason = "the core reset, asserted asynchronously by rst_n, loss of lock or the CONTROL bit, is synchronized inside each partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll/lock", "u_ring.control_core_reset"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "loss of lock and the CONTROL bit assert the top's core reset asynchronously, and its synchronizer releases it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -95,6 +109,7 @@ reason = "asynchronous resets, released through a synchronizer in each domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pll/lock"]
+to = ["u_ring.u_lock_sync.stage1", "u_ring.u_core_active_sync.stage1"]
 reason = "the PLL's lock output is asynchronous"
 
 [[crossing]]
@@ -118,3 +133,13 @@ reason = "request and response words, held while the handshake that carries them
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches of scan chain 15 where it changes clock tree; they carry scan data only and hold it through the launching clock's high phase"
+
+# POWER
+# Bump feed points on the M9 straps: each rail every 50 um, the two rails staggered by 22.4 um
+# along the block and between the two bump rows, east of the PLL's supply. The PLL's own pair
+# lands on its two west-end bumps.
+[power]
+sources.VDD = [["M9", 59.93, 38.72], ["M9", 109.93, 88.72], ["M9", 159.93, 38.72], ["M9", 209.93, 88.72], ["M9", 259.93, 38.72], ["M9", 309.93, 88.72], ["M9", 359.93, 38.72], ["M9", 409.93, 88.72], ["M9", 459.93, 38.72], ["M9", 509.93, 88.72], ["M9", 559.93, 38.72], ["M9", 609.93, 88.72], ["M9", 659.93, 38.72], ["M9", 709.93, 88.72], ["M9", 759.93, 38.72]]
+sources.VSS = [["M9", 82.33, 88.72], ["M9", 132.33, 38.72], ["M9", 182.33, 88.72], ["M9", 232.33, 38.72], ["M9", 282.33, 88.72], ["M9", 332.33, 38.72], ["M9", 382.33, 88.72], ["M9", 432.33, 38.72], ["M9", 482.33, 88.72], ["M9", 532.33, 38.72], ["M9", 582.33, 88.72], ["M9", 632.33, 38.72], ["M9", 682.33, 88.72], ["M9", 732.33, 38.72], ["M9", 782.33, 88.72]]
+sources.VDD_PLL = [["M9", 41.08, 76.416]]
+sources.VSS_PLL = [["M9", 41.08, 51.024]]
