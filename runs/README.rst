@@ -90,6 +90,44 @@ they were committed after the run.
      - see record
      - first_route
 
+Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - verdict
+     - setup / hold (ps)
+     - IR drop
+     - power (mW)
+     - open items
+   * - W1
+     - ec2cc81
+     - ilu_dispatch
+     - SIGNOFF PASS (after the structure allowances)
+     - +46 / +12
+     - 0.32%
+     - 13.7
+     - none
+   * - W2
+     - ec2cc81
+     - ilu_lane
+     - FAIL, 24 passed
+     - +79 / +6
+     - 0.36%
+     - 35.4
+     - slew (21 pins), clock-pin slew at TT, unread inputs (listed since)
+   * - W3
+     - 0f321d1
+     - ilu_top
+     - FAIL
+     - slack passes in both modes
+     - 2.84% VDD, 3.25% VSS
+     - see report
+     - IR drop, unlisted crossings and PLL supply feed (fixed since, partial run passes), lockup latches (listed since), levels
+
 Bench and mutant runs:
 
 .. list-table::
