@@ -147,7 +147,9 @@ Second reading
      - serious
      - ``core_clk_north`` and ``core_clk_south`` forward the core clock
        beside the streams; their skew to the port registers is measured.
-     - forwarded-clock skew in the flat timing script
+       The south clock is still 69.8 ps late against a 62 ps limit at SS.
+     - forwarded-clock skew in the flat timing script (open for the south
+       port)
    * - S4
      - After a reset between blocks, the next complete block is dropped.
      - serious
