@@ -128,7 +128,7 @@ type
 var
   s : sys_t;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure idle_req(var r : req_t);
 begin

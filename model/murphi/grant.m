@@ -47,7 +47,7 @@ type
 var
   s : sys_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function lane_of(r : row_t) : lane_t;
 begin
