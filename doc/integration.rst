@@ -44,8 +44,9 @@ The PLL multiplies the 100 MHz ``ref_clk`` by the divider register (8 after
 stream and on ``core_clk_south`` beside the output stream. The neighbours
 clock their side of each stream from these pins. The stream budgets of the
 timing limits (500 ps input and output delay) count from the mean arrival of
-the core clock at the port registers; the skew between that mean and each
-forwarded clock pin is reported by the flat timing script.
+the core clock at the port registers. The flat timing script reports the skew
+between that mean and each forwarded clock pin: north 50.1 ps and south
+69.8 ps at SS in the last run, against a limit of 62 ps.
 
 ``ring_clk`` and ``ref_clk`` are asynchronous to the core clock and to each
 other. ``scan_clk`` drives every register in shift mode through the PLL's
