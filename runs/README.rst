@@ -126,7 +126,7 @@ Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table):
      - slack passes in both modes
      - 2.84% VDD, 3.25% VSS
      - see report
-     - IR drop, unlisted crossings and PLL supply feed (fixed since, partial run passes), lockup latches (listed since), levels
+     - IR drop, M6 width in the grid's via stacks (907 DRC markers), levels; unlisted crossings, PLL supply feed and lockup latches fixed since (partial run passes)
 
 Bench and mutant runs:
 

@@ -31,3 +31,19 @@ ilu_lane,setup_slack_ns,0.07891
 ilu_lane,synth_cells,31126
 ilu_lane,timed_endpoints,29451
 ilu_lane,wire_length_um,321800
+ilu_top,bench_cycles,23223
+ilu_top,bench_fetch_latency_cycles,8
+ilu_top,bench_updates_per_cycle,1.622
+ilu_top,cell_area_um2,3364.83
+ilu_top,core_area_um2,100016
+ilu_top,die_area_um2,102015
+ilu_top,excepted_endpoints,1379
+ilu_top,exceptions,22
+ilu_top,hold_slack_ns,0.009644
+ilu_top,max_delays_ns,13.75
+ilu_top,period_ns,10
+ilu_top,power_mw,165.977
+ilu_top,setup_slack_ns,0.113338
+ilu_top,synth_cells,9332
+ilu_top,timed_endpoints,12583
+ilu_top,wire_length_um,602578
