@@ -35,7 +35,9 @@ figures from `make design-figures` on the final layouts of that commit.
 | 52% starting utilization | lane 53.4%, dispatch 54.0% at first placement | design figures |
 | about 114,000 cells as placed | 197,963 standard cells over the block (lane 36,760 each, dispatch 21,480, top 29,443) | design figures |
 | DRC and LVS | lane and dispatch pass | whole sign-off, each partition |
-| every level passes sign-off | dispatch SIGNOFF PASS; lane open (slew, clock slew); top open | `signoff/pending` |
+| static IR drop 1.5% at the top | 2.84% VDD, 3.25% VSS | whole sign-off, top (`runs/signoff_ilu_top.txt`) |
+| flat timing across the levels, both modes, SS and FF | setup +68.3 ps, hold +9.0 ps; south forwarded clock 69.8 ps against 62 | `make flat-timing` (`runs/flat_timing.txt`) |
+| every level passes sign-off | dispatch SIGNOFF PASS; lane open (slew, clock slew); top open (IR drop, M6 width in the grid, levels) | `signoff/pending` |
 
 ## RTL freeze and outline
 
