@@ -101,7 +101,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each SRAM gets a leaf buffer of its own, a twin of the nearest leaf's
+# driver on that driver's input net, so that the SRAM stands at the flops'
+# depth of the tree without loading a flop leaf: hung on a leaf, two 25 fF
+# register-file clock pins at the end of a long wire slowed that leaf's edges
+# to twice the clock slew limit.
+set sram_groups {}
 foreach {iterm root} $sram_clocks {
+  dict lappend sram_groups [[$iterm getInst] getName]/$root $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {key iterms} $sram_groups {
+  lassign [split $key /] inst_name root
+  set iterm [lindex $iterms 0]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best NULL
   set best_distance 1e30
@@ -117,11 +129,82 @@ foreach {iterm root} $sram_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no leaf of $root for $inst_name"
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+  set driver NULL
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+
+  # The buffer stands just outside the SRAM's pin edge.
+  set macro [[$iterm getInst] getBBox]
+  set gap [expr {round(2.0 * $dbu)}]
+  if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+    set buffer_x [expr {[$macro xMin] - $gap - round(1.0 * $dbu)}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + $gap}]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} $inst_name _]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $iterms {
+    $pin connect $net
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on its own %s from %s, the leaf %s being %.1f um away" $inst_name \
+    [[$driver getMaster] getName] [$parent getName] [$best getName] [um $best_distance]]
+}
+global_connect
+
+# FORWARDED CLOCKS
+# A clock that leaves the level as an output port is a data-free copy of the
+# tree, which the neighbour compares with the stream registers' mean arrival.
+# The tree builder hangs the port's buffers on a leaf like a register, which
+# puts the port a leaf buffer and more behind the registers. For each port
+# named in forwarded_clock_taps, the first cell on the way back from the port
+# that the tree did not build is moved up the given number of tree levels.
+if {[info exists forwarded_clock_taps]} {
+  dict for {port levels} $forwarded_clock_taps {
+    set net [[$block findBTerm $port] getNet]
+    set cell NULL
+    for {set depth 0} {$depth < 8 && ![string match clknet_* [$net getName]]} {incr depth} {
+      set cell NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set cell [$iterm getInst]
+        }
+      }
+      if {$cell eq "NULL"} {
+        error "forwarded clock $port: no driver on [$net getName]"
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {$cell eq "NULL" || ![string match clknet_* [$net getName]]} {
+      error "forwarded clock $port: no tree net within eight cells"
+    }
+    set tap $net
+    for {set level 0} {$level < $levels} {incr level} {
+      set tree_buffer NULL
+      foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tree_buffer [$iterm getInst]
+        }
+      }
+      if {$tree_buffer eq "NULL" || ![string match clkbuf_* [$tree_buffer getName]]} {
+        error "forwarded clock $port: [$tap getName] is not driven by a tree buffer"
+      }
+      set tap [[$tree_buffer findITerm A] getNet]
+    }
+    [$cell findITerm A] connect $tap
+    puts "Forwarded clock $port: [$cell getName] moved from [$net getName] to [$tap getName], $levels tree levels up"
+  }
 }
 
 # BUDGETS FROM THE TREE

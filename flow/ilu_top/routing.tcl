@@ -20,3 +20,10 @@ set sram_hold_uncertainty 23  ;# no SRAMs at the top, kept for the common stages
 # GLOBAL ROUTE
 set route_slew_margin 0       ;# percent
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+
+# FORWARDED CLOCKS
+# Tree levels that each forwarded clock's port buffers are moved up, from the
+# flat timing of the first full layout: core_clk_south arrived 69.8 ps and
+# core_clk_north 50.1 ps after the mean of their stream registers at SS, and
+# a level of the top's tree is some 20 to 30 ps there.
+set forwarded_clock_taps {core_clk_south 2 core_clk_north 1}
