@@ -3,9 +3,8 @@
 # Tcl stages in flow/.
 
 LAYOUT_LEVELS := ilu_lane ilu_dispatch ilu_top
-# The ECO stage (7_eco) stands ready for any level; its first round on the lane
-# left a router short, so no level takes it yet.
-LAST_STAGE_ilu_lane := 6_final
+# A level that takes the scripted ECO round (7_eco) ends with it.
+LAST_STAGE_ilu_lane := 7_eco
 LAST_STAGE_ilu_dispatch := 6_final
 LAST_STAGE_ilu_top := 6_final
 PARTITIONS := ilu_lane ilu_dispatch
@@ -38,7 +37,7 @@ GDS_BLOCKS_ilu_top = $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 GDS_EMPTY := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 core_pll
 
 LAYOUT_STAGES := 1_floorplan 1_power_grid 1_scan_swap 2_global_place 2_scan_stitch 2_place \
-  3_cts 3_repair 4_global_route 5_route 5_fill 6_final
+  3_cts 3_repair 4_global_route 5_route 5_fill 6_final 7_eco
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_1_power_grid := power_grid
 STAGE_SCRIPT_1_scan_swap := scan_swap
@@ -51,13 +50,14 @@ STAGE_SCRIPT_4_global_route := global_route
 STAGE_SCRIPT_5_route := detail_route
 STAGE_SCRIPT_5_fill := fill
 STAGE_SCRIPT_6_final := final
+STAGE_SCRIPT_7_eco := eco
 
 # Placement times the slow corner alone. From the clock tree on, every stage
 # repairs and reports the functional and the shift mode at the slow and the
 # fast corner.
 LAYOUT_CORNERS ?= ss ff
 VIEW_CORNERS := ss tt ff
-TREE_STAGES := 3_cts 3_repair 4_global_route 5_route 5_fill 6_final
+TREE_STAGES := 3_cts 3_repair 4_global_route 5_route 5_fill 6_final 7_eco
 corner_views = $(foreach lib,$(EXTRA_LIBS_$(1)),$(foreach corner,$(LAYOUT_CORNERS),$(subst _ss.lib,_$(corner).lib,$(lib))))
 
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -81,6 +81,9 @@ stage_inputs_4_global_route = build/$(1)/3_repair.odb flow/global_route.tcl flow
 stage_inputs_5_route = build/$(1)/4_global_route.odb flow/detail_route.tcl
 stage_inputs_5_fill = build/$(1)/5_route.odb flow/fill.tcl
 stage_inputs_6_final = build/$(1)/5_fill.odb flow/final.tcl $(LAYOUT_HOOKS)
+# The ECO round: a scripted round on the routed database for the levels that
+# need one. It writes 7_eco.odb and replaces final.def and final.v.
+stage_inputs_7_eco = build/$(1)/6_final.odb flow/eco.tcl flow/$(1)/routing.tcl $(wildcard flow/$(1)/eco.tcl)
 
 # STAGES
 # A stage is redone when the content of its inputs or its corners change,
@@ -98,13 +101,6 @@ build/$(1)/$(stage).odb: build/$(1)/$(stage).sha256
 	$(call layout_env,$(1)) $(if $(filter $(stage),$(TREE_STAGES)),CORNERS="$(LAYOUT_CORNERS)" SHIFT_SDC=$(SHIFT_SDC_$(1))) \
 	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/$(1)/$(stage).log flow/$(STAGE_SCRIPT_$(stage)).tcl
 )
-
-# ECO
-# A scripted round on the routed database for the levels that need one. It
-# writes 7_eco.odb and replaces final.def and final.v.
-build/$(1)/7_eco.odb: build/$(1)/6_final.odb flow/eco.tcl $(wildcard flow/$(1)/eco.tcl)
-	$(call layout_env,$(1)) CORNERS="$(LAYOUT_CORNERS)" SHIFT_SDC=$(SHIFT_SDC_$(1)) \
-	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/$(1)/7_eco.log flow/eco.tcl
 
 # The last stage writes final.def and final.v beside its database.
 build/$(1)/final.gds: build/$(1)/$(LAST_STAGE_$(1)).odb flow/gds.py $(GDS_BLOCKS_$(1))
@@ -129,7 +125,7 @@ build/$(1)/2_place.png: build/$(1)/2_place.odb scripts/picture.tcl
 	  > build/$(1)/picture.log 2>&1
 
 # The committed picture of the finished level
-picture-final-$(1): build/$(1)/6_final.odb scripts/picture.tcl
+picture-final-$(1): build/$(1)/$(LAST_STAGE_$(1)).odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/$(1)/final.def EXTRA_LEFS="$(EXTRA_LEFS_$(1))" \
 	  RESOLUTION=$(FINAL_PICTURE_RESOLUTION_$(1)) IMAGE=doc/layout_$(1).png openroad -exit -no_splash scripts/picture.tcl \
 	  > build/$(1)/picture_final.log 2>&1
