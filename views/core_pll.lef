@@ -13,7 +13,9 @@ MACRO core_pll
     USE GROUND ;
     PORT
       LAYER M4 ;
-      RECT 35.000 1.008 36.000 1.584 ;
+      RECT 35.000 0.288 36.000 0.720 ;
+      RECT 35.000 1.152 36.000 1.584 ;
+      RECT 35.000 2.016 36.000 2.448 ;
     END
   END VSSA
   PIN div[0]
@@ -117,7 +119,9 @@ MACRO core_pll
     USE POWER ;
     PORT
       LAYER M4 ;
-      RECT 35.000 26.400 36.000 26.976 ;
+      RECT 35.000 25.552 36.000 25.984 ;
+      RECT 35.000 26.416 36.000 26.848 ;
+      RECT 35.000 27.280 36.000 27.712 ;
     END
   END VDDA
   OBS

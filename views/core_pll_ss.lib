@@ -57,7 +57,9 @@ library (core_pll_SS) {
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
-    cell_leakage_power : 2520000000;
+    /* The PLL's draw on VDDA (2.8 mW typical) is given to sign-off as the
+       macro's power, which adds to the Liberty's own, so none is counted here. */
+    cell_leakage_power : 0;
 
     pg_pin (VDDA) {
       voltage_name : VDDA;
