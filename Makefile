@@ -98,6 +98,7 @@ SIGNOFF_THREADS ?= 6
 
 signoff: gds views
 	@status=0; \
+	$(MAKE) check-bump-sources || status=1; \
 	for level in ilu_lane ilu_dispatch ilu_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
 	done; \

@@ -106,3 +106,24 @@ design-figures:
 	python3 scripts/design_figures.py --lef $(FIGURE_LEFS) \
 	  $(foreach level,ilu_lane ilu_dispatch ilu_top,--level $(level) $(call figure_def,$(level)) build/$(level)/2_place.def) \
 	  | tee $(CHECKS_DIR)/design_figures.txt; exit $${PIPESTATUS[0]}
+
+# BUMP FEED POINTS
+# Sign-off's drop analysis at the top is fed at the bumps' points on the M9
+# straps, which scripts/bump_sources.tcl derives from the top's grid into
+# signoff/ilu_top_power.toml. bump-sources writes that file; check-bump-sources
+# fails if the committed file no longer matches the grid that the flow builds.
+.PHONY: bump-sources check-bump-sources
+BUMP_SOURCES := signoff/ilu_top_power.toml
+
+bump-sources: build/ilu_top/1_power_grid.odb scripts/bump_sources.tcl
+	DB=$< OUT=$(BUMP_SOURCES) $(PNR) -exit -no_splash scripts/bump_sources.tcl
+
+check-bump-sources: build/ilu_top/1_power_grid.odb scripts/bump_sources.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@DB=$< OUT=$(CHECKS_DIR)/ilu_top_power.toml $(PNR) -exit -no_splash scripts/bump_sources.tcl \
+	  > $(CHECKS_DIR)/bump_sources.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/bump_sources.log; exit 1; }
+	@if cmp -s $(CHECKS_DIR)/ilu_top_power.toml $(BUMP_SOURCES); then \
+	  echo "ok: $(BUMP_SOURCES) matches the top's grid"; \
+	else \
+	  echo "FAIL: $(BUMP_SOURCES) differs from the feed points of the top's grid (make bump-sources)"; exit 1; \
+	fi

@@ -3,7 +3,8 @@ Hobartin-ILU checks
 
 Three scripts of our own measure what the sign-off command leaves out: the
 scan chains in simulation, timing across the hierarchy, and the design figures
-that the requirements set. Each writes under ``build/checks``, prints what it
+that the requirements set. A fourth keeps the top's bump feed points, which
+sign-off's drop analysis reads, in step with the grid. Each writes under ``build/checks``, prints what it
 measured and exits non-zero on a miss. A missing input, a trace that can't be
 followed or a run that ends early is a failure, never a pass.
 
@@ -22,6 +23,9 @@ followed or a run that ends early is a failure, never a pass.
    * - ``make design-figures``
      - ``scripts/design_figures.py``
      - final DEF, or placed DEF where a level is not routed
+   * - ``make check-bump-sources``
+     - ``scripts/bump_sources.tcl``
+     - the top's database after its grid stage
 
 Scan shift
 ----------
@@ -163,3 +167,22 @@ a limit. We saw the script fail on two altered copies:
      - ``FAIL ilu_lane.slvt_share: 0.9386, at most 0.25``
    * - top DEF with ``u_lane1`` moved 3 um east
      - ``FAIL ilu_top.channel.u_lane0.u_lane1: 13.8000, at most 12.0 um``
+
+Bump feed points
+----------------
+
+The architecture models each core VDD and VSS bump as feed points on the M9
+straps under its 16 um pad, each rail at a 50 um pitch, staggered. The
+script places the pads (the first VDD pad at x = 59.93 um and the first VSS
+pad 22.4 um east of it, alternating between the rows at y = 38.72 and
+88.72 um), finds every M9 strap of the pad's net whose middle lies under the
+pad, and puts a point on it every 2 um along the pad's height. A pad that
+covers no strap of its net stops the script with an error. Each PLL supply
+net gets one point at the middle of its M9 landing, and a net with other than
+one landing is an error. ``make bump-sources`` writes the points to
+``signoff/ilu_top_power.toml``, which the top's sign-off configuration
+includes; ``make check-bump-sources`` writes them afresh under
+``build/checks`` and fails if they differ from the committed file, and
+``make signoff`` runs it first. We saw it fail on a copy of the committed file
+with the VDD_PLL point moved 0.04 um:
+``FAIL: /tmp/bad_power.toml differs from the feed points of the top's grid``.

@@ -247,21 +247,39 @@ M5 straps, 0.12 um wide with 0.072 um between VDD and VSS. The strap pitch is
 and reach its horizontal M4 supply stripes through M4 to M5 vias. In a
 partition the M5 straps are the supply pins.
 
-At the top, M8 (horizontal) and M9 (vertical) straps are 1.6 um wide with
-1.0 um between VDD and VSS at a pitch of 12.5 um. A 16 um bump pad therefore
-always covers an M9 strap of its own net, so the feed points of the 50 um
-bump pattern land on the grid. The top's M5 straps and the partitions' M5
-supply pins are joined to M8 by via stacks. These stacks and the M8 to M9
-vias use a cut pitch of 0.114 um, because the default via arrays break the
-V6 and V8 spacing rules.
+At the top, M8 (horizontal) and M9 (vertical) straps are 2.0 um wide, the
+kit's largest width on those layers, with 1.0 um between VDD and VSS at a
+pitch of 6.0 um. A 16 um bump pad therefore covers two or three M9 straps of
+its own net, and sign-off's drop analysis is fed at points every 2 um along
+each of them under the pad (``scripts/bump_sources.tcl`` writes them from the
+grid into ``signoff/ilu_top_power.toml``; ``make check-bump-sources`` fails
+when the committed points no longer match the grid). The top's M5 straps and
+the partitions' M5 supply pins are joined to M8 by via stacks. These stacks
+and the M8 to M9 vias use a cut pitch of 0.114 um, because the default via
+arrays break the V6 and V8 spacing rules, and a stack from M5 to M8 has at
+most four rows of cuts, since its M6 piece is as tall as its rows and M6 may
+be at most 0.64 um tall (M6.W.2). The straps start 4.0 um from the core's
+origin: at half the pitch, the stacks from the port strips' M5 straps stood
+0.26 um above the partitions' north edge, among the top's wires to the
+partitions' pins, and the router left seven end-of-line markers there.
+
+A partition's LEF view writes each M5 strap as pieces of 6.0 um, each centred
+on a crossing of the top's M8 strap of its net; the pieces' union is the
+strap as drawn. The top's drop analysis draws a hardened block's current at
+the middle of each of its supply pin shapes, so that whole straps drew a
+lane's 50 mA at their midpoints, 3 to 9 um of 0.12 um M5 from the nearest
+stacks; the pieces draw it where the top's stacks feed the strap, as the rows
+along the strap do.
 
 The PLL's supply never meets the core grid. Before the grid is built,
 obstructions on M4 to M9 over the halo east of the PLL keep the core straps
 out. Each PLL supply pin (``VDDA`` on net ``VDD_PLL``, ``VSSA`` on net
-``VSS_PLL``) then gets an M4 wire that abuts the pin at the PLL's edge, a
-3 x 3 via stack 4 um east of the edge and a 3.2 um M9 landing under its own
-west-end bump. The feed points themselves are set in the sign-off
-configuration.
+``VSS_PLL``) has three M4 fingers of 0.432 um on the PLL's east edge. Each
+finger gets an M4 wire east into the halo with two 3 x 3 via stacks on it up
+to M7, every piece within the kit's largest widths (M4 and M5 0.48 um, M6 and
+M7 0.64 um); an M8 bar joins the pin's six stacks and a 2.0 um M9 landing
+over the bar takes the pin's west-end bump, whose feed point is the landing's
+middle.
 
 Scan chains
 ~~~~~~~~~~~
@@ -412,14 +430,30 @@ whose database comes out the same stops the chain there.
    * - ``6_final``
      - ``final.tcl``
      - ``final.def`` and ``final.v``, then timing on extracted wires
+   * - ``7_eco``
+     - ``eco.tcl``
+     - the lane only: repair rounds on the routed layout, ``final.def`` and
+       ``final.v`` written again
 
 ``final.gds`` is streamed from ``final.def`` by ``flow/gds.py`` in KLayout,
 with the platform's layer map and every standard cell kept as an instance of
 its own layout. The SRAMs, register files and the PLL have no layout and stay
 empty cells. At the top, each partition's cell is filled from its own
 ``final.gds``. The settings of these stages are in
-``flow/<level>/routing.tcl``, and ``flow/eco.tcl`` takes a routed level
-through a round of repairs and back to ``final.def``.
+``flow/<level>/routing.tcl``. ``LAST_STAGE_<level>`` in ``flow/layout.mk``
+names a level's last stage: ``7_eco`` for the lane, ``6_final`` for the
+others.
+
+The ECO stage (``flow/eco.tcl``) works on the routed, extracted layout in
+rounds. The first repairs slew and load limits, then setup and hold, with the
+level's own edits in ``flow/<level>/eco.tcl`` in their place where that file
+exists. Only new and resized cells are legalized, the nets that they touch
+lose their wires and are routed again, and the router is called up to four
+times until it leaves no marker; otherwise the stage stops with an error. The
+repair estimates wires as the crow flies, so a net that the router takes round
+an SRAM can still come out over the slew limit: up to two further rounds give
+the driver of each net still over the limit on the new extraction, where it is
+a buffer or an inverter, the strongest cell of its kind and threshold voltage.
 
 Clock tree
 ~~~~~~~~~~
@@ -430,10 +464,24 @@ pins stay under the 60 ps limit at TT. Its wires are estimated on M5, whose
 resistance is about a third of the platform's default clock figure.
 
 The tree builder would put the SRAMs and register files on a macro tree of
-their own, clocked well ahead of the flops. We therefore take their clock
-pins off the clock net before the tree is built and connect each to the
-nearest leaf net of the register tree afterwards, a leaf that reaches the
-old clock net through buffers alone.
+their own, clocked well ahead of the flops. Their clock pins therefore leave
+the clock net before the tree is built. Afterwards each SRAM gets a leaf
+buffer of its own, a twin of the nearest leaf's driver on that driver's input
+net, just outside its pin edge, so that it stands at the flops' depth of the
+register tree. Hung directly on the nearest leaf, as in the first full
+layout, the register files' two 25 fF clock pins at the end of a 56 um wire
+slowed the lane's landing-register leaf to 119 ps at TT against the 60 ps
+limit.
+
+The forwarded clocks ``core_clk_north`` and ``core_clk_south`` leave the top
+as copies of the tree that the neighbours compare with the stream registers'
+mean arrival. The tree builder hangs their port buffers on a leaf like a
+register, which put them 50.1 ps (north) and 69.8 ps (south) behind those
+registers at SS in the first full layout's flat timing, against a limit of
+62 ps. After the tree is built, the first cell on the way back from each port
+that the tree did not build is moved up the tree: one level for the north
+port and two for the south (``forwarded_clock_taps`` in the top's routing
+settings).
 
 At the top, the tree builder moved the ring's clock mux about 300 um east,
 into the middle of the ring's registers, and its ``scan_clk`` and select

@@ -55,8 +55,10 @@ bypass and the two clock muxes at the west end.
 Supplies
 --------
 
-The core grid has M8 and M9 straps, 1.6 um wide at a 12.5 um pitch, so a
-16 um bump pad on the 50 um pattern always lands on a strap of its own net.
+The core grid has M8 and M9 straps, 2.0 um wide at a 6.0 um pitch, so a
+16 um bump pad on the 50 um pattern covers two or three M9 straps of its own
+net. The feed points that sign-off's drop analysis uses stand in
+``signoff/ilu_top_power.toml``.
 The PLL has its own pair, ``VDD_PLL`` and ``VSS_PLL``, from two dedicated
 bumps at the west end, at core voltage and 4 mA. They are never joined to the
 core grid inside the block and must not be joined outside it.

@@ -1,4 +1,4 @@
-include = "signoff/ilu_top.limits.toml"
+include = ["signoff/ilu_top.limits.toml", "signoff/ilu_top_power.toml"]
 design = "designs/ilu_top.json"
 
 # An early run before the partitions' typical and fast views exist points these at the slow view.
@@ -135,11 +135,5 @@ names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches of scan chain 15 where it changes clock tree; they carry scan data only and hold it through the launching clock's high phase"
 
 # POWER
-# Bump feed points on the M9 straps: each rail every 50 um, the two rails staggered by 22.4 um
-# along the block and between the two bump rows, east of the PLL's supply. The PLL's own pair
-# lands on its two west-end bumps.
-[power]
-sources.VDD = [["M9", 59.93, 38.72], ["M9", 109.93, 88.72], ["M9", 159.93, 38.72], ["M9", 209.93, 88.72], ["M9", 259.93, 38.72], ["M9", 309.93, 88.72], ["M9", 359.93, 38.72], ["M9", 409.93, 88.72], ["M9", 459.93, 38.72], ["M9", 509.93, 88.72], ["M9", 559.93, 38.72], ["M9", 609.93, 88.72], ["M9", 659.93, 38.72], ["M9", 709.93, 88.72], ["M9", 759.93, 38.72]]
-sources.VSS = [["M9", 82.33, 88.72], ["M9", 132.33, 38.72], ["M9", 182.33, 88.72], ["M9", 232.33, 38.72], ["M9", 282.33, 88.72], ["M9", 332.33, 38.72], ["M9", 382.33, 88.72], ["M9", 432.33, 38.72], ["M9", 482.33, 88.72], ["M9", 532.33, 38.72], ["M9", 582.33, 88.72], ["M9", 632.33, 38.72], ["M9", 682.33, 88.72], ["M9", 732.33, 38.72], ["M9", 782.33, 88.72]]
-sources.VDD_PLL = [["M9", 41.08, 76.416]]
-sources.VSS_PLL = [["M9", 41.08, 51.024]]
+# The bumps' feed points on the M9 straps stand in signoff/ilu_top_power.toml, which
+# scripts/bump_sources.tcl writes from the top's grid (make bump-sources).

@@ -10,13 +10,21 @@ add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDDA$}
 add_global_connection -net VSS_PLL -inst_pattern {^u_pll$} -pin_pattern {^VSSA$} -ground
 
 # M8 AND M9
+# A stack from an M5 strap to an M8 strap lands on M6 with a piece as tall as
+# its rows of cuts, and M6 may be at most 0.64 um tall: the whole 2 um width
+# of the M8 strap gave 1.6 um pieces. Four rows at 0.114 um give 0.37 um.
+# With the straps' offset at half the pitch, the stacks from the port strips'
+# M5 straps stood 0.26 um above the partitions' north edge, among the top's
+# wires to the partitions' pins, and the router left seven end-of-line
+# markers there; the offset now keeps them 0.9 um or more from the edges.
+set stack_max_rows 4
 proc add_upper_grid {} {
-  global upper_strap_width upper_strap_spacing upper_strap_pitch
+  global upper_strap_width upper_strap_spacing upper_strap_pitch upper_strap_offset
   add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
-    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
+    -pitch $upper_strap_pitch -offset $upper_strap_offset
   add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
-    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+    -pitch $upper_strap_pitch -offset $upper_strap_offset
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows $::stack_max_rows
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
@@ -26,7 +34,7 @@ proc add_block_grids {} {
   global pll_halo
   define_pdn_grid -name partitions -macro -cells {ilu_lane ilu_dispatch} -voltage_domains CORE \
     -halo [lrepeat 4 0]
-  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows $::stack_max_rows
 
   # Obstructions over the halo east of the PLL keep the core straps out of
   # the room where the PLL supply climbs to its bumps.
@@ -41,10 +49,14 @@ proc add_block_grids {} {
 }
 
 # PLL SUPPLY WIRING
-# Each PLL supply pin gets an M4 wire that abuts it at the PLL's edge and a
-# via stack up to an M9 landing under its own bump, all within the halo.
+# Each PLL supply pin has three M4 fingers on the PLL's east edge. Each finger
+# gets an M4 wire east into the halo and two 3 x 3 via stacks on it up to M7,
+# each layer's piece kept under the kit's largest width (M4 and M5 0.48 um,
+# M6 and M7 0.64 um). An M8 bar joins the pin's six stacks, and an M9 landing
+# over it takes the pin's own west-end bump; both stay 1 um from the PLL,
+# whose obstruction covers M8 and M9 and asks wide-metal spacing there.
 proc finish_grid {} {
-  global pll_supply_offset pll_landing
+  global pll_stack_offsets pll_landing_width pll_wide_spacing
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -52,29 +64,61 @@ proc finish_grid {} {
     odb::dbObstruction_destroy $obstruction
   }
   set pll [lindex [insts_of core_pll] 0]
+  if {[$pll getOrient] ne "R0"} {
+    error "the PLL supply wiring assumes the PLL in R0"
+  }
+  lassign [$pll getLocation] origin_x origin_y
+  set step [expr {round(0.144 * $dbu)}]
+  set offsets {}
+  foreach offset $pll_stack_offsets {
+    lappend offsets [expr {round($offset * $dbu)}]
+  }
   foreach pin {VDDA VSSA} {
     set iterm [$pll findITerm $pin]
     set net [$iterm getNet]
-    set pin_box [$iterm getBBox]
-    set x [expr {[$pin_box xMax] + round($pll_supply_offset * $dbu)}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set half [expr {([$pin_box yMax] - [$pin_box yMin]) / 2}]
     set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire [$tech findLayer M4] [$pin_box xMax] [$pin_box yMin] \
-      [expr {$x + $half}] [$pin_box yMax] STRIPE
-    foreach layer {M5 M6 M7 M8} {
-      odb::dbSBox_create $wire [$tech findLayer $layer] [expr {$x - $half}] [expr {$y - $half}] \
-        [expr {$x + $half}] [expr {$y + $half}] STRIPE
+    set fingers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geom [$mpin getGeometry] {
+        lappend fingers [list [expr {$origin_x + [$geom xMax]}] [expr {$origin_y + [$geom yMin]}] \
+          [expr {$origin_y + [$geom yMax]}]]
+      }
     }
-    set land [expr {round($pll_landing * $dbu / 2)}]
-    odb::dbSBox_create $wire [$tech findLayer M9] [expr {$x - $land}] [expr {$y - $land}] \
-      [expr {$x + $land}] [expr {$y + $land}] STRIPE
-    set step [expr {round(0.144 * $dbu)}]
-    foreach via {VIA45 VIA56 VIA67 VIA78 VIA89} {
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          odb::dbSBox_create $wire [$tech findVia $via] [expr {$x + $dx * $step}] [expr {$y + $dy * $step}] STRIPE
+    set fingers [lsort -integer -index 1 $fingers]
+    set half [expr {([lindex $fingers 0 2] - [lindex $fingers 0 1]) / 2}]
+    set edge [lindex $fingers 0 0]
+    set first [expr {$edge + [lindex $offsets 0]}]
+    set last [expr {$edge + [lindex $offsets end]}]
+    set bottom [lindex $fingers 0 1]
+    set top [lindex $fingers end 2]
+    foreach finger $fingers {
+      lassign $finger x y0 y1
+      set y [expr {($y0 + $y1) / 2}]
+      odb::dbSBox_create $wire [$tech findLayer M4] $x $y0 [expr {$last + $half}] $y1 STRIPE
+      foreach offset $offsets {
+        set cx [expr {$edge + $offset}]
+        foreach layer {M5 M6 M7} {
+          odb::dbSBox_create $wire [$tech findLayer $layer] [expr {$cx - $half}] $y0 \
+            [expr {$cx + $half}] $y1 STRIPE
         }
+        foreach via {VIA45 VIA56 VIA67 VIA78} {
+          foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+              odb::dbSBox_create $wire [$tech findVia $via] [expr {$cx + $dx * $step}] \
+                [expr {$y + $dy * $step}] STRIPE
+            }
+          }
+        }
+      }
+    }
+    # M8 and M9 keep the wide-metal spacing from the PLL's obstruction.
+    set wide [expr {$edge + round($pll_wide_spacing * $dbu)}]
+    odb::dbSBox_create $wire [$tech findLayer M8] $wide $bottom [expr {$last + $half}] $top STRIPE
+    odb::dbSBox_create $wire [$tech findLayer M9] $wide $bottom \
+      [expr {$wide + round($pll_landing_width * $dbu)}] $top STRIPE
+    for {set x [expr {$wide + $step / 2}]} {$x < $last + $half - $step / 4} {incr x $step} {
+      for {set y [expr {$bottom + $step / 2}]} {$y < $top - $step / 4} {incr y $step} {
+        odb::dbSBox_create $wire [$tech findVia VIA89] $x $y STRIPE
       }
     }
   }

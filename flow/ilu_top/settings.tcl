@@ -16,11 +16,13 @@ set tap_distance 25
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.52
-set upper_strap_width 1.6
+set upper_strap_width 2.0     ;# the kit's largest M8 and M9 width
 set upper_strap_spacing 1.0
-set upper_strap_pitch 12.5
-set pll_supply_offset 4.0     ;# via stacks of the PLL supply, east of its edge
-set pll_landing 3.2           ;# M9 landing of each PLL bump
+set upper_strap_pitch 6.0     ;# two straps of each net under every 16 um bump pad
+set upper_strap_offset 4.0    ;# puts the stacks in the port strips 0.9 um or more from the partitions' edges
+set pll_stack_offsets {1.3 2.0}  ;# PLL supply via stacks, centres east of its edge
+set pll_wide_spacing 1.0      ;# M8 and M9 from the PLL's edge (M8.S.8, M9 alike)
+set pll_landing_width 2.0     ;# M9 landing of each PLL bump, the kit's largest M9 width
 
 # PLACEMENT
 set min_layer M2
