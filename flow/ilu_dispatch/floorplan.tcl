@@ -58,4 +58,18 @@ set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+# The top's M5 straps in its port strips cross the north and south edges at
+# 4.164 um (the VDD strap; the VSS strap follows 0.192 um east) modulo the
+# 5.52 um strap pitch, in this partition's coordinates as the top places it
+# (x = 386.208 um). A pin right under them can only leave through M6 at the
+# edge, and two such pins side by side broke the end-of-line spacing at the
+# top, so the edges are closed to pins there, 0.1 um to either side.
+set top_strap_phase 4.164
+set top_strap_pair [expr {2 * $strap_width + $strap_spacing}]
+set excluded {}
+for {set x [expr {$top_strap_phase - 0.1}]} {$x < $die_width} \
+    {set x [expr {$x + $strap_pitch}]} {
+  set span [format "%.3f-%.3f" $x [expr {$x + $top_strap_pair + 0.2}]]
+  lappend excluded -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 {*}$excluded
