@@ -6,7 +6,7 @@ LAYOUT_LEVELS := ilu_lane ilu_dispatch ilu_top
 # A level that takes the scripted ECO round (7_eco) ends with it.
 LAST_STAGE_ilu_lane := 7_eco
 LAST_STAGE_ilu_dispatch := 6_final
-LAST_STAGE_ilu_top := 6_final
+LAST_STAGE_ilu_top := 7_eco
 PARTITIONS := ilu_lane ilu_dispatch
 LAYOUT_THREADS ?= 4
 PICTURE_RESOLUTION ?= 0.1
