@@ -91,17 +91,23 @@ FORCE:
 include checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# Every level from a clean checkout to GDS, then the sign-off command at each level, partitions first,
-# and the project's own checks. The top reads the partitions' GDS, LEF and views.
+# Every level from a clean checkout to GDS, then the sign-off command at each level, the two
+# partitions side by side (their output in build/signoff-<level>.log) and the top after them,
+# and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
+# levels check reads the partitions' runs.
 .PHONY: signoff handoff
 SIGNOFF_THREADS ?= 6
 
 signoff: gds views
 	@status=0; \
 	$(MAKE) check-bump-sources || status=1; \
-	for level in ilu_lane ilu_dispatch ilu_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	for level in ilu_lane ilu_dispatch; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level \
+	    > build/signoff-$$level.log 2>&1 & \
 	done; \
+	for level in ilu_lane ilu_dispatch; do wait -n || status=1; done; \
+	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
+	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/ilu_top || status=1; \
 	$(MAKE) scan-shift flat-timing design-figures || status=1; \
 	exit $$status
 

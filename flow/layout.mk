@@ -8,7 +8,9 @@ LAST_STAGE_ilu_lane := 7_eco
 LAST_STAGE_ilu_dispatch := 6_final
 LAST_STAGE_ilu_top := 7_eco
 PARTITIONS := ilu_lane ilu_dispatch
-LAYOUT_THREADS ?= 4
+# The layout repeats exactly only at a fixed thread count; the committed
+# results were made with 8.
+LAYOUT_THREADS ?= 8
 PICTURE_RESOLUTION ?= 0.1
 # um a pixel of the committed pictures, so that each stays near 1,000 pixels wide
 FINAL_PICTURE_RESOLUTION_ilu_lane ?= 0.25
