@@ -447,7 +447,12 @@ others.
 The ECO stage (``flow/eco.tcl``) works on the routed, extracted layout in
 rounds. The first repairs slew and load limits, then setup and hold, with the
 level's own edits in ``flow/<level>/eco.tcl`` in their place where that file
-exists. Only new and resized cells are legalized, the nets that they touch
+exists. The lane's own round first gives its register files' leaf buffers a
+smaller cell (see Clock tree), then repairs as the others do. Hold repair in
+this round puts some 800 buffers into the lane, many round the VDD strap
+above the second bank SRAM's pins (x = 64.2 um); in three of the layouts
+tried, the router left M2 markers there after four calls, and each such
+layout was changed rather than taken. Only new and resized cells are legalized, the nets that they touch
 lose their wires and are routed again, and the router is called up to four
 times until it leaves no marker; otherwise the stage stops with an error. The
 repair estimates wires as the crow flies, so a net that the router takes round
@@ -471,7 +476,12 @@ net, just outside its pin edge, so that it stands at the flops' depth of the
 register tree. Hung directly on the nearest leaf, as in the first full
 layout, the register files' two 25 fF clock pins at the end of a 56 um wire
 slowed the lane's landing-register leaf to 119 ps at TT against the 60 ps
-limit.
+limit. The rows in a register file's pin channel are fed from one strap, and
+the file's twin there, a BUFx12f, dropped 0.52% against the 0.5% limit, so the
+lane's ECO round gives the register files' twins a BUFx6f. Other placements
+were tried: twins beside the leaf drivers that they copy, or twins only for
+SRAMs whose nearest leaf is 30 um or more away, changed the routing above the
+second bank SRAM's pins so that the ECO's router no longer closed there.
 
 The forwarded clocks ``core_clk_north`` and ``core_clk_south`` leave the top
 as copies of the tree that the neighbours compare with the stream registers'
