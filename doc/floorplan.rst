@@ -447,8 +447,9 @@ others.
 The ECO stage (``flow/eco.tcl``) works on the routed, extracted layout in
 rounds. The first repairs slew and load limits, then setup and hold, with the
 level's own edits in ``flow/<level>/eco.tcl`` in their place where that file
-exists. The lane's own round first gives its register files' leaf buffers a
-smaller cell (see Clock tree), then repairs as the others do. Hold repair in
+exists. The lane's own round first clears the register files' pin channels
+and gives their leaf buffers a smaller cell (see Clock tree), then repairs as
+the others do. Hold repair in
 this round puts some 800 buffers into the lane, many round the VDD strap
 above the second bank SRAM's pins (x = 64.2 um); in three of the layouts
 tried, the router left M2 markers there after four calls, and each such
@@ -476,9 +477,12 @@ net, just outside its pin edge, so that it stands at the flops' depth of the
 register tree. Hung directly on the nearest leaf, as in the first full
 layout, the register files' two 25 fF clock pins at the end of a 56 um wire
 slowed the lane's landing-register leaf to 119 ps at TT against the 60 ps
-limit. The rows in a register file's pin channel are fed from one strap, and
-the file's twin there, a BUFx12f, dropped 0.52% against the 0.5% limit, so the
-lane's ECO round gives the register files' twins a BUFx6f. Other placements
+limit. The rows in a register file's pin channel, between the file's halo and
+the first VDD strap beyond it, are fed from that strap alone: the file's twin
+there, a BUFx12f, dropped 0.52% against the 0.5% limit, and with a BUFx6f a
+logic cell beside it still dropped 0.51%. The lane's ECO round therefore moves
+every cell out of that stretch beside each register file to just past the
+strap (728 cells) and gives the files' twins a BUFx6f. Other placements
 were tried: twins beside the leaf drivers that they copy, or twins only for
 SRAMs whose nearest leaf is 30 um or more away, changed the routing above the
 second bank SRAM's pins so that the ECO's router no longer closed there.

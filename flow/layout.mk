@@ -70,7 +70,9 @@ layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(LAYOUT_THREADS) LAYOUT_HO
 # Each stage reads the database of the one before it, and every stage reads
 # the SDC, flow/setup.tcl and the level's settings as well (from the tree on,
 # the shift SDC too).
-stage_inputs_1_floorplan = $(NETLIST_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
+# The views come first, so that make brings them up to date before the
+# top's synthesis, which reads them, takes its input hash.
+stage_inputs_1_floorplan = $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) $(NETLIST_$(1)) \
   flow/floorplan.tcl flow/$(1)/floorplan.tcl
 stage_inputs_1_power_grid = build/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/power_grid.tcl
 stage_inputs_1_scan_swap = build/$(1)/1_power_grid.odb flow/scan_swap.tcl
