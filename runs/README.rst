@@ -89,8 +89,20 @@ they were committed after the run.
      - 0 router violations
      - see record
      - first_route
+   * - R6 to R11, T1 to T5
+     - 4a5b99e to 8ad18a9
+     - every level
+     - GDS (R7 to R9 stopped in the lane's ECO round)
+     - see record
+     - see record
+     - see record
+     - none
+     - see record
+     - see record
+     - closure
 
-Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table):
+Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
+W5 to W7 are the runs of ``make signoff`` at commit 9158a83):
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +139,30 @@ Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table):
      - 2.84% VDD, 3.25% VSS
      - see report
      - IR drop, M6 width in the grid's via stacks (907 DRC markers), levels; unlisted crossings, PLL supply feed and lockup latches fixed since (partial run passes)
+   * - W4
+     - 4a5b99e (layout R6)
+     - ilu_lane
+     - FAIL, 25 passed
+     - +61 / +13
+     - 0.52% VDD
+     - 35.4
+     - drop at a register file's leaf buffer; electrical and clocks failed only on their stale pending rows (nothing left under them)
+   * - W5
+     - 9158a83 (layout R11)
+     - ilu_lane
+     - SIGNOFF PASS, 28 passed
+     - +61 / +13
+     - 0.31% VDD, 0.24% VSS
+     - 35.4
+     - none
+   * - W6
+     - 9158a83
+     - ilu_dispatch
+     - SIGNOFF PASS, 28 passed
+     - +45 / +9
+     - 0.42% VDD, 0.36% VSS
+     - 13.7
+     - none
 
 Bench and mutant runs:
 
