@@ -147,9 +147,11 @@ Second reading
      - serious
      - ``core_clk_north`` and ``core_clk_south`` forward the core clock
        beside the streams; their skew to the port registers is measured.
-       The south clock is still 69.8 ps late against a 62 ps limit at SS.
-     - forwarded-clock skew in the flat timing script (open for the south
-       port)
+       Their port buffers hang higher in the top's tree (the south port's
+       two levels, the north's one): 29.9 ps (south) and 47.3 ps (north)
+       at SS against a 62 ps limit, where the first full layout had 69.8
+       and 50.1 ps.
+     - forwarded-clock skew in the flat timing script
    * - S4
      - After a reset between blocks, the next complete block is dropped.
      - serious

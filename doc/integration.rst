@@ -45,8 +45,10 @@ stream and on ``core_clk_south`` beside the output stream. The neighbours
 clock their side of each stream from these pins. The stream budgets of the
 timing limits (500 ps input and output delay) count from the mean arrival of
 the core clock at the port registers. The flat timing script reports the skew
-between that mean and each forwarded clock pin: north 50.1 ps and south
-69.8 ps at SS in the last run, against a limit of 62 ps.
+between that mean and each forwarded clock pin: north 47.3 ps and south
+29.9 ps at SS (15.0 and 11.2 ps at FF) in the flat timing of ``make signoff``
+at commit 9158a83, against a limit of 62 ps. Both forwarded clocks arrive
+after that mean.
 
 ``ring_clk`` and ``ref_clk`` are asynchronous to the core clock and to each
 other. ``scan_clk`` drives every register in shift mode through the PLL's

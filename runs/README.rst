@@ -163,6 +163,14 @@ W5 to W7 are the runs of ``make signoff`` at commit 9158a83):
      - 0.42% VDD, 0.36% VSS
      - 13.7
      - none
+   * - W7
+     - 9158a83 (top T5 on lane R11)
+     - ilu_top
+     - FAIL, 28 passed; goals open (pending), record failed
+     - +44 / +14
+     - 0.65% VDD, 0.64% VSS, 0.86% PLL rails
+     - 162.9
+     - goal of 2.0 updates a cycle (misstated, pending); record: cell area and wire length more than 2% from ``signoff.csv``, renewed since by ``--record`` on placement, size and routing, after which a partial run with record passes
 
 Bench and mutant runs:
 

@@ -11,33 +11,51 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 
 ![Top-level layout](doc/layout_ilu_top.png)
 
-**Status: not signed off.** The open items and their figures are in
-`signoff/pending`; the table below gives each target against its measured
-figure and the run that made it.
+**Status: the lane and dispatch are signed off (SIGNOFF PASS); the top
+passes every check but one goal that the pending list holds as misstated.**
+In the whole runs of `make signoff` at commit 9158a83, `ilu_lane` and
+`ilu_dispatch` passed all 28 checks each. `ilu_top` passed 28 checks,
+levels included; its goal of 2.0 updates a cycle stays open in
+`signoff/pending`, since the requirements ask 1.5 with MERGE_WIDTH 1, which
+this design uses, and its record check failed because the layout's cell area
+and wire length had moved more than 2% from `runs/signoff.csv`, which was
+then renewed (`--record` on placement, size and routing) and passes in a
+partial run. The top's verdict is therefore OPEN, not PASS. About 114,000
+planned cells against 192,560 placed is also listed there.
 
-Targets against measured results. "Lane" and "dispatch" figures come from
-their whole sign-off runs on the RTL of commit ec2cc81 (reports in
-`runs/signoff_ilu_lane.txt` and `runs/signoff_ilu_dispatch.txt`); bench
-figures from the workload and fetch-latency runs of the same commit; block
-figures from `make design-figures` on the final layouts of that commit.
+Targets against measured results. "Lane", "dispatch" and "top" figures come
+from the whole sign-off runs W5 to W7 of `make signoff` at commit 9158a83
+(excerpts in `runs/signoff_<level>.txt`); flat timing, scan shift and design
+figures from the same `make signoff` (`runs/flat_timing.txt`,
+`runs/scan_shift.txt`); bench figures from the workload and fetch-latency
+runs of the RTL of commit ec2cc81.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | lane +79 ps, dispatch +46 ps setup slack | whole sign-off, each partition |
-| hold with 8 ps uncertainty, also at FF | lane +5.6 ps, dispatch +12.1 ps | whole sign-off, each partition |
-| scan shift 100 MHz, 16 chains | 16 chains shift at 10 ns; lane +409 ps, dispatch +547 ps setup in shift | `make scan-shift`; whole sign-off |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | lane +61 ps, dispatch +45 ps, top +44 ps setup slack | whole sign-off, each level |
+| hold with 8 ps uncertainty, also at FF | lane +12.5 ps, dispatch +8.5 ps, top +13.9 ps | whole sign-off, each level |
+| flat timing across the levels, both modes, SS and FF | setup +44.0 ps, hold +11.9 ps (FF); shift clean | `make flat-timing` in `make signoff` |
+| forwarded clocks within 62 ps of their stream registers | north 47.3 ps, south 29.9 ps at SS | `make flat-timing` in `make signoff` |
+| scan shift 100 MHz, 16 chains | 16 chains shift at 10 ns on the final netlists | `make scan-shift` in `make signoff` |
 | sustained workload, 1.5 updates a cycle with MERGE_WIDTH 1 (2.0 with 2) | 1.62 with MERGE_WIDTH 1 (1.63 with 2) | bench `+test=workload` |
 | pivot fetch, first entry within 9 cycles, any lane to any bank | 8 cycles on all 16 pairs | bench `+test=fetch_latency` |
-| static IR drop 0.5% in a partition (2% shared with the top's 1.5%) | lane 0.36%, dispatch 0.32% | whole sign-off, each partition |
-| SLVT at most 25% of cells per level | lane 5.0%, dispatch 1.2%, top 6.2% | design figures |
+| static IR drop 0.5% in a partition (2% shared with the top's 1.5%) | lane 0.31%, dispatch 0.42% | whole sign-off, each partition |
+| static IR drop 1.5% at the top, PLL rail too | VDD 0.65%, VSS 0.64%, VDD_PLL and VSS_PLL 0.86%, fed at the bumps' points | whole sign-off, top |
+| clock pin slew 60 ps at TT | lane 39.1 ps, dispatch 33.6 ps, top 31.7 ps | whole sign-off, each level |
+| DRC and LVS | every level passes | whole sign-off, each level |
+| SLVT at most 25% of cells per level | lane 4.7%, dispatch 1.7%, top 6.1% | design figures |
 | 22 SRAMs | 22 | design figures |
 | plain channels at most 12 um | 10.8 um | design figures |
-| 52% starting utilization | lane 53.4%, dispatch 54.0% at first placement | design figures |
-| about 114,000 cells as placed | 197,963 standard cells over the block (lane 36,760 each, dispatch 21,480, top 29,443) | design figures |
-| DRC and LVS | lane and dispatch pass | whole sign-off, each partition |
-| static IR drop 1.5% at the top | 2.84% VDD, 3.25% VSS | whole sign-off, top (`runs/signoff_ilu_top.txt`) |
-| flat timing across the levels, both modes, SS and FF | setup +68.3 ps, hold +9.0 ps; south forwarded clock 69.8 ps against 62 | `make flat-timing` (`runs/flat_timing.txt`) |
-| every level passes sign-off | dispatch SIGNOFF PASS; lane open (slew, clock slew); top open (IR drop, M6 width in the grid, levels) | `signoff/pending` |
+| 52% starting utilization | lane 53.4%, dispatch 53.9% at first placement | design figures |
+| about 114,000 cells as placed | 192,560 standard cells over the block (lane 36,560 each, dispatch 21,129, top 25,191) | design figures |
+| every level passes sign-off | lane and dispatch SIGNOFF PASS; top OPEN on the misstated throughput goal | `signoff/pending` |
+
+A clean checkout of commit 9158a83 rebuilt every level with `make gds views`
+in 31 minutes on this machine, to the same DEF, netlists, LEF and Liberty
+views, byte for byte, and to GDS whose layout KLayout's LayoutDiff found
+identical (the files differ in their time stamps). The sign-off runs above
+were made in the working tree, whose stages were then current by their
+content stamps.
 
 ## RTL freeze and outline
 
