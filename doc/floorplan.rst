@@ -483,9 +483,11 @@ there, a BUFx12f, dropped 0.52% against the 0.5% limit, and with a BUFx6f a
 logic cell beside it still dropped 0.51%. The lane's ECO round therefore moves
 every cell out of that stretch beside each register file to just past the
 strap (728 cells) and gives the files' twins a BUFx6f. Other placements
-were tried: twins beside the leaf drivers that they copy, or twins only for
-SRAMs whose nearest leaf is 30 um or more away, changed the routing above the
-second bank SRAM's pins so that the ECO's router no longer closed there.
+were tried (R7 to R9 in the runs' closure record): twins on the first VDD
+strap beyond the pin edge, twins beside the leaf drivers that they copy, and
+twins only for SRAMs whose nearest leaf is 30 um or more away. Each changed
+the routing above the second bank SRAM's pins, and the ECO's router still
+had markers there when it was stopped.
 
 The forwarded clocks ``core_clk_north`` and ``core_clk_south`` leave the top
 as copies of the tree that the neighbours compare with the stream registers'
