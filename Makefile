@@ -26,8 +26,9 @@ ilu_dispatch_MACRO_LIBS := $(KIT_LIB)/fakeram_256x64.lib
 ilu_dispatch_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef
 ilu_dispatch_RESETS := rst_n
 
-# The partitions are black boxes at the top, read from their abstracts and slow views once layout has
-# written them, else from the ports of their RTL. These are expanded when the recipe runs.
+# The partitions are black boxes at the top, read from their abstracts and slow views, which the
+# layout include makes before the top's synthesis; without that include, from the ports of their
+# RTL. These are expanded when the recipe runs.
 PARTITION_LIBS = $(wildcard build/ilu_lane/ilu_lane_ss.lib build/ilu_dispatch/ilu_dispatch_ss.lib)
 PARTITION_LEFS = $(wildcard build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef)
 TOP_ALL_FILES := $(call design_files,ilu_top)

@@ -94,7 +94,7 @@ ci-views:
 	$(MAKE) build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef LAYOUT_THREADS=$(CI_THREADS) VIEW_STAGE=2_place
 
 ci-synth-top:
-	$(MAKE) synth-top THREADS=$(CI_THREADS)
+	$(MAKE) synth-top THREADS=$(CI_THREADS) LAYOUT_THREADS=$(CI_THREADS) VIEW_STAGE=2_place
 
 # EARLY SIGN-OFF
 # The partitions on their placed layouts, the top on its netlist.

@@ -161,6 +161,12 @@ endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
 
+# The top's synthesis reads these views, so they are made before it takes its
+# input hash. Without this, a parallel make synthesized the top before the
+# partitions were routed, on their RTL ports alone, and then again with the
+# views once they existed, which left the top's later stages on the first netlist.
+build/ilu_top/synth.sha256: $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef)
+
 # ALL LEVELS
 .PHONY: place route gds views pictures check-floorplan
 place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))

@@ -98,7 +98,7 @@ the project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage at every level, the four-state reset simulation, the lane through global placement with its stage, floorplan and equivalence checks, and the early sign-off of every level |
-| `make synth` | synthesis of every level |
+| `make synth` | synthesis of every level (the top after the partitions' views, which it reads) |
 | `make place`, `make route` | layout of every level through placement, or to GDS |
 | `make views` | the hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, then the `signoff` command at each level and the project's own checks |
