@@ -102,7 +102,9 @@ they were committed after the run.
      - closure
 
 Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
-W5 to W7 are the runs of ``make signoff`` at commit 9158a83):
+W5 to W7 are the runs of ``make signoff`` at commit 9158a83, and W8 to W10
+those of ``make signoff`` at commit a4fa0e2 from an empty build folder, whose
+excerpts these files now hold):
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +173,30 @@ W5 to W7 are the runs of ``make signoff`` at commit 9158a83):
      - 0.65% VDD, 0.64% VSS, 0.86% PLL rails
      - 162.9
      - goal of 2.0 updates a cycle (misstated, pending); record: cell area and wire length more than 2% from ``signoff.csv``, renewed since by ``--record`` on placement, size and routing, after which a partial run with record passes
+   * - W8
+     - a4fa0e2
+     - ilu_lane
+     - SIGNOFF PASS, 28 passed
+     - +61 / +13
+     - as W5
+     - 35.4
+     - none; every figure as in W5
+   * - W9
+     - a4fa0e2
+     - ilu_dispatch
+     - SIGNOFF PASS, 28 passed
+     - +45 / +9
+     - as W6
+     - 13.7
+     - none; every figure as in W6
+   * - W10
+     - a4fa0e2
+     - ilu_top
+     - OPEN, 29 passed (record and levels included)
+     - +44 / +14
+     - as W7
+     - 162.9
+     - goal of 2.0 updates a cycle (misstated, pending); every figure as in W7
 
 Bench and mutant runs:
 

@@ -13,22 +13,21 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 
 **Status: the lane and dispatch are signed off (SIGNOFF PASS); the top
 passes every check but one goal that the pending list holds as misstated.**
-In the whole runs of `make signoff` at commit 9158a83, `ilu_lane` and
-`ilu_dispatch` passed all 28 checks each. `ilu_top` passed 28 checks,
-levels included; its goal of 2.0 updates a cycle stays open in
-`signoff/pending`, since the requirements ask 1.5 with MERGE_WIDTH 1, which
-this design uses, and its record check failed because the layout's cell area
-and wire length had moved more than 2% from `runs/signoff.csv`, which was
-then renewed (`--record` on placement, size and routing) and passes in a
-partial run. The top's verdict is therefore OPEN, not PASS. About 114,000
-planned cells against 192,560 placed is also listed there.
+In the whole runs W8 to W10 of `make signoff` at commit a4fa0e2, started
+from an empty build folder, `ilu_lane` and `ilu_dispatch` passed all 28
+checks each and `ilu_top` passed 29, levels and record included. Its goal
+of 2.0 updates a cycle stays open in `signoff/pending`, since the
+requirements ask 1.5 with MERGE_WIDTH 1, which this design uses; the top's
+verdict is therefore OPEN, not PASS. About 114,000 planned cells against
+192,560 placed is also listed there.
 
 Targets against measured results. "Lane", "dispatch" and "top" figures come
-from the whole sign-off runs W5 to W7 of `make signoff` at commit 9158a83
-(excerpts in `runs/signoff_<level>.txt`); flat timing, scan shift and design
-figures from the same `make signoff` (`runs/flat_timing.txt`,
-`runs/scan_shift.txt`); bench figures from the workload and fetch-latency
-runs of the RTL of commit ec2cc81.
+from the whole sign-off runs W8 to W10 of `make signoff` at commit a4fa0e2
+(excerpts in `runs/signoff_<level>.txt`; the earlier runs W5 to W7 at commit
+9158a83 gave the same figures); flat timing, scan shift and design figures
+from the same `make signoff` (`runs/flat_timing.txt`, `runs/scan_shift.txt`);
+bench figures from the workload and fetch-latency runs of the RTL of commit
+ec2cc81.
 
 | target (requirements) | measured | run |
 |---|---|---|
@@ -53,9 +52,12 @@ runs of the RTL of commit ec2cc81.
 A clean checkout of commit 9158a83 rebuilt every level with `make gds views`
 in 31 minutes on this machine, to the same DEF, netlists, LEF and Liberty
 views, byte for byte, and to GDS whose layout KLayout's LayoutDiff found
-identical (the files differ in their time stamps). The sign-off runs above
-were made in the working tree, whose stages were then current by their
-content stamps.
+identical (the files differ in their time stamps). The `make -j2 signoff`
+of W8 to W10 started from an empty build folder; its first attempt, at
+commit fffcc56, synthesized the top before the partitions' views existed and
+was stopped, and commit a4fa0e2 makes the top's synthesis wait for them.
+The restarted run kept the partitions' layouts of the first attempt, made
+from the same files, and took about 70 minutes after the layouts.
 
 ## RTL freeze and outline
 
@@ -100,8 +102,9 @@ the project's sign-off.
 | `make ci` | the test command: bench with mutants and coverage at every level, the four-state reset simulation, the lane through global placement with its stage, floorplan and equivalence checks, and the early sign-off of every level |
 | `make synth` | synthesis of every level (the top after the partitions' views, which it reads) |
 | `make place`, `make route` | layout of every level through placement, or to GDS |
-| `make views` | the hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the partitions' LEF abstracts and Liberty views at each corner |
 | `make signoff` | every level from a clean checkout to GDS, then the `signoff` command at each level and the project's own checks |
+| `make handoff` | after `make signoff`, the hand-off set of every level in `build/handoff` (GDS, netlist, DEF, SPEF from sign-off's extraction, SDC by mode, the partitions' LEF and Liberty, the PLL's views) |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `build/` holds every generated file and is never committed.
