@@ -31,6 +31,8 @@ OP_WRITE = 4
 OP_RESET = 5
 OP_COUNTERS = 6
 OP_RATE = 7
+OP_LATENCY = 8
+OP_HOLD = 9
 OP_END = 15
 
 RESET_CORE = 1
@@ -108,6 +110,14 @@ class Case:
     def rate(self, beats, refused):
         self.items.append((OP_RATE, beats, refused))
 
+    def hold(self, cycles):
+        # m_axis_tready stays low for this many cycles from here in the stream
+        self.items.append((OP_HOLD, cycles))
+
+    def latency(self):
+        # the bench reads the sixteen FETCH registers and bounds each
+        self.items.append((OP_LATENCY,))
+
     # CHECKS AFTER A DRAIN
 
     def check_status(self, clear=True):
@@ -138,7 +148,7 @@ class Case:
             if op == OP_BEAT:
                 beat = item[1]
                 data, keep, last = beat.data, beat.keep, int(beat.last)
-            elif op in (OP_IDLE, OP_DRAIN):
+            elif op in (OP_IDLE, OP_DRAIN, OP_HOLD):
                 argument = item[1]
             elif op == OP_RATE:
                 argument = item[1]

@@ -11,6 +11,8 @@ module ilu_tb;
   localparam int OP_RESET = 5;
   localparam int OP_COUNTERS = 6;
   localparam int OP_RATE = 7;
+  localparam int OP_LATENCY = 8;
+  localparam int OP_HOLD = 9;
   localparam int OP_END = 15;
 
   localparam int RESET_CORE = 1;
@@ -35,6 +37,10 @@ module ilu_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h494c5530;
   localparam logic [31:0] PLL_RESET_VALUE = 32'h00000108;
+
+  // Throughput bar of the workload with MERGE_WIDTH 1, in updates a cycle
+  localparam real WORKLOAD_BAR = 1.5;
+  localparam int FETCH_BOUND = 9;
 
   localparam int IN_DEPTH = 32768;
   localparam int OUT_DEPTH = 32768;
@@ -118,6 +124,7 @@ module ilu_tb;
   int gap_percent = 0;       // chance of an idle cycle before an input beat
   int stall_percent = 0;     // chance of m_axis_tready low
   int ring_gap_percent = 0;  // chance of an idle cycle inside a ring packet
+  int hold_cycles = 0;       // output cycles still to be refused
   int limit_us = 4000;
 
   // CASE FILES
@@ -355,6 +362,7 @@ module ilu_tb;
     int op;
     logic [191:0] word;
     int status;
+    int worst;
     logic [31:0] data;
     line = 0;
     @(negedge core_clk_north);
@@ -366,7 +374,7 @@ module ilu_tb;
       end
       word = in_mem[line];
       op = int'(word[159:152]);
-      if (op != OP_BEAT && op != OP_IDLE && op != OP_RATE)
+      if (op != OP_BEAT && op != OP_IDLE && op != OP_RATE && op != OP_HOLD)
         core_synced = 1'b0;
       case (op)
         OP_BEAT: begin
@@ -410,6 +418,11 @@ module ilu_tb;
           rate_limit = int'(word[31:0]);
           rate_refused = 0;
         end
+        OP_HOLD: hold_cycles = int'(word[191:160]);
+        OP_LATENCY: begin
+          wait_resets();
+          fetch_table(1'b1, worst);
+        end
         OP_COUNTERS: begin
           wait_resets();
           check_register(A_ROWS, rows_count, "ROWS against rows received");
@@ -448,7 +461,9 @@ module ilu_tb;
   initial begin
     forever begin
       @(negedge core_clk_south);
-      m_axis_tready = !chance(stall_percent);
+      m_axis_tready = !chance(stall_percent) && hold_cycles == 0;
+      if (hold_cycles > 0)
+        hold_cycles--;
       #0.05;
       if (check_in_reset && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
         fail($sformatf("in core reset: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
@@ -996,22 +1011,30 @@ module ilu_tb;
     end
     $display("FIGURE updates_per_cycle %0.3f", real'(updates) / real'(cycles));
     $display("FIGURE cycles %0d", cycles);
+    if (real'(updates) / real'(cycles) < WORKLOAD_BAR)
+      fail($sformatf("workload at %0.3f updates a cycle, below the bar of %0.1f",
+                     real'(updates) / real'(cycles), WORKLOAD_BAR));
   endtask
 
-  task automatic fetch_figures(bit judge);
+  task automatic fetch_table(bit judge, output int worst);
     logic [31:0] value;
-    int worst;
     worst = 0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < 4; bank++) begin
         read_register(A_FETCH + 8'(4 * lane + bank), value);
         $display("bench: FETCH lane %0d bank %0d: %0d cycles", lane, bank, value[7:0]);
-        if (judge && (value[7:0] == 0 || value[7:0] > 9))
-          fail($sformatf("fetch latency lane %0d bank %0d is %0d cycles, expected 1 to 9", lane, bank, value[7:0]));
+        if (judge && (value[7:0] == 0 || value[7:0] > FETCH_BOUND))
+          fail($sformatf("fetch latency lane %0d bank %0d is %0d cycles, expected 1 to %0d",
+                         lane, bank, value[7:0], FETCH_BOUND));
         if (int'(value[7:0]) > worst)
           worst = int'(value[7:0]);
       end
     end
+  endtask
+
+  task automatic fetch_figures(bit judge);
+    int worst;
+    fetch_table(judge, worst);
     if (judge)
       $display("FIGURE fetch_latency_cycles %0d", worst);
   endtask
