@@ -349,7 +349,69 @@ def fetch_latency(folder):
     case.drain()
     case.check_status()
     case.check_updates()
+    slot_fetches(case, [5, 5, 5, 5])
     case.write_files(folder)
+
+
+def slot_fetches(case, loaded):
+    """Each lane fetches from each bank alone, once a phase, at every slot modulo 4 in both buffers.
+
+    Rows 0 to 3 hold only their diagonal, so their fetches end at the header and leave no
+    latency. They fill the slots ahead of the one fetch that counts, from row 4 + b of bank b.
+    """
+    pattern = [[k] for k in range(8)]
+    buckets = {lane: set() for lane in range(m.LANES)}
+    loaded = [count + 2 for count in loaded]
+    phases = []
+    for phase in range(2):
+        dependents = []
+        for step in range(4):
+            for lane in range(m.LANES):
+                index = len(pattern)
+                bank = (lane + step) % 4
+                slot = step if phase == 0 else step ^ 1
+                ahead = [k for k in range(4) if k != bank][:slot]
+                pattern.append(ahead + [4 + bank, index])
+                pattern[4 + bank].append(index)
+                buckets[lane].add((loaded[lane] % 2, slot))
+                loaded[lane] += 1
+                dependents.append(index)
+        phases.append(dependents)
+    if any(len(found) != 8 for found in buckets.values()):
+        raise SystemExit("slot fetches miss a latency counter: %s" % buckets)
+
+    values = dominant_values(pattern, random.Random(4))
+    rows = rows_from(pattern, values)
+    beats = m.block_beats(rows)
+    model = m.factor_block(beats)
+    case.blocks.append(model)
+    case.window.append(model)
+    case.write(PERF, 1)
+
+    # PIVOT ROWS
+    position = 0
+    for index in range(8):
+        for beat in m.row_beats(rows[index]):
+            case.items.append((OP_BEAT, beats[position]))
+            position += 1
+    case.drain(8)
+    case.idle(16)
+
+    # ONE FETCH AT A TIME
+    for number, dependents in enumerate(phases):
+        for index in dependents:
+            for beat in m.row_beats(rows[index]):
+                case.items.append((OP_BEAT, beats[position]))
+                position += 1
+            case.drain(index + 1)
+            case.idle(16)
+        if number == 0:
+            case.latency()
+            case.write(PERF, 1)
+    assert position == len(beats)
+    case.drain()
+    case.check_status()
+    case.counters()
 
 
 def random_blocks(folder, seed, shapes, empty=0.0, gaps=0.0):
