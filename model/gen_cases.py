@@ -589,6 +589,12 @@ def signed_zero_rows():
             row[k] = f32(0.5)
             row[40 + k] = 0x80000000
         values.append(row)
+
+    # zero and subnormal a(i,k) scaled by r(k) = 4, whose exponent alone would make a normal product
+    for k in range(4):
+        values.append({24 + k: f32(0.25)})
+    for k, value in enumerate((0x00000000, 0x80000000, 0x00400000, 0x807FFFFF)):
+        values.append({24 + k: value, 28 + k: f32(3.0)})
     pattern = [sorted(row) for row in values]
     return rows_from(pattern, values)
 
