@@ -821,9 +821,24 @@ def pivot_stress(folder):
         case.block(None, beats=beats, tail=(waiting, (OP_IDLE, 40)))
 
     case.drain()
+    held_fetch(case)
     case.check_status()
     case.check_updates()
     case.write_files(folder)
+
+
+def held_fetch(case):
+    """Row 1 fetches row 0 while the output holds row 0's broadcast, and with it its bank write.
+
+    With m_axis_tready low, dispatch's output buffer fills with the first eight data beats, so
+    the bank holds only the first sixteen entries of row 0. The owner must hold the fetch until
+    the rest is written, or it reads whatever the bank held before.
+    """
+    pattern = [list(range(128)), [0, 1] + list(range(16, 80, 2))]
+    values = dominant_values(pattern, random.Random(43))
+    case.hold(400)
+    case.block(rows_from(pattern, values))
+    case.drain()
 
 
 def reset_core(folder):
