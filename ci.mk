@@ -19,10 +19,7 @@ CI_SIGNOFF_THREADS_ilu_dispatch := 3
 
 include tools/equiv.mk
 
-# The Makefile may not read the bench's include yet.
-ifndef BENCH_DIR
 include tools/bench.mk
-endif
 
 # One track: each step's line goes to the track's result file.
 define ci_track
