@@ -13,6 +13,7 @@ cases:
 	python3 model/gen_cases.py
 
 bench-build:
+	@mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-SPECIFYIGN --top-module ilu_tb -Mdir $(BENCH_DIR)/obj \
 	  -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -f tb/ilu_tb.f $(BENCH_CELL_MODELS)
