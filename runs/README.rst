@@ -238,6 +238,21 @@ Bench and mutant runs:
      - 12 of 12 bench runs pass, MERGE_WIDTH 1
      - updates_per_cycle 1.622, cycles 23,223, fetch_latency_cycles 8
      - throughput
+   * - M5
+     - 6f87a93
+     - lane: bench, coverage and mutants pass (partial run)
+     - 29 of 30 over all modules (26 in W8), 18 of 20 in control logic (17)
+     - survivors
+   * - M6
+     - 6f87a93
+     - dispatch: bench, coverage and mutants pass (partial run)
+     - 28 of 30 (27 in W9), 18 of 20 (18)
+     - survivors
+   * - M7
+     - 6f87a93
+     - top: bench, coverage and mutants pass (partial run)
+     - 26 of 30 (26 in W10), 17 of 20 (17); every survivor left is uncatchable at the ports or equivalent by reading
+     - survivors
 
 First synthesis (S1): lane 28,410 cells (6,015 flip-flops, 5.6% SLVT),
 dispatch 17,590 (3.3% SLVT), top 8,825 with the partitions as black boxes
