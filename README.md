@@ -42,6 +42,7 @@ ec2cc81.
 | static IR drop 1.5% at the top, PLL rail too | VDD 0.65%, VSS 0.64%, VDD_PLL and VSS_PLL 0.86%, fed at the bumps' points | whole sign-off, top |
 | clock pin slew 60 ps at TT | lane 39.1 ps, dispatch 33.6 ps, top 31.7 ps | whole sign-off, each level |
 | DRC and LVS | every level passes | whole sign-off, each level |
+| bench, coverage (90% of lines and branches), mutants (85% of 30 over all modules, 70% of 20 in control logic) | pass at every level; mutants caught 29, 28 and 26 of 30 and 18, 18 and 17 of 20 (lane, dispatch, top) | partial runs M5 to M7 of the bench of commit 6f87a93 (`runs/survivors.rst`) |
 | SLVT at most 25% of cells per level | lane 4.7%, dispatch 1.7%, top 6.1% | design figures |
 | 22 SRAMs | 22 | design figures |
 | plain channels at most 12 um | 10.8 um | design figures |
