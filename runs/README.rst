@@ -104,7 +104,10 @@ they were committed after the run.
 Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
 W5 to W7 are the runs of ``make signoff`` at commit 9158a83, and W8 to W10
 those of ``make signoff`` at commit a4fa0e2 from an empty build folder, whose
-excerpts these files now hold):
+excerpts these files now hold; W11 to W13 are one ``make signoff`` in a fresh
+clone of commit 7d504c9, 96 minutes from the first synthesis to the last
+check, whose DEF, netlists, views, flat timing and design figures equal those
+of W8 to W10 byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +200,14 @@ excerpts these files now hold):
      - as W7
      - 162.9
      - goal of 2.0 updates a cycle (misstated, pending); every figure as in W7
+   * - W11 to W13
+     - 7d504c9, fresh clone
+     - every level
+     - lane and dispatch SIGNOFF PASS, 27 passed each; top OPEN, 28 passed
+     - as W8 to W10
+     - as W8 to W10
+     - as W8 to W10
+     - goal of 2.0 updates a cycle (misstated, pending); lock not applicable, since a clone outside the project's folder has no locked copy to compare with
 
 Bench and mutant runs:
 

@@ -58,7 +58,13 @@ of W8 to W10 started from an empty build folder; its first attempt, at
 commit fffcc56, synthesized the top before the partitions' views existed and
 was stopped, and commit a4fa0e2 makes the top's synthesis wait for them.
 The restarted run kept the partitions' layouts of the first attempt, made
-from the same files, and took about 70 minutes after the layouts.
+from the same files, and took about 70 minutes after the layouts. A
+`make signoff` in a fresh clone of commit 7d504c9 then ran in 96 minutes from
+the first synthesis to the last check (runs W11 to W13), with the same
+verdicts, and wrote the same DEF, netlists and views, byte for byte, and the
+same flat timing and design figures. Its lock check was not applicable there,
+because a clone outside the project's folder has no locked copy to compare
+with; W8 to W10 ran it and passed.
 
 ## RTL freeze and outline
 
