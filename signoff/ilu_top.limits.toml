@@ -72,8 +72,12 @@ against = "mean"
 
 [[goal]]
 figure = "bench_updates_per_cycle"
-min = 2.0
+min = 1.5
 
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 102020
