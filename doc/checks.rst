@@ -156,7 +156,10 @@ taps, fillers and decaps.
      - Requirements (Targets)
 
 The hub columns beside dispatch hold the top's logic and are printed without
-a limit. We saw the script fail on two altered copies:
+a limit. So is the block's aspect ratio (``ilu_top.aspect_ratio``, the longer
+edge of the top's die area over the shorter), which the requirements (Targets)
+put at about 4:1 and which stands in ``signoff/pending`` with its figure and
+cause. A DEF without a rectangular die area fails the script. We saw the script fail on two altered copies:
 
 .. list-table::
    :header-rows: 1

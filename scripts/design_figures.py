@@ -40,6 +40,11 @@ class Layout:
         text = Path(path).read_text()
         self.path = path
         self.dbu = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+        die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+        if die is None:
+            raise ValueError(f"{path} has no rectangular DIEAREA")
+        x0, y0, x1, y1 = (int(v) for v in die.groups())
+        self.die = ((x1 - x0) / self.dbu, (y1 - y0) / self.dbu)
         self.rows = []
         for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
                                             text, re.M):
@@ -194,6 +199,13 @@ def main():
         if level == "ilu_top":
             top = layout
             channels(report, layout, sizes)
+            # Requirements (Targets) ask for about 4:1; the block's figure is
+            # listed in signoff/pending with its cause, so it is printed here
+            # without a limit.
+            width, height = layout.die
+            report.figure("ilu_top.die_width_um", width)
+            report.figure("ilu_top.die_height_um", height)
+            report.figure("ilu_top.aspect_ratio", max(width, height) / min(width, height))
 
     # SRAMs and cells over the block, each partition counted for every instance of it.
     if top is not None and "ilu_lane" in per_level and "ilu_dispatch" in per_level:
