@@ -95,7 +95,8 @@ include checks.mk
 # Every level from a clean checkout to GDS, then the sign-off command at each level, the two
 # partitions side by side (their output in build/signoff-<level>.log) and the top after them,
 # and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
-# levels check reads the partitions' runs.
+# levels check reads the partitions' runs. The own checks are the scan shift, flat timing, design
+# figures, the floorplan check of every level and the four-state reset simulation.
 .PHONY: signoff handoff
 SIGNOFF_THREADS ?= 6
 
@@ -109,7 +110,7 @@ signoff: gds views
 	for level in ilu_lane ilu_dispatch; do wait -n || status=1; done; \
 	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
 	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/ilu_top || status=1; \
-	$(MAKE) scan-shift flat-timing design-figures || status=1; \
+	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x || status=1; \
 	exit $$status
 
 # The hand-off views of every level, with the parasitics that sign-off extracted.
