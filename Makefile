@@ -96,20 +96,22 @@ include checks.mk
 # partitions side by side (their output in build/signoff-<level>.log) and the top after them,
 # and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
 # levels check reads the partitions' runs. The own checks are the scan shift, flat timing, design
-# figures, the floorplan check of every level and the four-state reset simulation.
+# figures, the floorplan check of every level and the four-state reset simulation. A release run
+# passes SIGNOFF_FLAGS=--release.
 .PHONY: signoff handoff
 SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: gds views
 	@status=0; \
 	$(MAKE) check-bump-sources || status=1; \
 	for level in ilu_lane ilu_dispatch; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
 	    > build/signoff-$$level.log 2>&1 & \
 	done; \
 	for level in ilu_lane ilu_dispatch; do wait -n || status=1; done; \
 	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
-	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/ilu_top || status=1; \
+	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilu_top || status=1; \
 	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x || status=1; \
 	exit $$status
 
