@@ -177,3 +177,25 @@ pictures: $(foreach level,$(LAYOUT_LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
 
 .PRECIOUS: build/%.sha256 build/%.odb
+
+# THE TOP'S VIEWS
+# A chip places the top as a block, from its abstract and a timing view at
+# each corner. Each corner's session reads the partitions' and the PLL's views
+# of that corner.
+TOP_VIEW_THREADS ?= 3
+TOP_VIEW_STAGE ?= $(LAST_STAGE_ilu_top)
+TOP_VIEW_LIBS = $(foreach lib,$(EXTRA_LIBS_ilu_top),$(foreach corner,$(VIEW_CORNERS),$(subst _ss.lib,_$(corner).lib,$(lib))))
+TOP_VIEWS := build/ilu_top/ilu_top.lef $(foreach corner,$(VIEW_CORNERS),build/ilu_top/ilu_top_$(corner).lib)
+
+build/ilu_top/top_views.sha256: build/ilu_top/$(TOP_VIEW_STAGE).odb flow/top_views.tcl flow/setup.tcl \
+    flow/ilu_top/settings.tcl $(SDC_ilu_top) $(LAYOUT_HOOKS) $(EXTRA_LEFS_ilu_top) $(TOP_VIEW_LIBS) FORCE
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(TOP_VIEW_STAGE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_VIEWS) &: build/ilu_top/top_views.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_env,ilu_top) THREADS=$(TOP_VIEW_THREADS) CORNERS=$(corner) \
+	  VIEW_STAGE=$(TOP_VIEW_STAGE) $(PNR) -exit -no_splash -threads $(TOP_VIEW_THREADS) \
+	  -log build/ilu_top/views_$(corner).log flow/top_views.tcl > /dev/null && ) true
+
+.PHONY: views-ilu_top
+views-ilu_top: $(TOP_VIEWS)
