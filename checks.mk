@@ -127,3 +127,17 @@ check-bump-sources: build/ilu_top/1_power_grid.odb scripts/bump_sources.tcl
 	else \
 	  echo "FAIL: $(BUMP_SOURCES) differs from the feed points of the top's grid (make bump-sources)"; exit 1; \
 	fi
+
+# CELL COUNTS
+# Each level's synthesized netlist against its final one. The stage DEFs give
+# the stage at which layout added a cell, and the final DEF must hold the same
+# cells as the final netlist.
+.PHONY: cell-counts
+COUNT_STAGES := 2_global_place 2_scan_stitch 2_place 3_cts 3_repair 4_global_route
+
+cell-counts:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_counts.py --lef $(FIGURE_LEFS) \
+	  $(foreach level,ilu_lane ilu_dispatch ilu_top,--level $(level) build/$(level)/synth.v build/$(level)/final.v \
+	    --stages $(level) $(foreach stage,$(COUNT_STAGES),$(stage)=build/$(level)/$(stage).def) final=build/$(level)/final.def) \
+	  | tee $(CHECKS_DIR)/cell_counts.txt; exit $${PIPESTATUS[0]}
