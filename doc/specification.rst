@@ -304,6 +304,359 @@ The register ring runs on ``ring_clk`` and reaches core registers and the
 reference-domain PLL controls through handshake synchronizers. ``cfg_in_block``
 is a top register that only ``rst_n`` resets.
 
+Planned size
+------------
+
+The requirements (Function) plan the block at about 114,000 standard cells as
+placed, from estimates made before any design: lane 21,000, dispatch 19,000
+and top 11,000. With MERGE_WIDTH 1 the engine places 192,560 standard cells.
+That is the corrected planned size, and 114,000 stays only as the first
+estimate. The design was neither padded nor cut to move the figure.
+
+Every figure in this section was counted by ``make cell-counts`` (the script
+of commit d021804) on the synthesized and final netlists of ``make signoff``
+at commit a4fa0e2 (runs W8 to W10). A fresh clone of commit 7d504c9
+reproduced those DEF and netlists byte for byte. Counts leave out taps,
+fillers and decaps, as the design figures do, and the placed counts equal the
+design figures of the same runs. The checks notes (Cell counts) describe how
+cells are given to units and how the cells that layout added are told apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized
+     - placed
+     - instances
+     - placed, all instances
+   * - ``ilu_lane``
+     - 21,000
+     - 31,126
+     - 36,560
+     - 4
+     - 146,240
+   * - ``ilu_dispatch``
+     - 19,000
+     - 17,678
+     - 21,129
+     - 1
+     - 21,129
+   * - ``ilu_top``
+     - 11,000
+     - 9,212
+     - 25,191
+     - 1
+     - 25,191
+   * - block
+     - 114,000
+     - 151,394
+     -
+     -
+     - 192,560
+
+In the tables below, a unit's placed count is the number of its synthesized
+cells still in the final netlist. Layout removes a few buffers and inverters
+and restructures some logic, and the cells it adds are counted by kind. Shared
+logic is logic whose fan-out reaches the registers of more than one unit, and
+port logic reaches only outputs (at the top, also the partitions' pins).
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or kind
+     - contents
+     - synthesized
+     - placed
+   * - ``u_rows``
+     - working-row buffers with their column copies
+     - 6,981
+     - 6,969
+   * - ``u_pivots``
+     - 16-word pivot buffer
+     - 4,657
+     - 4,645
+   * - ``u_mulsub``
+     - multiply-subtract
+     - 3,516
+     - 3,493
+   * - ``u_finish``
+     - finish and broadcast
+     - 2,447
+     - 2,446
+   * - ``u_bank``
+     - bank, directory and arbiter
+     - 1,369
+     - 1,359
+   * - ``u_merge``
+     - merge and match queue
+     - 1,254
+     - 1,253
+   * - ``u_sched``
+     - scheduler
+     - 928
+     - 921
+   * - ``ilu_lane`` itself
+     - input registers, diagonal and reciprocal registers, status
+     - 943
+     - 943
+   * - ``u_reset``
+     - reset synchronizer
+     - 3
+     - 3
+   * - shared logic
+     - the column copies' output inverters and the multiplexers that read
+       them (7,088, below), and the merge's compare and advance logic
+     - 8,874
+     - 8,823
+   * - port logic
+     -
+     - 154
+     - 151
+   * - hold buffers
+     - hold repair from 3_repair on, 804 of them in the ECO round
+     -
+     - 1,968
+   * - timing repeaters
+     - timing-driven placement and setup repair
+     -
+     - 1,674
+   * - port buffers
+     - inserted before global placement, and two for ``scan_in`` and
+       ``scan_en`` at the clock tree stage
+     -
+     - 662
+   * - scan-enable tree
+     - buffers whose root is ``scan_en``
+     -
+     - 474
+   * - limit repeaters
+     - slew, load, fanout and length repair
+     -
+     - 440
+   * - clock tree
+     - tree buffers and SRAM leaf buffers
+     -
+     - 168
+   * - tie cells
+     - added beside their loads, mostly at SRAM pins
+     -
+     - 165
+   * - scan chain outputs
+     - one buffer for each chain
+     -
+     - 3
+   * - total
+     - estimate 21,000
+     - 31,126
+     - 36,560
+
+Synthesis puts the lane 10,126 cells over its estimate, and layout adds
+another 5,434 net (5,554 added, 120 removed). Most of the excess is in the
+copy of each working row's columns that the merge and the scheduler read
+from flip-flops, and in the multiplexers that read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - registers
+     - logic
+     - cells
+   * - working-row column copies: ``u_rows.columns`` and ``u_rows.hints``,
+       two buffers of 128 slots with 10 column bits and a hint each, their
+       write multiplexers (3,516) and output inverters (2,648)
+     - 2,816
+     - 6,164
+     - 8,980
+   * - merge's column select and window multiplexers (``factor_columns`` and
+       the two-slot window at ``u_merge.pointer``)
+     - 0
+     - 2,807
+     - 2,807
+   * - scheduler's column select and pivot-row multiplexer
+       (``schedule_columns`` at ``u_sched.slot``)
+     - 0
+     - 1,796
+     - 1,796
+   * - pivot-buffer words 8 to 15 and their write logic
+     - 728
+     - 1,468
+     - 2,196
+   * - second-fetch credit and drain logic (``in_flight``, ``draining``,
+       ``header_in``, ``fetch_left`` in ``u_sched``)
+     - 13
+     - 100
+     - 113
+
+The column copies and their multiplexers hold 13,583 synthesized cells, more
+than the whole excess of synthesis. The second fetch itself costs the lane
+113 cells. The upper half of the pivot buffer came with the same throughput
+change (``runs/throughput.rst``) and holds 2,196. The multiplexer counts take
+only the cells whose fan-in is the column copies, their selects and the read
+pointer, so the compare logic behind them stays in the shared logic. Layout
+adds 479 cells for scan (the scan-enable tree, two scan port buffers and
+three chain output buffers) and 1,968 hold buffers. The scan flops replace
+the plain ones one for one and add no cells.
+
+Dispatch
+~~~~~~~~
+
+Dispatch synthesizes 1,322 cells under its estimate, and layout takes it
+2,129 over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - synthesized (estimate 19,000)
+     - 17,678
+   * - removed or restructured by layout
+     - -193
+   * - hold buffers
+     - 1,218
+   * - port buffers
+     - 949
+   * - timing repeaters
+     - 763
+   * - scan-enable tree
+     - 240
+   * - logic restructured by setup repair
+     - 217
+   * - limit repeaters
+     - 146
+   * - clock tree
+     - 98
+   * - tie cells
+     - 11
+   * - scan chain outputs
+     - 2
+   * - placed
+     - 21,129
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or kind
+     - contents
+     - synthesized
+     - placed
+   * - ``u_hub``
+     - crossbar and broadcast
+     - 4,144
+     - 3,982
+   * - ``u_ring``
+     - register ring
+     - 3,148
+     - 3,148
+   * - ``u_core_regs``
+     - core registers, counters and FETCH table
+     - 1,612
+     - 1,568
+   * - ``u_pll_regs``
+     - PLL controls
+     - 59
+     - 59
+   * - reset synchronizers and clock muxes
+     - five synchronizers, two muxes
+     - 20
+     - 20
+   * - ``ilu_top`` itself
+     - ``cfg_in_block``
+     - 5
+     - 5
+   * - shared logic
+     - mostly between ``u_core_regs`` and ``u_ring``
+     - 49
+     - 49
+   * - port logic
+     - output inverters of registers that drive ports and partition pins
+     - 175
+     - 173
+   * - repeaters
+     - timing-driven placement, setup repair, and slew, load, fanout and
+       length repair
+     -
+     - 13,170
+   * - hold buffers
+     - hold repair from 3_repair on, 331 of them in the ECO round
+     -
+     - 1,809
+   * - port buffers
+     - inserted before global placement, and one for ``scan_clk`` at the
+       clock tree stage
+     -
+     - 371
+   * - scan-enable and scan-mode trees
+     - buffers whose root is ``scan_en`` (305) or ``scan_mode`` (15)
+     -
+     - 320
+   * - restructured logic
+     - setup repair
+     -
+     - 228
+   * - clock tree
+     - core, reference and ring trees
+     -
+     - 213
+   * - tie cells
+     - added beside their loads, most at the partitions' pins
+     -
+     - 72
+   * - scan
+     - two chain output buffers and two lockup latches
+     -
+     - 4
+   * - total
+     - estimate 11,000
+     - 9,212
+     - 25,191
+
+The top's own logic comes in 1,788 cells under the estimate. Layout adds
+16,187 cells and removes 208, and most of what it adds is repeaters on the
+long buses between the hub, in the middle of the block, and the lanes. Each
+repeater is counted by the register, partition pin or port at the root of
+its chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - root
+     - repeaters
+   * - bank responses, lanes to hub
+     - ``bank_rsp_data`` of the four lanes
+     - 2,862
+   * - fetch responses, hub to lanes
+     - ``u_hub.fetch_rsp_data``
+     - 2,063
+   * - broadcast, hub to every partition
+     - ``u_hub.bcast_data``
+     - 1,934
+   * - broadcast beats, lanes to hub
+     - ``fin_data`` of the four lanes
+     - 1,626
+   * - diagonal and reciprocal
+     - ``diag_value`` and ``diag_row`` of the lanes, ``recip_value`` of
+       dispatch
+     - 900
+   * - other nets
+     - hub and ring logic, row load, scan and the rest
+     - 3,785
+   * - total
+     -
+     - 13,170
+
+The crossbar and broadcast buses alone take 8,485 repeaters, which is most of
+the roughly 16,000 cells that the top gains in layout.
+
 Throughput
 ----------
 
