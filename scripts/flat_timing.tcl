@@ -155,6 +155,17 @@ foreach corner $corners {
   }
 }
 
+# PATHS ACROSS THE LEVELS
+# The worst paths through any pin of a partition, for the hand-off. They are
+# reported only, since the slack above already covers them.
+set boundary [get_pins [lmap {inst level} $partitions {string cat $inst /*}]]
+foreach corner $corners {
+  foreach {check side} {setup max hold min} {
+    report_checks -path_delay $side -scenes $corner -through $boundary -sort_by_slack -group_path_count 10 \
+      -fields {slew capacitance} -digits 1 > $out/${mode}_${corner}_${check}_across.rpt
+  }
+}
+
 # FORWARDED CLOCK SKEW
 # The neighbours clock their side of each stream from core_clk_north and
 # core_clk_south, while the stream budgets count from the mean clock arrival
@@ -198,17 +209,25 @@ if {$mode eq "func"} {
     core_clk_north {s_axis_tdata s_axis_tkeep s_axis_tvalid s_axis_tlast} s_axis_tready
     core_clk_south m_axis_tready {m_axis_tdata m_axis_tkeep m_axis_tvalid m_axis_tlast m_axis_tuser}
   }
+  # The same figures with the spread of the registers' arrivals, for the hand-off
+  set skew_report [open $out/forwarded_clock_skew.rpt w]
+  puts $skew_report [format "%-15s %-6s %10s %10s %10s %10s %10s %10s  %s" clock corner port_ps registers \
+    first_ps mean_ps last_ps skew_ps verdict]
   foreach {port inputs outputs} $streams {
     set clock_pins [stream_clock_pins $inputs $outputs]
     if {[llength $clock_pins] == 0} {
       puts $summary "FAIL skew $port: no stream registers found"
+      puts $skew_report "$port: no stream registers found"
       incr failures
       continue
     }
     foreach corner $corners {
       set total 0.0
+      set arrivals {}
       foreach pin $clock_pins {
-        set total [expr {$total + [rise_arrival $pin core_clk $corner]}]
+        set register [rise_arrival $pin core_clk $corner]
+        set total [expr {$total + $register}]
+        lappend arrivals $register
       }
       set mean [expr {$total / [llength $clock_pins]}]
       set arrival [rise_arrival [get_ports $port] $port $corner]
@@ -219,8 +238,12 @@ if {$mode eq "func"} {
       }
       puts $summary [format "%s skew %s %s: port %.1f ps, mean of %d stream registers %.1f ps, skew %.1f ps (limit %s)" \
         $verdict $port $corner $arrival [llength $clock_pins] $mean $skew $skew_limit]
+      puts $skew_report [format "%-15s %-6s %10.1f %10d %10.1f %10.1f %10.1f %10.1f  %s (limit %s)" $port $corner \
+        $arrival [llength $clock_pins] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+        $skew $verdict $skew_limit]
     }
   }
+  close $skew_report
 }
 
 close $summary
