@@ -367,12 +367,14 @@ views, so they are estimates.
      - -3,682
      - 1,076, 1,076
 
-Cell counts leave out taps. Together the levels hold 163,160 placed cells,
-well over the 114,000 that the engine was sized for, because a lane places 31,500 cells
-against the estimate of 21,000. The top's count doubled from its netlist of
-8,825 cells: timing-driven placement, the port buffers and the repair of long
-wires between the west end, the hubs and the lanes added about 8,300
-buffers.
+Cell counts leave out taps. Together the levels held 163,160 placed cells at
+this first placement, against the first estimate of 114,000. A lane placed
+31,500 cells against its estimate of 21,000. The top's count doubled
+from its netlist of 8,825 cells: timing-driven placement, the port buffers and
+the repair of long wires between the west end, the hubs and the lanes added
+about 8,300 buffers. The final layouts hold 192,560, which is now the planned
+size. The specification (Planned size) counts them per level and unit and
+says what the excess holds.
 
 The lane's worst paths run from ``u_rows`` to the merge queue
 (``u_merge.queue_value``). At the top the worst endpoints are:
