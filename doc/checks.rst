@@ -26,6 +26,9 @@ followed or a run that ends early is a failure, never a pass.
    * - ``make check-bump-sources``
      - ``scripts/bump_sources.tcl``
      - the top's database after its grid stage
+   * - ``make cell-counts``
+     - ``scripts/cell_counts.py``
+     - synthesized and final netlists, stage DEFs and final DEF
 
 Scan shift
 ----------
@@ -189,3 +192,105 @@ includes; ``make check-bump-sources`` writes them afresh under
 ``make signoff`` runs it first. We saw it fail on a copy of the committed file
 with the VDD_PLL point moved 0.04 um:
 ``FAIL: /tmp/bad_power.toml differs from the feed points of the top's grid``.
+
+Cell counts
+-----------
+
+The script reads each level's synthesized netlist (``synth.v``) and final
+netlist (``final.v``), with pin directions from the LEFs of the kit, the
+SRAMs, the PLL and the partitions, and counts standard cells without taps,
+fillers and decaps. A statement that it can't parse, a master without a LEF or
+a pin that its LEF lacks fails the script with the file and line. So does a
+missing input.
+
+Synthesis is flat, and only registers keep their hierarchical names. A named
+cell belongs to the unit in its name (``u_merge.started[0]$_SDFFE_PP0P_`` to
+``u_merge``), and a register of the level itself to the level. Unnamed logic
+(``_12345_``) belongs to the unit of the registers and SRAMs in its fan-out
+cone, which is traced through logic to register and SRAM pins and to output
+ports. Logic whose cone reaches several units is shared, and logic that
+reaches only output ports or the pins of a partition or the PLL is port logic.
+
+A cell of the final netlist that synthesis did not make was added by layout,
+and it is told by the name that its stage gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - stages that add it
+   * - ``input``\ N, ``output``\ N
+     - port buffers
+     - 2_global_place
+   * - *port*\ ``port_buffer``\ N
+     - port buffers
+     - 3_cts
+   * - ``scan_out_buffer_``\ N, ``scan_lockup_``\ N
+     - scan
+     - 2_scan_stitch
+   * - ``clkbuf_``\ ...
+     - clock tree
+     - 3_cts
+   * - ``hold``\ N
+     - hold buffers
+     - 3_repair, 4_global_route, ECO round
+   * - ``rebuffer``\ N
+     - timing repeaters
+     - 2_global_place, 3_repair, 4_global_route
+   * - ``remap``\ N
+     - restructured logic
+     - 3_repair, 4_global_route
+   * - ``fanout``\ N, ``load_slew``\ N, ``max_length``\ N, ``wire``\ N
+     - limit repeaters
+     - 2_place, 3_repair, 4_global_route, ECO round
+   * - any name, with a ``TIEHI`` or ``TIELO`` master
+     - tie cells
+     - 2_place
+
+The stages in the table are those at which the cells first appear in the
+stage DEFs of the layouts of runs W8 to W10. The script reads the same DEFs
+on every run and prints the stage of each kind, and the final DEF must hold
+exactly the cells of the final netlist. A cell that first appears there is
+printed with the stage ``final``, which at the lane and the top is the ECO
+round. Each added cell is also traced back
+through buffers and inverters to the register, partition pin or port at the
+root of its chain. A timing or limit repeater whose root is ``scan_en`` or
+``scan_mode`` is counted in the scan-enable tree. A cell of no known kind is
+counted and printed as other, and the last line says how many there were.
+
+For the lane the script also counts the structures that the specification
+(Planned size) names. Their registers are given by name. Logic goes to the
+column copies when its fan-out reaches only the column registers or its
+fan-in comes only from them, and to the merge's or the scheduler's
+multiplexers when its fan-in holds the column registers and nothing but
+them, the buffer selects and the read pointer.
+
+The method has these weak points:
+
+- A cone that reaches several units says nothing about which one the logic
+  was written in. In the lane that leaves 8,874 cells shared, most of them
+  the column read logic.
+- The multiplexer counts leave out any cell that synthesis merged with the
+  compare logic behind them, so they are lower bounds.
+- A repeater's root is traced from its first input, which suits buffers and
+  inverters but not restructured logic, whose root is only indicative.
+- The kinds rest on the names that the router's repair steps give. A step
+  that names its cells differently shows up as other.
+
+We saw the script fail on three bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - report
+   * - lane final netlist with ``+`` put into one connection
+     - ``CELL COUNTS FAIL: /tmp/bad/final.v:250808: unexpected character
+       '+': .D(_30505_ +),``
+   * - dispatch's final DEF given as the lane's
+     - ``CELL COUNTS FAIL: ilu_lane: build/ilu_dispatch/final.def and
+       build/ilu_lane/final.v hold different cells (19963 and 35394 of
+       their own)``
+   * - a final netlist that does not exist
+     - ``CELL COUNTS FAIL: /tmp/bad/missing.v is missing``
