@@ -211,9 +211,10 @@ set header [list \
   "" \
   "The core clock starts at the PLL's output, inside the block, so no path of the" \
   "core domain reaches the model. The stream ports and the forwarded clocks" \
-  "core_clk_north and core_clk_south therefore carry no arcs. They are budgeted" \
-  "against the forwarded clocks in the port budgets (500 ps each way), and the" \
-  "flat timing reports the forwarded clocks' skew to the stream registers." \
+  "core_clk_north and core_clk_south therefore carry no arcs. The port budgets" \
+  "give the stream ports 500 ps each way from the core clock's mean arrival at" \
+  "the stream registers, and the flat timing reports the skew of each forwarded" \
+  "clock to that mean (62 ps at most)." \
   "" \
   "Arcs by check and clock pin:" \
   {*}[model_arcs $lib]]
