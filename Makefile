@@ -115,17 +115,32 @@ signoff: gds views
 	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x || status=1; \
 	exit $$status
 
-# The hand-off views of every level, with the parasitics that sign-off extracted.
+# The hand-off set of every level in build/handoff, with the parasitics that sign-off extracted:
+# layouts, netlists, SPEF at each corner, SDC by mode, every level's LEF and Liberty views, the
+# PLL's views, port budgets and the flat timing reports. handoff-set takes what build/ holds and
+# fails if any of it is missing, then loads the set's views back into the timer.
+.PHONY: handoff-set check-views
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 3
+
 handoff: signoff
-	@for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/handoff/$$level/; \
-	  cp build/signoff/$$level/parasitics/*.spef build/handoff/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
-	done
-	@for level in ilu_lane ilu_dispatch; do \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
-	     build/$$level/$${level}_ff.lib build/handoff/$$level/; \
-	done
-	@mkdir -p build/handoff/core_pll
-	@cp views/core_pll.lef views/core_pll_ss.lib views/core_pll_tt.lib views/core_pll_ff.lib views/core_pll.v build/handoff/core_pll/
+	$(MAKE) views-ilu_top
+	$(MAKE) handoff-set
+
+handoff-set:
+	python3 scripts/handoff_manifest.py --build build --out $(HANDOFF_DIR)
+	$(MAKE) check-views VIEW_FOLDERS="$(foreach level,ilu_lane ilu_dispatch ilu_top core_pll,$(level) $(HANDOFF_DIR)/$(level))" \
+	  VIEW_NETLIST=$(HANDOFF_DIR)/ilu_top/ilu_top.v
+
+# Every level's LEF and Liberty views at each corner, read back into the timer, with the top's
+# netlist linked on the partitions' and the PLL's. VIEW_FOLDERS pairs each cell with the folder
+# of its views.
+VIEW_FOLDERS ?= ilu_lane build/ilu_lane ilu_dispatch build/ilu_dispatch ilu_top build/ilu_top core_pll views
+VIEW_NETLIST ?= build/ilu_top/final.v
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)
+	@VIEWS="$(VIEW_FOLDERS)" NETLIST=$(VIEW_NETLIST) openroad -exit -no_splash -threads $(HANDOFF_THREADS) \
+	  scripts/check_views.tcl > $(CHECKS_DIR)/check_views.log 2>&1; \
+	grep '^FAIL\|^\[ERROR\|agree$$\|^ilu_top links\|^CHECK VIEWS' $(CHECKS_DIR)/check_views.log; \
+	grep -qx 'CHECK VIEWS PASS' $(CHECKS_DIR)/check_views.log
