@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import re
-import shlex
 import sys
 
 
