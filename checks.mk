@@ -96,7 +96,7 @@ flat-timing:
 # Counts come from each level's final DEF, or its placement where it has not
 # been routed, and utilization from the first placement, where its target
 # applies. FIGURE_DEF_<level> names another DEF for the counts.
-FIGURE_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+FIGURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT_LEF)/$(macro).lef) \
   views/core_pll.lef build/ilu_lane/ilu_lane.lef build/ilu_dispatch/ilu_dispatch.lef
 figure_def = $(or $(FIGURE_DEF_$(1)),$(firstword $(wildcard build/$(1)/final.def) build/$(1)/2_place.def))

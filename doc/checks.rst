@@ -157,12 +157,20 @@ taps, fillers and decaps.
    * - plain channel between two lanes side by side
      - at most 12 um
      - Requirements (Targets)
+   * - routed shapes over the PLL, of any net on any layer, except its own
+       nets' wiring within 1 um of its east edge, where its pins are
+     - none
+     - Requirements (PLL)
 
 The hub columns beside dispatch hold the top's logic and are printed without
 a limit. So is the block's aspect ratio (``ilu_top.aspect_ratio``, the longer
 edge of the top's die area over the shorter), which the requirements (Targets)
 put at about 4:1 and which stands in ``signoff/pending`` with its figure and
-cause. A DEF without a rectangular die area fails the script. We saw the script fail on two altered copies:
+cause. The nets of other cells that have wires in the PLL's 8 um halo are
+counted and named (``NET IN PLL HALO``) without a limit, because the
+requirements keep the halo free of cells and only the PLL free of metal. A
+DEF without a rectangular die area, or a routed shape that the script can't
+read, fails the script. We saw it fail on these altered copies:
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +181,11 @@ cause. A DEF without a rectangular die area fails the script. We saw the script 
      - ``FAIL ilu_lane.slvt_share: 0.9386, at most 0.25``
    * - top DEF with ``u_lane1`` moved 3 um east
      - ``FAIL ilu_top.channel.u_lane0.u_lane1: 13.8000, at most 12.0 um``
+   * - top DEF with the M4 wire of ``net13`` moved 8 um south, over the PLL
+     - ``FAIL ilu_top.shapes_over_pll: 1, no metal over the PLL but its own
+       pins' wiring: net13 M4``
+   * - top DEF with one point of that wire cut to a single coordinate
+     - ``FAIL ilu_top: ... net net13: bad point in 'M4 ( 27801 ) ( 47925 * )'``
 
 Bump feed points
 ----------------

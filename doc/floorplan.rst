@@ -204,9 +204,16 @@ channels and the west end, so both hub columns stay at 15.12 um. The core is
 about 4:1, because of the wider lanes.
 
 The PLL is placed in R0 against the west edge of the core, halfway up, with
-its pins east. Its 8 um halo holds no rows, no cells and no metal of another
-net, and a placement blockage covers it. No west pin is placed beside the PLL
-or its halo.
+its pins east. Its 8 um halo holds no rows and no cells, and a placement
+blockage covers it. No metal lies over the PLL itself but its own pins'
+wiring at its east edge, which the design figures check on the routed top.
+The router may still take signal wires of the west-end logic across the
+halo's edges, and the design figures name them: in the layouts of
+``make signoff`` at commit a4fa0e2 these are ``ref_clk`` and ``scan_clk`` on
+their way to the clock muxes, the ``scan_mode`` select of both muxes, and two
+buffered nets of the west-end logic, on M2 to M7, besides the core grid's VDD and
+VSS. The obstructions over the east strip of the halo on M4 to M9 keep the
+core straps out of it. No west pin is placed beside the PLL or its halo.
 
 .. list-table::
    :header-rows: 1

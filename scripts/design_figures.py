@@ -16,6 +16,9 @@ SRAMS = {
 }
 SRAM_TOTAL = 22
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLL_PIN_DEPTH = 1.0             # the PLL's pins reach 1 um in from its east edge
+LAYER_WIDTHS = {}
+PLL_PINS = set()
 
 
 # LEF
@@ -24,6 +27,11 @@ def read_sizes(paths):
     site_height = None
     for path in paths:
         text = Path(path).read_text()
+        for name, width in re.findall(r"^LAYER\s+(M\d+)\s*$.*?^\s*WIDTH\s+([\d.]+)\s*;", text, re.S | re.M):
+            LAYER_WIDTHS.setdefault(name, float(width))
+        match = re.search(r"^\s*MACRO\s+core_pll\b(.*?)^\s*END\s+core_pll\b", text, re.S | re.M)
+        if match:
+            PLL_PINS.update(re.findall(r"^\s*PIN\s+(\S+)", match.group(1), re.M))
         for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
             match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if match:
@@ -38,6 +46,7 @@ def read_sizes(paths):
 class Layout:
     def __init__(self, path):
         text = Path(path).read_text()
+        self.text = text
         self.path = path
         self.dbu = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
         die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
@@ -62,6 +71,63 @@ class Layout:
             self.components.append((match.group(1), match.group(2), location))
         if len(self.components) != int(section.group(1)):
             raise ValueError(f"{path}: {len(self.components)} components read, {section.group(1)} declared")
+
+    def wires(self):
+        """Yield (net, connects_pll, layer, box in um) for every routed shape of every net."""
+        for section, special in (("SPECIALNETS", True), ("NETS", False)):
+            match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), self.text, re.S | re.M)
+            if match is None:
+                raise ValueError(f"{self.path} has no {section} section")
+            for statement in re.split(r";\s*\n", match.group(1)):
+                head = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+                if head is None:
+                    continue
+                name, body = head.groups()
+                parts = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s", body)
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", parts[0])
+                pll = any(inst == "u_pll" or (inst == "*" and pin in PLL_PINS) for inst, pin in connections)
+                for route in parts[1:]:
+                    for piece in re.split(r"\bNEW\b", route):
+                        yield from self.piece_shapes(name, pll, piece, special)
+
+    def piece_shapes(self, name, pll, piece, special):
+        tokens = re.findall(r"\(|\)|[^\s()]+", piece)
+        if not tokens or not re.fullmatch(r"M\d+", tokens[0]):
+            if tokens and tokens[0] not in ("+",):
+                raise ValueError(f"{self.path}: net {name}: cannot read '{piece.strip()[:60]}'")
+            return
+        layer = tokens[0]
+        if layer not in LAYER_WIDTHS:
+            raise ValueError(f"no LEF width for {layer}")
+        half = LAYER_WIDTHS[layer] / 2
+        if special and len(tokens) > 1 and tokens[1].isdigit():
+            half = int(tokens[1]) / self.dbu / 2
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(values) < 2:
+                    raise ValueError(f"{self.path}: net {name}: bad point in '{piece.strip()[:60]}'")
+                x = points[-1][0] if values[0] == "*" else int(values[0]) / self.dbu
+                y = points[-1][1] if values[1] == "*" else int(values[1]) / self.dbu
+                points.append((x, y))
+                index = close + 1
+            elif token == "RECT" and points:
+                close = tokens.index(")", index)
+                dx1, dy1, dx2, dy2 = (int(v) / self.dbu for v in tokens[index + 2:close])
+                x, y = points[-1]
+                yield name, pll, layer, (x + dx1, y + dy1, x + dx2, y + dy2)
+                index = close + 1
+            else:
+                index += 1
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            yield name, pll, layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+        if len(points) == 1:
+            x, y = points[0]
+            yield name, pll, layer, (x - half, y - half, x + half, y + half)
 
     def core_area(self, site_height):
         if not self.rows:
@@ -160,6 +226,49 @@ def channels(report, layout, sizes):
         report.fail(f"{len(widths)} plain channels found, 2 expected")
 
 
+def pll_metal(report, layout, sizes):
+    """No metal over the PLL but its own pins' wiring; other nets in its halo are printed."""
+    pll = [location for name, master, location in layout.components if master == "core_pll"]
+    if len(pll) != 1 or pll[0] is None:
+        report.fail(f"top holds {len(pll)} placed PLLs, 1 expected")
+        return
+    x, y, orient = pll[0]
+    if orient != "N":
+        report.fail(f"PLL in {orient}; the check expects R0, pins east")
+        return
+    width, height = sizes["core_pll"]
+    x0, y0 = x / layout.dbu, y / layout.dbu
+    body = (x0, y0, x0 + width, y0 + height)
+    halo = (max(0.0, x0 - PLL_HALO), y0 - PLL_HALO, x0 + width + PLL_HALO, y0 + height + PLL_HALO)
+
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    over = set()
+    in_halo = set()
+    shapes = 0
+    try:
+        for net, own, layer, box in layout.wires():
+            shapes += 1
+            if overlaps(box, body) and not (own and box[0] >= body[2] - PLL_PIN_DEPTH):
+                over.add(f"{net} {layer}")
+            elif not own and overlaps(box, halo):
+                in_halo.add(net)
+    except ValueError as error:
+        report.fail(f"ilu_top: {error}")
+        return
+    if shapes == 0:
+        report.fail("ilu_top: no routed shapes read")
+        return
+    report.figure("ilu_top.shapes_over_pll", len(over), not over,
+                  f"no metal over the PLL but its own pins' wiring: {', '.join(sorted(over)[:5])}")
+    # Requirements (Floorplan) keep the halo free of cells; signal wires of
+    # other nets may cross it, and are listed.
+    report.figure("ilu_top.nets_in_pll_halo", len(in_halo))
+    for net in sorted(in_halo):
+        print(f"NET IN PLL HALO {net}")
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
@@ -199,6 +308,7 @@ def main():
         if level == "ilu_top":
             top = layout
             channels(report, layout, sizes)
+            pll_metal(report, layout, sizes)
             # Requirements (Targets) ask for about 4:1; the block's figure is
             # listed in signoff/pending with its cause, so it is printed here
             # without a limit.
