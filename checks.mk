@@ -48,13 +48,15 @@ scan-shift-ilu_lane: $(CHECKS_DIR)/scan/ilu_lane/netlist.v
 scan-shift-ilu_dispatch: $(CHECKS_DIR)/scan/ilu_dispatch/netlist.v
 scan-shift-ilu_top: $(foreach part,$(SCAN_PARTS_ilu_top),$(CHECKS_DIR)/scan/$(part)/netlist.v)
 
+# The macro and PLL models follow the testbench and take its time precision of
+# 1 ps. After the cell models' 10 ps, the PLL model ran at 1.26 ns, not 1.25.
 scan-shift-ilu_lane scan-shift-ilu_dispatch scan-shift-ilu_top: scan-shift-%: $(SCAN_CELL_MODELS) scripts/scan_chains.py FORCE
 	@rm -f $(scan_dir)/shift.dump $(scan_dir)/sim.log
 	python3 scripts/scan_chains.py trace --top $* --out $(scan_dir) \
 	  --netlist $(foreach part,$(SCAN_PARTS_$*),$(CHECKS_DIR)/scan/$(part)/netlist.v) \
 	  --stitch-report $(foreach part,$(SCAN_PARTS_$*),build/$(part)/scan_chains.txt)
-	@printf '%s\n' $(abspath $(SCAN_CELL_MODELS) $(SCAN_MACROS) $(SCAN_MODELS_$*) \
-	  $(foreach part,$(SCAN_PARTS_$*),$(CHECKS_DIR)/scan/$(part)/netlist.v)) scan_shift_tb.sv > $(scan_dir)/files.f
+	@printf '%s\n' $(abspath $(SCAN_CELL_MODELS) $(foreach part,$(SCAN_PARTS_$*),$(CHECKS_DIR)/scan/$(part)/netlist.v)) \
+	  scan_shift_tb.sv $(abspath $(SCAN_MACROS) $(SCAN_MODELS_$*)) > $(scan_dir)/files.f
 	cd $(scan_dir) && $(SCAN_SIM) > sim.log 2>&1 || { tail -n 30 sim.log; exit 1; }
 	@grep -v warning $(scan_dir)/sim.log | tail -n 20
 	@grep -qx 'SCAN SHIFT PASS' $(scan_dir)/sim.log || { echo "FAIL: no pass line in $(scan_dir)/sim.log"; exit 1; }

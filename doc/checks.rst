@@ -51,8 +51,10 @@ once. Outputs are sampled just before each rising edge, and each chain must
 repeat its pattern at the traced length with the traced polarity, over 200
 bits beyond the longest chain. The dump is then searched for the length and
 polarity at which each output really repeats its input, so that a mismatch
-shows what was measured. After the shift the testbench leaves test mode and
-holds ``rst_n`` and ``ring_rst_n`` low for 100 ns. At the top it then waits
+shows what was measured. After the shift the testbench leaves test mode as
+the integration notes ask: it lowers ``scan_en``, asserts ``rst_n`` and
+``ring_rst_n``, lowers ``scan_mode`` 20 ns later, and releases both resets
+after another 80 ns. At the top it then waits
 500 ns for the PLL model to lock and counts the rising edges of
 ``core_clk_north`` and ``core_clk_south`` over 200 ns, which must be 160 plus
 or minus one (800 MHz from the reset divider of 8).

@@ -357,13 +357,13 @@ def testbench(module, top, chains):
         "    end",
         "",
         "    // LEAVE TEST MODE",
+        "    // The clock muxes' select may change only while the resets are held.",
         "    scan_en = 1'b0;",
         "    #20;",
-        "    scan_mode = 1'b0;",
     ]
     for name in resets:
         lines.append(f"    {name} = 1'b0;")
-    lines.append("    #100;")
+    lines += ["    #20;", "    scan_mode = 1'b0;", "    #80;"]
     for name in resets:
         lines.append(f"    {name} = 1'b1;")
     if top == "ilu_top":
