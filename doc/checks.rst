@@ -97,7 +97,8 @@ budgets count from the registers' mean clock arrival. The modes run apart
 because a scene added for a second mode has no parasitics until they are read
 again for it. The SDC gives 5% derates on cells and nets. The SRAM views are
 typical only, and the partitions' own SDC gives them 10%, so the script gives
-them the same, since the top's SDC does not. Every setup and hold slack must
+them the same, since the top's SDC does not. Its slacks are therefore
+estimates wherever a path touches an SRAM. Every setup and hold slack must
 be zero or more. ``build/checks/flat_timing`` holds a summary with WNS, TNS
 and the worst path for each mode, corner and check, and the five worst paths
 of each in a report of its own. The inputs are hard-linked into that folder

@@ -14,7 +14,10 @@ the wire.
 All port delays count from the mean clock arrival at the registers behind the
 port, as the sign-off tool measures them. Derates of 5% early and late on
 cells and nets, and 40 ps of setup uncertainty, apply at every level. The
-figures below are at SS (0.63 V, 100 C).
+figures below are at SS (0.63 V, 100 C). Measured slacks that touch an SRAM
+or come from the top are estimates, because the SRAMs have typical views
+only (derated 10% each way) and the top sees the partitions through their
+abstracts and Liberty views.
 
 Hop lengths
 ~~~~~~~~~~~

@@ -22,6 +22,15 @@ placed partitions (LEF with the signal pins on the edges and the M5 straps as
 supply pins, and a slow-corner timing view from placement estimates) until
 the partitions are routed.
 
+Estimates
+~~~~~~~~~
+
+The SRAMs have typical views only, which the slow and fast corners derate by
+10% each way, and the top is timed through the partitions' abstracts and
+Liberty views. Every slack, slew and clock figure in these notes that touches
+an SRAM or is measured at the top, and every drop and power figure of the
+top, is therefore an estimate, whichever run it comes from.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
