@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a second reading of the plan added six cases
-later. Each row gives the failing case, its severity, the fix that the
+The plan's review, made before any design work from the requirements and
+the plan alone, gave cases R1 to R13, and a second reading of the plan added
+S1 to S6. Each row gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run,
-model or flow run that covers it. Testbench runs are named by their
-``+test=`` value.
+model or check that covers it in the final design. Testbench runs are named by
+their ``+test=`` value. They are runs of the testbench's list, which
+sign-off's bench check runs at every level, and the Murphi models are those
+of ``make model`` (Protocol model). Which run last passed each of them is
+given under Status below.
 
 First review
 ------------
@@ -44,7 +47,7 @@ First review
      - Sustained workload named; hints attached at load, prefetch of the
        next pivot, r(k) in the header ahead of the first entry, queue
        bypass; derivation in the specification's Throughput section.
-     - ``workload`` (FIGURE updates_per_cycle against the goal)
+     - ``workload`` (updates a cycle against the goal of 1.5)
    * - R4
      - A fetch reaches an owner's bank port while the owner writes, and a
        fixed-latency response reads garbage or loses the write.
@@ -101,7 +104,8 @@ First review
      - serious
      - Outline derived bottom-up from the first placement; MERGE_WIDTH chosen
        on the projected placed count.
-     - first placement of every level (runs table)
+     - design figures (each partition's utilization at its first placement);
+       sign-off's goals on each level's die area
    * - R12
      - Shift mode has one clock but several trees, so a chain hop between
        them fails hold.
