@@ -269,3 +269,24 @@ First synthesis (S1): lane 28,410 cells (6,015 flip-flops, 5.6% SLVT),
 dispatch 17,590 (3.3% SLVT), top 8,825 with the partitions as black boxes
 (0.4% SLVT). Synthesis's own layout estimate met 1,250 ps on every level with
 4 to 5 ps to spare.
+
+Rebuilds from a clean checkout
+------------------------------
+
+- A clean checkout of commit 9158a83 rebuilt every level with
+  ``make gds views`` in 31 minutes on this machine, to the same DEF,
+  netlists, LEF and Liberty views, byte for byte, and to GDS whose layout
+  KLayout's LayoutDiff found identical (the files differ in their time
+  stamps).
+- The ``make -j2 signoff`` of W8 to W10 started from an empty build folder.
+  Its first attempt, at commit fffcc56, synthesized the top before the
+  partitions' views existed and was stopped, and commit a4fa0e2 makes the
+  top's synthesis wait for them. The restarted run kept the partitions'
+  layouts of the first attempt, made from the same files, and took about 70
+  minutes after the layouts.
+- ``make signoff`` in a fresh clone of commit 7d504c9 (W11 to W13) ran in 96
+  minutes from the first synthesis to the last check, with the same
+  verdicts, and wrote the same DEF, netlists and views, byte for byte, and
+  the same flat timing and design figures. Its lock check was not applicable
+  there, because a clone outside the project's folder has no locked copy to
+  compare with. W8 to W10 ran it and passed.
