@@ -107,7 +107,9 @@ those of ``make signoff`` at commit a4fa0e2 from an empty build folder, whose
 excerpts these files now hold; W11 to W13 are one ``make signoff`` in a fresh
 clone of commit 7d504c9, 96 minutes from the first synthesis to the last
 check, whose DEF, netlists, views, flat timing and design figures equal those
-of W8 to W10 byte for byte):
+of W8 to W10 byte for byte; W14 to W16 are the closing run, ``make -j2
+signoff`` in a clean clone of commit 948a8a1 in the project's folder, in
+``closing_run.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +210,14 @@ of W8 to W10 byte for byte):
      - as W8 to W10
      - as W8 to W10
      - goal of 2.0 updates a cycle (misstated, pending); lock not applicable, since a clone outside the project's folder has no locked copy to compare with
+   * - W14 to W16
+     - 948a8a1, clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS at every level: 29, 29 and 30 passed
+     - as W8 to W10
+     - as W8 to W10
+     - as W8 to W10
+     - none; layouts byte-identical to W8 to W10 (closing_run)
 
 Bench and mutant runs:
 
