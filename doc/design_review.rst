@@ -153,8 +153,8 @@ Second reading
        beside the streams; their skew to the port registers is measured.
        Their port buffers hang higher in the top's tree (the south port's
        two levels, the north's one): 29.9 ps (south) and 47.3 ps (north)
-       at SS against a 62 ps limit, where the first full layout had 69.8
-       and 50.1 ps.
+       at SS against a 62 ps limit in the closing and release runs (W14 to
+       W19, estimates), where the first full layout had 69.8 and 50.1 ps.
      - forwarded-clock skew in the flat timing script
    * - S4
      - After a reset between blocks, the next complete block is dropped.
@@ -176,6 +176,26 @@ Second reading
      - Ring-side request, payload and pending state of the PLL crossing are
        reset by ``rst_n`` only; a write in flight completes.
      - ``reset_ring``
+
+Status
+------
+
+Every check named for R1 to R13 and S1 to S6 passed in the closing run
+W14 to W16 (``make signoff`` at commit 948a8a1) and again in the release run
+W17 to W19 (commit dda3341):
+
+- The testbench runs of R1 to R8, S1, S2 and S4 to S6 are among the twelve
+  runs that sign-off's bench check ran at each level, and all twelve passed
+  at every level.
+- The floorplan check (R10, R13), the scan shift simulation with the core
+  clock counted after test mode (R9, R12), the forwarded-clock skew of the
+  flat timing script (S3), the design figures (R11), and sign-off's
+  shift-mode hold at FF (R12), electrical check (R13) and die-area goals
+  (R11) passed.
+- The Murphi models (R1, S1, S2, S5) are not part of ``make signoff``.
+  ``make model`` at commit 6d4cc40, whose models the release commit holds
+  unchanged, passed every run: the plain models find no error and each
+  faulty variant stops with its expected message (26 minutes).
 
 Throughput change
 -----------------
