@@ -103,13 +103,14 @@ they were committed after the run.
 
 Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
 W5 to W7 are the runs of ``make signoff`` at commit 9158a83, and W8 to W10
-those of ``make signoff`` at commit a4fa0e2 from an empty build folder, whose
-excerpts these files now hold; W11 to W13 are one ``make signoff`` in a fresh
+those of ``make signoff`` at commit a4fa0e2 from an empty build folder; W11 to W13 are one ``make signoff`` in a fresh
 clone of commit 7d504c9, 96 minutes from the first synthesis to the last
 check, whose DEF, netlists, views, flat timing and design figures equal those
 of W8 to W10 byte for byte; W14 to W16 are the closing run, ``make -j2
 signoff`` in a clean clone of commit 948a8a1 in the project's folder, in
-``closing_run.rst``):
+``closing_run.rst``; W17 to W19 are the release run, ``make handoff
+SIGNOFF_FLAGS=--release`` at commit dda3341, in ``release.rst``, whose
+excerpts the files beside this table now hold):
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,14 @@ signoff`` in a clean clone of commit 948a8a1 in the project's folder, in
      - as W8 to W10
      - as W8 to W10
      - none; layouts byte-identical to W8 to W10 (closing_run)
+   * - W17 to W19
+     - dda3341 (release 1.0), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed
+     - as W8 to W10
+     - as W8 to W10
+     - as W8 to W10
+     - none; layouts byte-identical to W14 to W16 (release)
 
 Bench and mutant runs:
 
