@@ -309,3 +309,6 @@ Rebuilds from a clean checkout
   the same flat timing and design figures. Its lock check was not applicable
   there, because a clone outside the project's folder has no locked copy to
   compare with. W8 to W10 ran it and passed.
+
+CI: one whole ``.ci/run`` in a clean clone of commit 5688d5c passed 15 of
+15 steps in 837 s, with the time of each step in ``ci.rst``.
