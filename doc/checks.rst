@@ -29,6 +29,14 @@ followed or a run that ends early is a failure, never a pass.
    * - ``make cell-counts``
      - ``scripts/cell_counts.py``
      - synthesized and final netlists, stage DEFs and final DEF
+   * - ``make check-views``
+     - ``scripts/check_views.tcl``
+     - every level's LEF and Liberty views at SS, TT and FF, and the top's
+       netlist
+   * - ``make handoff-set``
+     - ``scripts/handoff_manifest.py``, ``scripts/port_budgets.py``
+     - the build's layouts, views, sign-off parasitics and flat timing
+       reports, and the SDC files
 
 Scan shift
 ----------
@@ -310,3 +318,16 @@ We saw the script fail on three bad inputs:
        their own)``
    * - a final netlist that does not exist
      - ``CELL COUNTS FAIL: /tmp/bad/missing.v is missing``
+
+Views and hand-off set
+----------------------
+
+``make check-views`` reads every level's LEF and its Liberty views at SS, TT
+and FF back into the static timer, compares each view's pins with the
+others, and links the top's netlist on the partitions' and the PLL's views at
+each corner. ``make handoff-set`` copies the set into ``build/handoff``,
+writes the port budgets from the SDC files and the manifest, and fails if a
+listed file is missing or empty. It then runs the views check on the copied
+set. The failures we saw on a damaged TT view of the top, on that view moved
+away and on an SDC line that the budget script can't read are in the
+hand-off set's run record (``runs/handoff.rst``).
