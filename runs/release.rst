@@ -19,7 +19,8 @@ true. Excerpts are in ``signoff_<level>.txt``, ``flat_timing.txt`` and
 ``scan_shift.txt``. The DEF of every level equals that of the closing run
 W14 to W16 and of W8 to W10, byte for byte, so the sign-off figures are those
 of the closing run's table (``closing_run.rst``), and the GDS files differ
-only in their time stamps.
+only in their time stamps. ``make picture-final-<level>`` on the release
+build wrote the three pictures in ``doc/`` byte for byte as committed.
 
 Own checks
 ----------

@@ -11,6 +11,9 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 
 ![Top-level layout](doc/layout_ilu_top.png)
 
+The picture is the top's final layout of the release run W19 (commit
+dda3341), written by `make picture-final-ilu_top`.
+
 ## Targets and results
 
 Every figure below comes from the release run W17 to W19: `make handoff
@@ -23,7 +26,7 @@ typical views only, derated 10% each way for SS and FF, which every timing
 figure that touches an SRAM rests on, and the top's own timing, drop and
 power figures rest on the partitions' abstracts and Liberty views.
 
-| target (requirements) | measured | check |
+| target (requirements) | measured in run W17 to W19, commit dda3341 | check |
 |---|---|---|
 | every level and the flat run pass sign-off | `ilu_lane`, `ilu_dispatch` and `ilu_top` SIGNOFF PASS with `--release` | `signoff run`, each level |
 | 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +61 ps, dispatch +45 ps, top +44 ps (est.) | sign-off, each level |
