@@ -22,7 +22,7 @@ uncertainty_ns = [0.008, 0.040]
 
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
 
