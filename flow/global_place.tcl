@@ -7,6 +7,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # PLACEMENT
+if {[file exists flow/$level/pins.tcl]} {
+  global_placement -skip_io -density $place_density
+  source flow/$level/pins.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

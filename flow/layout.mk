@@ -73,10 +73,10 @@ layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(LAYOUT_THREADS) LAYOUT_HO
 # The views come first, so that make brings them up to date before the
 # top's synthesis, which reads them, takes its input hash.
 stage_inputs_1_floorplan = $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) $(NETLIST_$(1)) \
-  flow/floorplan.tcl flow/$(1)/floorplan.tcl
+  flow/floorplan.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tcl)
 stage_inputs_1_power_grid = build/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/power_grid.tcl
 stage_inputs_1_scan_swap = build/$(1)/1_power_grid.odb flow/scan_swap.tcl
-stage_inputs_2_global_place = build/$(1)/1_scan_swap.odb flow/global_place.tcl
+stage_inputs_2_global_place = build/$(1)/1_scan_swap.odb flow/global_place.tcl $(wildcard flow/$(1)/pins.tcl)
 stage_inputs_2_scan_stitch = build/$(1)/2_global_place.odb flow/scan_stitch.tcl flow/$(1)/scan_chains.tcl
 stage_inputs_2_place = build/$(1)/2_scan_stitch.odb flow/detail_place.tcl
 stage_inputs_3_cts = build/$(1)/2_place.odb flow/cts.tcl flow/$(1)/routing.tcl $(LAYOUT_HOOKS) $(call corner_views,$(1))
@@ -95,14 +95,14 @@ stage_inputs_7_eco = build/$(1)/6_final.odb flow/eco.tcl flow/$(1)/routing.tcl $
 define layout_level
 $(foreach stage,$(LAYOUT_STAGES),
 build/$(1)/$(stage).sha256: $(call stage_inputs_$(stage),$(1)) $(SDC_$(1)) flow/setup.tcl flow/$(1)/settings.tcl \
-    $(if $(filter $(stage),$(TREE_STAGES)),$(SHIFT_SDC_$(1))) FORCE
+    $(if $(filter $(stage),$(TREE_STAGES)),$(SHIFT_SDC_$(1)) $(CAPTURE_SDC_$(1))) FORCE
 	@mkdir -p build/$(1)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR) $(if $(filter $(stage),$(TREE_STAGES)),$(LAYOUT_CORNERS))'; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/$(stage).odb: build/$(1)/$(stage).sha256
-	$(call layout_env,$(1)) $(if $(filter $(stage),$(TREE_STAGES)),CORNERS="$(LAYOUT_CORNERS)" SHIFT_SDC=$(SHIFT_SDC_$(1))) \
+	$(call layout_env,$(1)) $(if $(filter $(stage),$(TREE_STAGES)),CORNERS="$(LAYOUT_CORNERS)" SHIFT_SDC=$(SHIFT_SDC_$(1)) CAPTURE_SDC=$(CAPTURE_SDC_$(1))) \
 	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/$(1)/$(stage).log flow/$(STAGE_SCRIPT_$(stage)).tcl
 )
 
