@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # fresh extraction.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   foreach scene $scenes {
-    read_spef -corner $scene $::env(ECO_SPEF_DIR)/[regsub {^shift_} $scene {}].spef
+    read_spef -corner $scene $::env(ECO_SPEF_DIR)/[regsub {^(shift|capture)_} $scene {}].spef
   }
 } else {
   extract_for_timing $platform/rcx_patterns.rules $corners
@@ -34,6 +34,20 @@ proc route_markers {report} {
   set count [regexp -all -line {^violation type} [read $file]]
   close $file
   return $count
+}
+
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  set names [regexp -all -inline -line {net:(\S+)} [read $file]]
+  close $file
+  set found {}
+  foreach {match name} $names {
+    lappend found $name
+  }
+  return [lsort -unique $found]
 }
 
 proc limit_violations {} {
@@ -141,6 +155,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # Nets that the router left markers on are routed again from scratch.
+  if {$round == 1} {
+    foreach name [marker_nets $build/5_route_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
