@@ -26,6 +26,10 @@ SDC_ilu_top ?= constraints/ilu_top_func.sdc
 SHIFT_SDC_ilu_lane ?= constraints/ilu_lane_shift.sdc
 SHIFT_SDC_ilu_dispatch ?= constraints/ilu_dispatch_shift.sdc
 SHIFT_SDC_ilu_top ?= constraints/ilu_top_shift.sdc
+# Capture is repaired at the top alone. Inside a partition it has the
+# functional clock tree and shift's port budgets, so func and shift already
+# give its hold checks; at the top, the core, ring and reference trees meet.
+CAPTURE_SDC_ilu_top ?= constraints/ilu_top_capture.sdc
 
 PLL_LEF ?= views/core_pll.lef
 PLL_LIB ?= views/core_pll_ss.lib

@@ -66,8 +66,8 @@ proc free_scan_enable {} {
 
 # Once the tree stands, the SDC is read with ::clock_tree_built set, so that
 # the port budgets count from the registers' mean clock arrival. Where
-# SHIFT_SDC is given, the shift constraints are timed as a second mode beside
-# the functional one, at the same corners, so that repairs see both.
+# SHIFT_SDC (and CAPTURE_SDC) are given, those test modes are timed beside
+# the functional one, at the same corners, so that repairs see every mode.
 set scenes $corners
 proc read_constraints {} {
   global corners corner_files scenes
@@ -75,7 +75,13 @@ proc read_constraints {} {
     read_sdc $::env(SDC)
     return
   }
-  if {![info exists ::env(SHIFT_SDC)] || $::env(SHIFT_SDC) eq ""} {
+  set test_modes {}
+  foreach {mode variable} {shift SHIFT_SDC capture CAPTURE_SDC} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend test_modes $mode $::env($variable)
+    }
+  }
+  if {[llength $test_modes] == 0} {
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     free_scan_enable
@@ -85,16 +91,18 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
   free_scan_enable
 
-  # The shift scenes must exist before their SDC is read, or its port
-  # budgets find no clock arrival to count from.
-  set_mode shift
+  # A mode's scenes must exist before its SDC is read, or its port budgets
+  # find no clock arrival to count from.
   set scenes $corners
-  foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [dict get $corner_files $corner]
-    lappend scenes shift_$corner
+  foreach {mode sdc} $test_modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_files $corner]
+      lappend scenes ${mode}_$corner
+    }
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
   }
-  read_sdc -mode shift $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
   set_mode func
 }
 
