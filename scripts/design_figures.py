@@ -8,6 +8,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03    # scan flops and port buffers join after the outline is sized
 SLVT_MAX = 0.25
 CHANNEL_MAX = 12.0
+ASPECT_RATIO = (3.8, 4.2)       # about 4:1, on the die
 PLL_HALO = 8.0
 SRAMS = {
     "ilu_lane": {"fakeram_256x128": 2, "fakeram_256x64": 1, "fakeregfile_128x64": 2},
@@ -73,7 +74,7 @@ class Layout:
             raise ValueError(f"{path}: {len(self.components)} components read, {section.group(1)} declared")
 
     def wires(self):
-        """Yield (net, connects_pll, layer, box in um) for every routed shape of every net."""
+        """Yield (net, connects_pll, special, layer, box in um) for every routed shape of every net."""
         for section, special in (("SPECIALNETS", True), ("NETS", False)):
             match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), self.text, re.S | re.M)
             if match is None:
@@ -88,7 +89,8 @@ class Layout:
                 pll = any(inst == "u_pll" or (inst == "*" and pin in PLL_PINS) for inst, pin in connections)
                 for route in parts[1:]:
                     for piece in re.split(r"\bNEW\b", route):
-                        yield from self.piece_shapes(name, pll, piece, special)
+                        for shape in self.piece_shapes(name, pll, piece, special):
+                            yield (shape[0], shape[1], special, *shape[2:])
 
     def piece_shapes(self, name, pll, piece, special):
         tokens = re.findall(r"\(|\)|[^\s()]+", piece)
@@ -244,16 +246,24 @@ def pll_metal(report, layout, sizes):
     def overlaps(a, b):
         return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
+    # The PLL's own nets may cross the halo on its east side, between the
+    # body and the halo's east edge, over the height of the body.
+    east_side = (body[2], body[1], halo[2], body[3])
     over = set()
     in_halo = set()
+    strays = set()
     shapes = 0
     try:
-        for net, own, layer, box in layout.wires():
+        for net, own, special, layer, box in layout.wires():
             shapes += 1
             if overlaps(box, body) and not (own and box[0] >= body[2] - PLL_PIN_DEPTH):
                 over.add(f"{net} {layer}")
-            elif not own and overlaps(box, halo):
+            elif overlaps(box, halo):
                 in_halo.add(net)
+                inside_east = (box[0] >= east_side[0] - PLL_PIN_DEPTH and box[1] >= east_side[1]
+                               and box[3] <= east_side[3])
+                if not special and not (own and inside_east):
+                    strays.add(f"{net} {layer}")
     except ValueError as error:
         report.fail(f"ilu_top: {error}")
         return
@@ -262,8 +272,11 @@ def pll_metal(report, layout, sizes):
         return
     report.figure("ilu_top.shapes_over_pll", len(over), not over,
                   f"no metal over the PLL but its own pins' wiring: {', '.join(sorted(over)[:5])}")
-    # Requirements (Floorplan) keep the halo free of cells; signal wires of
-    # other nets may cross it, and are listed.
+    # Requirements (Floorplan) keep the halo free of cells, and the top's
+    # abstract blocks it for the chip: no signal wire but the PLL's own pin
+    # wiring on its east side may lie there. Supply straps may cross it.
+    report.figure("ilu_top.signal_shapes_in_pll_halo", len(strays), not strays,
+                  f"no signal wire in the PLL halo but the PLL's own on its east side: {', '.join(sorted(strays)[:5])}")
     report.figure("ilu_top.nets_in_pll_halo", len(in_halo))
     for net in sorted(in_halo):
         print(f"NET IN PLL HALO {net}")
@@ -309,13 +322,12 @@ def main():
             top = layout
             channels(report, layout, sizes)
             pll_metal(report, layout, sizes)
-            # Requirements (Targets) ask for about 4:1; the block's figure is
-            # listed in signoff/pending with its cause, so it is printed here
-            # without a limit.
             width, height = layout.die
+            ratio = max(width, height) / min(width, height)
             report.figure("ilu_top.die_width_um", width)
             report.figure("ilu_top.die_height_um", height)
-            report.figure("ilu_top.aspect_ratio", max(width, height) / min(width, height))
+            report.figure("ilu_top.aspect_ratio", ratio, ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1],
+                          f"about 4:1, taken as {ASPECT_RATIO[0]}:1 to {ASPECT_RATIO[1]}:1")
 
     # SRAMs and cells over the block, each partition counted for every instance of it.
     if top is not None and "ilu_lane" in per_level and "ilu_dispatch" in per_level:
