@@ -13,27 +13,25 @@ set pll_width [um [[$pll getMaster] getWidth]]
 set pll_height [um [[$pll getMaster] getHeight]]
 
 # DIE
-# Top cells that do not fit into the strips, the channels and the west and
-# east ends at the target utilization widen the two hub columns.
+# The partitions stand in one row between the port strips, and the length
+# follows from their widths, the channels, the hub columns and both ends.
 set core_height [expr {$partition_height + 2 * $strip}]
-set fixed_width [expr {$pll_width + $pll_halo + $west_logic + 4 * $lane_width + $dispatch_width + 2 * $channel + $east_logic}]
-set free_area [expr {2 * $strip * ($fixed_width + 2 * $hub_min_width) + 2 * $channel * $partition_height \
-  + $west_logic * $core_height + $east_logic * $core_height}]
-set hub_width [expr {max($hub_min_width, ($cell_area / $utilization - $free_area) / (2 * $partition_height))}]
-set hub_width [snap $hub_width 0.432]
-set core_width [snap [expr {$fixed_width + 2 * $hub_width}] 0.432]
+set first_x [snap [expr {$core_margin + $west_end}] 0.432]
+set row_width [expr {4 * $lane_width + $dispatch_width + 2 * $channel + 2 * $hub_width}]
+set core_width [snap [expr {$first_x - $core_margin + $row_width + $east_logic}] 0.432]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, hub columns %.3f um" \
-  $die_width $die_height $core_width $core_height $hub_width]
+puts [format "Die %.3f x %.3f um (%.1f um2, %.2f:1), core %.3f x %.3f um, hub columns %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+  $core_width $core_height $hub_width]
 
 # PLL
 # Against the west edge, halfway up, with its pins east. Its halo is kept
-# free of rows, cells and other metal. Its pins, like the SRAMs', meet the M4
+# free of rows and cells, and the west-end logic stands north and south of it. Its pins, like the SRAMs', meet the M4
 # tracks only at a y on the 0.048 um pitch.
 set pll_x $core_margin
 set pll_y [snap [expr {$core_margin + ($core_height - $pll_height) / 2}] 0.048]
@@ -67,8 +65,7 @@ foreach row [$block getRows] {
 # The partitions' M4 pins meet the top's M4 tracks only where y is a
 # multiple of the 0.048 um M4 pitch.
 set y [snap [expr {$core_margin + $strip}] 0.048]
-set x [expr {$core_margin + $pll_width + $pll_halo + $west_logic}]
-set x [snap $x 0.432]
+set x $first_x
 foreach inst [list [lindex $lanes 0] [lindex $lanes 1] hub $dispatch hub [lindex $lanes 2] [lindex $lanes 3]] \
     orient {R0 R0 {} R0 {} MY MY} gap [list $channel 0 0 0 0 $channel 0] {
   if {$inst eq "hub"} {

@@ -122,4 +122,36 @@ proc finish_grid {} {
       }
     }
   }
+
+  add_halo_blockages $pll
+}
+
+# PLL HALO
+# Routing blockages on every signal layer keep the top's wires out of the
+# halo, as the top's abstract tells the chip. Only a window on the east side,
+# level with the PLL's signal pins, stays open for their own wiring.
+proc add_halo_blockages {pll} {
+  global pll_halo pll_pin_window max_layer
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [list [[$pll getBBox] xMin] [[$pll getBBox] yMin] [[$pll getBBox] xMax] [[$pll getBBox] yMax]] x1 y1 x2 y2
+  set halo [expr {round($pll_halo * $dbu)}]
+  lassign [lmap value $pll_pin_window {expr {$y1 + round($value * $dbu)}}] window_y1 window_y2
+  set boxes [list \
+    [list 0 [expr {$y1 - $halo}] [expr {$x2 + $halo}] $y1] \
+    [list 0 $y2 [expr {$x2 + $halo}] [expr {$y2 + $halo}]] \
+    [list 0 $y1 $x1 $y2] \
+    [list $x2 $y1 [expr {$x2 + $halo}] $window_y1] \
+    [list $x2 $window_y2 [expr {$x2 + $halo}] $y2]]
+  set last [[$tech findLayer $max_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < 1 || $level > $last} {
+      continue
+    }
+    foreach box $boxes {
+      odb::dbObstruction_create $block $layer {*}$box
+    }
+  }
 }

@@ -5,9 +5,10 @@ set utilization 0.52
 set core_margin 1.08
 set strip 5.13                ;# port buffer strips along the north and south edges, 19 rows
 set channel 10.8              ;# plain channel between two lanes
-set hub_min_width 15.12
+set hub_width 12.096         ;# 28 steps, the hub's cells at the partitions' height
 set pll_halo 8.0
-set west_logic 8.1            ;# ring entry, clock muxes and reset synchronizers beside the PLL halo
+set pll_pin_window {3.4 25.45} ;# um above the PLL's origin, its signal pins' span on the east edge
+set west_end 46.224           ;# PLL and halo, with the ring entry, clock muxes and reset synchronizers north and south
 set east_logic 5.4            ;# ring exit
 set macro_halo 1.08
 set tap_distance 25
