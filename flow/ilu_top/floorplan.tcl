@@ -100,3 +100,16 @@ set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $west -region left:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
   -exclude left:[lindex $keepout 1]-[lindex $keepout 3]
+
+# PORT STRIPS
+# Left open, placement packed the output stream's multiplexers into the
+# south strip under dispatch and global routing overflowed there. A partial
+# blockage keeps the strips for the port buffers and sends that logic to the
+# hub columns.
+set strip_density 30
+foreach {strip_y1 strip_y2} [list $core_margin [expr {$core_margin + $strip}] \
+    [expr {$die_height - $core_margin - $strip}] [expr {$die_height - $core_margin}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round([lindex $keepout 2] * $dbu)}] [expr {round($strip_y1 * $dbu)}] \
+    [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round($strip_y2 * $dbu)}]]
+  $blockage setMaxDensity $strip_density
+}
