@@ -106,7 +106,7 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
 # south strip under dispatch and global routing overflowed there. A partial
 # blockage keeps the strips for the port buffers and sends that logic to the
 # hub columns.
-set strip_density 30
+set strip_density 10
 foreach {strip_y1 strip_y2} [list $core_margin [expr {$core_margin + $strip}] \
     [expr {$die_height - $core_margin - $strip}] [expr {$die_height - $core_margin}]] {
   set blockage [odb::dbBlockage_create $block [expr {round([lindex $keepout 2] * $dbu)}] [expr {round($strip_y1 * $dbu)}] \
