@@ -98,8 +98,11 @@ set_io_pin_constraint -pin_names $north -region top:$stream_span
 set_io_pin_constraint -pin_names $south -region bottom:$stream_span
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $west -region left:*
+# The halo's routing obstruction reaches the west edge, so pins keep 0.5 um
+# clear of it. Pins right at its ends broke spacing against it.
+set halo_pin_clearance 0.5
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
-  -exclude left:[lindex $keepout 1]-[lindex $keepout 3]
+  -exclude left:[expr {[lindex $keepout 1] - $halo_pin_clearance}]-[expr {[lindex $keepout 3] + $halo_pin_clearance}]
 
 # PORT STRIPS
 # Left open, placement packed the output stream's multiplexers into the
