@@ -83,7 +83,7 @@ flat-timing:
 	    ln -f $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_DIR)/inputs/$(level)/$(file) \
 	      || cp $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_DIR)/inputs/$(level)/$(file); \
 	  else echo "$(level): $(FLAT_SIGNOFF_$(level))/$(file) is missing"; fi;))
-	@status=0; for mode in func shift; do \
+	@status=0; for mode in func shift capture; do \
 	  echo "flat timing, $$mode mode"; \
 	  OUT=$(FLAT_DIR) MODE=$$mode THREADS=$(THREADS) SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
 	    FLAT_DIRS="$(foreach level,ilu_lane ilu_dispatch ilu_top,$(level) $(FLAT_DIR)/inputs/$(level))" \
@@ -91,7 +91,7 @@ flat-timing:
 	  grep -qx 'FLAT TIMING PASS' $(FLAT_DIR)/$$mode.log || { status=1; grep 'FLAT TIMING FAIL\|^Error' $(FLAT_DIR)/$$mode.log; }; \
 	done; \
 	{ printf '%-4s %-6s %-6s %-6s %10s %12s  %s\n' '' mode corner check wns_ps tns_ps 'worst path'; \
-	  cat $(FLAT_DIR)/summary_func.txt $(FLAT_DIR)/summary_shift.txt 2>/dev/null; } > $(FLAT_DIR)/summary.txt; \
+	  cat $(FLAT_DIR)/summary_func.txt $(FLAT_DIR)/summary_shift.txt $(FLAT_DIR)/summary_capture.txt 2>/dev/null; } > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; exit $$status
 
 # DESIGN FIGURES

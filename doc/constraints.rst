@@ -119,7 +119,7 @@ partitions' ports have 3.5 ns in shift.
      - 0, 100
    * - top
      - every data port
-     - shift
+     - shift, capture
      - 0, 3,000
      - 0, 3,000
    * - lane
@@ -139,7 +139,7 @@ partitions' ports have 3.5 ns in shift.
      - 0, 900
    * - lane, dispatch
      - every data port
-     - shift
+     - shift, capture
      - 0, 3,500
      - 0, 3,500
 
@@ -173,6 +173,40 @@ A clock that a mode does not use is held low by case analysis: scan_clk in
 functional mode and ref_clk in shift. The tester holds both low there, and
 the PLL bypass and the clock muxes block them in any case. The PLL's views
 give ``lock`` no arc, so its bound is its only timing.
+
+Capture
+~~~~~~~
+
+Capture holds ``scan_mode`` at 1 and ``scan_en`` at 0, with the PLL bypassed
+and scan_clk at 10 ns on the core, ring and reference trees through the clock
+muxes. The functional paths are then timed on one clock, so the crossings
+between the ring and the core, which functional mode bounds by a maximum
+delay with no hold check, get full setup and hold checks in capture, as do the
+lockup latches and the partitions' pins. Hold misses in capture are fixed in
+the layout, which times the top's capture constraints as a third set of
+scenes. The port budgets are those of shift, 3 ns at the top and 3.5 ns at the
+partitions.
+
+The bypass also takes ``rst_n`` and ``ring_rst_n`` past every reset
+synchronizer, the partitions' included, to the registers' reset logic. The
+resets are bounded to one scan_clk period and have no hold check, because the
+tester changes them only while scan_clk is stopped. The PLL's lock still
+reaches the ring's synchronizers and keeps its bound of one scan_clk period.
+ref_clk is held low, since it drives only the bypassed PLL.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints resolve each port budget after the clock tree,
+through the sign-off command's procedure for the mean clock arrival, to the
+clock pin of the register nearest the mean at every corner. ``make
+handoff-sdc`` reads them on each routed level and lets the timer write them
+back out, so every budget in the written files names that pin with
+``-reference_pin`` and the files need nothing outside the hand-off set. A
+budget written as a number taken at one corner would be wrong at the other.
+At the top's north stream registers the mean arrival is several hundred ps
+at SS and about two thirds of that at FF, and the difference would be free
+hold credit at FF.
 
 These figures are estimates from cell timing and wire figures before any
 layout. They are to be checked against the first placed partitions and the

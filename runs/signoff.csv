@@ -2,35 +2,35 @@ name,figure,value
 ilu_dispatch,bench_cycles,23223
 ilu_dispatch,bench_fetch_latency_cycles,8
 ilu_dispatch,bench_updates_per_cycle,1.622
-ilu_dispatch,cell_area_um2,3301.61
-ilu_dispatch,core_area_um2,8441.59
-ilu_dispatch,die_area_um2,8645.82
-ilu_dispatch,excepted_endpoints,2436
-ilu_dispatch,exceptions,8
-ilu_dispatch,hold_slack_ns,0.012083
-ilu_dispatch,max_delays_ns,1.25
+ilu_dispatch,cell_area_um2,3270.43
+ilu_dispatch,core_area_um2,8408.58
+ilu_dispatch,die_area_um2,8629.49
+ilu_dispatch,excepted_endpoints,4866
+ilu_dispatch,exceptions,12
+ilu_dispatch,hold_slack_ns,0.010161
+ilu_dispatch,max_delays_ns,11.25
 ilu_dispatch,period_ns,1.25
-ilu_dispatch,power_mw,13.7037
-ilu_dispatch,setup_slack_ns,0.045906
+ilu_dispatch,power_mw,13.7148
+ilu_dispatch,setup_slack_ns,0.060106
 ilu_dispatch,synth_cells,17678
-ilu_dispatch,timed_endpoints,17881
-ilu_dispatch,wire_length_um,130569
+ilu_dispatch,timed_endpoints,26821
+ilu_dispatch,wire_length_um,131020
 ilu_lane,bench_cycles,23223
 ilu_lane,bench_fetch_latency_cycles,8
 ilu_lane,bench_updates_per_cycle,1.622
-ilu_lane,cell_area_um2,5409.49
-ilu_lane,core_area_um2,17350.8
-ilu_lane,die_area_um2,17639.5
-ilu_lane,excepted_endpoints,308
-ilu_lane,exceptions,8
-ilu_lane,hold_slack_ns,0.005631
-ilu_lane,max_delays_ns,1.25
+ilu_lane,cell_area_um2,5463.08
+ilu_lane,core_area_um2,17352.5
+ilu_lane,die_area_um2,17639.7
+ilu_lane,excepted_endpoints,610
+ilu_lane,exceptions,12
+ilu_lane,hold_slack_ns,0.01615
+ilu_lane,max_delays_ns,11.25
 ilu_lane,period_ns,1.25
-ilu_lane,power_mw,35.4212
-ilu_lane,setup_slack_ns,0.07891
+ilu_lane,power_mw,35.3076
+ilu_lane,setup_slack_ns,0.053564
 ilu_lane,synth_cells,31126
-ilu_lane,timed_endpoints,29451
-ilu_lane,wire_length_um,321800
+ilu_lane,timed_endpoints,44176
+ilu_lane,wire_length_um,297419
 ilu_top,bench_cycles,23223
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.622

@@ -14,6 +14,10 @@ sdc = ["constraints/ilu_dispatch_func.sdc"]
 name = "shift"
 sdc = ["constraints/ilu_dispatch_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ilu_dispatch_capture.sdc"]
+
 # PORT BUDGETS
 # Derived from the top's timing in the constraints document, section "Timing budgets".
 [[timing.port]]
@@ -45,7 +49,7 @@ against = "mean"
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "BUFx4_ASAP7_75t_R"
@@ -80,6 +84,12 @@ stage = "layout"
 reason = "the scan flip-flops are swapped in and the chains stitched after placement"
 
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "in capture scan_mode bypasses every reset synchronizer, so rst_n reaches the registers' resets directly; the tester changes the resets only while scan_clk is stopped, and the capture constraints bound them to one scan_clk period"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -21,8 +21,12 @@ sdc = ["constraints/ilu_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ilu_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ilu_top_capture.sdc"]
+
 # PORT BUDGETS
-# Scan, clock and reset ports, and every port in shift. The constraints document derives them.
+# Scan, clock and reset ports, and every port in shift and capture. The constraints document derives them.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -41,7 +45,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
@@ -89,6 +93,12 @@ reason = "the scan flip-flops are swapped in and the chains stitched after place
 # CROSSINGS
 # The core reset enters each partition at its rst_n pin, where the partition's own synchronizer
 # takes it; that crossing is checked at the partition's level.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in capture scan_mode bypasses every reset synchronizer, so rst_n and ring_rst_n reach the registers' resets directly; the tester changes the resets only while scan_clk is stopped, and the capture constraints bound them to one scan_clk period"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "u_pll/lock", "u_ring.control_core_reset"]
