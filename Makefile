@@ -125,7 +125,54 @@ HANDOFF_THREADS ?= 3
 
 handoff: signoff
 	$(MAKE) views-ilu_top
+	$(MAKE) handoff-sdc
 	$(MAKE) handoff-set
+
+# HAND-OFF SDC
+# Each level's SDC for each mode, written by the timer from the committed constraints on the routed
+# block (scripts/handoff_sdc.tcl), with every port budget naming its reference register's clock pin
+# so that the files need nothing outside the set. Each written file is loaded with the routed
+# netlist and the sign-off parasitics, and its port slacks at SS and FF must equal those of the
+# committed constraints (scripts/compare_port_slacks.py). The same comparison must fail on a copy
+# of the top's functional file whose reference pins are replaced by their SS arrival as numbers.
+.PHONY: handoff-sdc
+HANDOFF_SDC_DIR := build/handoff_sdc
+HANDOFF_SDC_LEVELS := ilu_lane ilu_dispatch ilu_top
+HANDOFF_SDC_MODES := func shift capture
+HANDOFF_SDC_SIGNOFF_DIR ?= build/signoff
+handoff_sdc_env = LEVEL=$(1) DIR=$(HANDOFF_SDC_SIGNOFF_DIR)/$(1) THREADS=$(HANDOFF_THREADS) \
+  VIEWS="ilu_lane build/ilu_lane ilu_dispatch build/ilu_dispatch"
+handoff_sdc_run = $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl
+
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
+	@status=0; \
+	for level in $(HANDOFF_SDC_LEVELS); do for mode in $(HANDOFF_SDC_MODES); do \
+	  base=$(HANDOFF_SDC_DIR)/$${level}_$$mode; numeric=; \
+	  if [ $$level-$$mode = ilu_top-func ]; then numeric="NUMERIC_OUT=$(HANDOFF_SDC_DIR)/numeric_$${level}_$$mode.sdc"; fi; \
+	  env $(call handoff_sdc_env,$$level) ACTION=write SDC=constraints/$${level}_$$mode.sdc OUT=$$base.sdc $$numeric \
+	    $(handoff_sdc_run) > $$base.write.log 2>&1 && grep -qx 'HANDOFF SDC WRITTEN' $$base.write.log \
+	  || { status=1; echo "$$level $$mode: writing failed, see $$base.write.log"; grep 'FAIL' $$base.write.log; continue; }; \
+	  for side in committed written; do \
+	    sdc=$$( [ $$side = committed ] && echo constraints/$${level}_$$mode.sdc || echo $$base.sdc ); \
+	    env $(call handoff_sdc_env,$$level) ACTION=slacks SDC=$$sdc OUT=$$base.$$side.txt \
+	      $(handoff_sdc_run) > $$base.$$side.log 2>&1 && grep -qx 'HANDOFF SDC SLACKS' $$base.$$side.log \
+	    || { status=1; echo "$$level $$mode: port slacks of the $$side file failed, see $$base.$$side.log"; }; \
+	  done; \
+	  python3 scripts/compare_port_slacks.py $$base.committed.txt $$base.written.txt --label "$$level $$mode" \
+	    > $$base.compare.txt 2>&1 || status=1; \
+	  tail -n 1 $$base.compare.txt; \
+	done; done; \
+	base=$(HANDOFF_SDC_DIR)/numeric_ilu_top_func; \
+	env $(call handoff_sdc_env,ilu_top) ACTION=slacks SDC=$$base.sdc OUT=$$base.slacks.txt \
+	  $(handoff_sdc_run) > $$base.slacks.log 2>&1 && grep -qx 'HANDOFF SDC SLACKS' $$base.slacks.log \
+	|| { status=1; echo "numeric file: port slacks failed, see $$base.slacks.log"; }; \
+	python3 scripts/compare_port_slacks.py $(HANDOFF_SDC_DIR)/ilu_top_func.committed.txt $$base.slacks.txt \
+	  --label "ilu_top func, numeric references at SS" > $$base.compare.txt 2>&1; \
+	if grep -q '^COMPARE PORT SLACKS FAIL ilu_top func, numeric' $$base.compare.txt; then \
+	  echo "the comparison fails on the numeric file, as it must:"; grep ' ff \| ss ' $$base.compare.txt | grep largest; \
+	else status=1; echo "HANDOFF SDC FAIL: the comparison did not fail on the numeric file"; tail -n 3 $$base.compare.txt; fi; \
+	if [ $$status = 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL"; fi; exit $$status
 
 handoff-set:
 	python3 scripts/handoff_manifest.py --build build --out $(HANDOFF_DIR)

@@ -33,10 +33,14 @@ followed or a run that ends early is a failure, never a pass.
      - ``scripts/check_views.tcl``
      - every level's LEF and Liberty views at SS, TT and FF, and the top's
        netlist
+   * - ``make handoff-sdc``
+     - ``scripts/handoff_sdc.tcl``, ``scripts/compare_port_slacks.py``
+     - each level's routed netlist and SPEF from its sign-off run, the
+       committed SDC files and the partitions' views
    * - ``make handoff-set``
      - ``scripts/handoff_manifest.py``, ``scripts/port_budgets.py``
      - the build's layouts, views, sign-off parasitics and flat timing
-       reports, and the SDC files
+       reports, and the written SDC files
 
 Scan shift
 ----------
@@ -99,8 +103,9 @@ extraction, and only the cell views differ between corners. A driver without
 parasitics fails the run unless nothing loads it (unused adder carries and
 SRAM outputs), so that a SPEF read into the wrong instance can't pass.
 
-Each mode of the top is timed in a session of its own at both corners, from
-the top's functional or shift SDC read as after the clock tree, so that port
+Each mode of the top (functional, shift and capture) is timed in a session
+of its own at both corners, from the top's SDC of that mode read as after the
+clock tree, so that port
 budgets count from the registers' mean clock arrival. The modes run apart
 because a scene added for a second mode has no parasitics until they are read
 again for it. The SDC gives 5% derates on cells and nets. The SRAM views are
@@ -172,14 +177,19 @@ taps, fillers and decaps.
        nets' wiring within 1 um of its east edge, where its pins are
      - none
      - Requirements (PLL)
+   * - top-level signal shapes in the PLL's 8 um halo, except the PLL's own
+       nets between its body and the halo's east edge
+     - none
+     - Requirements (PLL), and the top's abstract, which gives the chip the
+       halo as a routing blockage
+   * - aspect ratio of the top's die (``ilu_top.aspect_ratio``, the longer
+       edge over the shorter)
+     - 3.8 to 4.2
+     - Requirements (Floorplan), about 4:1
 
 The hub columns beside dispatch hold the top's logic and are printed without
-a limit. So is the block's aspect ratio (``ilu_top.aspect_ratio``, the longer
-edge of the top's die area over the shorter), which the requirements (Targets)
-put at about 4:1 and which stands in ``signoff/pending`` with its figure and
-cause. The nets of other cells that have wires in the PLL's 8 um halo are
-counted and named (``NET IN PLL HALO``) without a limit, because the
-requirements keep the halo free of cells and only the PLL free of metal. A
+a limit. The nets that have wires in the halo are also named (``NET IN PLL
+HALO``), the PLL's own included. A
 DEF without a rectangular die area, or a routed shape that the script can't
 read, fails the script. We saw it fail on these altered copies:
 
@@ -195,6 +205,9 @@ read, fails the script. We saw it fail on these altered copies:
    * - top DEF with the M4 wire of ``net13`` moved 8 um south, over the PLL
      - ``FAIL ilu_top.shapes_over_pll: 1, no metal over the PLL but its own
        pins' wiring: net13 M4``
+   * - release 1.0's top DEF (tag v1.0), 800.496 x 127.44 um
+     - ``FAIL ilu_top.aspect_ratio: 6.2814``, and
+       ``FAIL ilu_top.signal_shapes_in_pll_halo: 16``
    * - top DEF with one point of that wire cut to a single coordinate
      - ``FAIL ilu_top: ... net net13: bad point in 'M4 ( 27801 ) ( 47925 * )'``
 
@@ -319,8 +332,31 @@ We saw the script fail on three bad inputs:
    * - a final netlist that does not exist
      - ``CELL COUNTS FAIL: /tmp/bad/missing.v is missing``
 
+Hand-off SDC
+------------
+
+``make handoff-sdc`` loads each level's routed netlist with the SS and FF
+parasitics of its sign-off run, reads the committed SDC of each mode as after
+the clock tree and lets the timer write it out. Every port budget in the
+written file names its reference register's clock pin, and the file states
+its units. The script then loads the netlist and parasitics again, once with
+the committed file and once with the written one, and lists the worst setup
+and hold slack of the paths from every input and to every output at SS and
+FF. The two lists must hold the same ports, timed or untimed alike, and agree
+within 0.1 ps. A missing input, a line that does not parse or a list with no
+timed port fails.
+
+The target also makes the bad input that the design review describes. It
+copies the top's functional file with each reference pin replaced by that
+pin's clock arrival at SS as a number, and the comparison must fail on it.
+The lane's functional file served as the first such input while the script
+was written: the numeric copy differed by up to 25.4 ps at SS, where the
+early and late arrivals and the common clock path no longer count, and by up
+to 103.3 ps at FF, where the copy gave ``scan_out[1]`` a hold slack of
+-36.9 ps against +66.4 ps.
+
 Views and hand-off set
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` reads every level's LEF and its Liberty views at SS, TT
 and FF back into the static timer, compares each view's pins with the

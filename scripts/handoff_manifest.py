@@ -11,7 +11,7 @@ import sys
 PARTITIONS = ["ilu_lane", "ilu_dispatch"]
 LEVELS = PARTITIONS + ["ilu_top"]
 CORNERS = ["ss", "tt", "ff"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 
 
 def set_contents(build):
@@ -26,8 +26,14 @@ def set_contents(build):
             files.append((f"{level}/{level}_{corner}.spef",
                           f"{build}/signoff/{level}/parasitics/{corner.upper()}.spef",
                           f"make signoff (sign-off extraction of signoff/{level}.toml)"))
+        # The SDC files that the timer wrote from the committed constraints on the routed block, with
+        # each port budget's reference pin, and the comparison of their port slacks with the committed
+        # constraints' at SS and FF.
         for mode in MODES:
-            files.append((f"{level}/{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", "committed"))
+            files.append((f"{level}/{level}_{mode}.sdc", f"{build}/handoff_sdc/{level}_{mode}.sdc",
+                          f"make handoff-sdc (scripts/handoff_sdc.tcl from constraints/{level}_{mode}.sdc)"))
+            files.append((f"{level}/{level}_{mode}_port_slacks.txt", f"{build}/handoff_sdc/{level}_{mode}.compare.txt",
+                          "make handoff-sdc (scripts/compare_port_slacks.py)"))
         script = "flow/top_views.tcl" if level == "ilu_top" else "flow/abstract.tcl"
         files.append((f"{level}/{level}.lef", f"{build}/{level}/{level}.lef", f"make views-{level} ({script})"))
         for corner in CORNERS:
