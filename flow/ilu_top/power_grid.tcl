@@ -129,9 +129,12 @@ proc finish_grid {} {
 # PLL HALO
 # Routing blockages on every signal layer keep the top's wires out of the
 # halo, as the top's abstract tells the chip. Only a window on the east side,
-# level with the PLL's signal pins, stays open for their own wiring.
+# level with the PLL's signal pins, stays open for their own wiring, and only
+# on the pins' layer. With every layer open there, a repair net between a
+# buffer south of the halo and one north of it was routed through the window
+# on M5 and M6.
 proc add_halo_blockages {pll} {
-  global pll_halo pll_pin_window max_layer
+  global pll_halo pll_pin_window pll_pin_layer max_layer
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -152,6 +155,9 @@ proc add_halo_blockages {pll} {
     }
     foreach box $boxes {
       odb::dbObstruction_create $block $layer {*}$box
+    }
+    if {[$layer getName] ne $pll_pin_layer} {
+      odb::dbObstruction_create $block $layer $x2 $window_y1 [expr {$x2 + $halo}] $window_y2
     }
   }
 }

@@ -8,6 +8,7 @@ set channel 10.8              ;# plain channel between two lanes
 set hub_width 12.096         ;# 28 steps, the hub's cells at the partitions' height
 set pll_halo 8.0
 set pll_pin_window {3.4 25.45} ;# um above the PLL's origin, its signal pins' span on the east edge
+set pll_pin_layer M4
 set west_end 46.224           ;# PLL and halo, with the ring entry, clock muxes and reset synchronizers north and south
 set east_logic 5.4            ;# ring exit
 set macro_halo 1.08
