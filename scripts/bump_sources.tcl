@@ -11,7 +11,6 @@
 # Inputs: DB (the top's database after its grid stage), OUT (the TOML file).
 set pad 16.0
 set bump_pitch 50.0
-set rows {38.72 88.72}
 set first {VDD 59.93 VSS 82.33}
 set point_step 2.0
 
@@ -20,6 +19,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
+
+# The two rows lie 25 um above and below the die's middle.
+set middle [expr {double([$die yMax]) / $dbu / 2}]
+set rows [list [expr {$middle - 25.0}] [expr {$middle + 25.0}]]
 
 proc m9_boxes {net} {
   set boxes {}
