@@ -279,3 +279,82 @@ rest on reading the RTL alone.
      - None needed. The wait ends when ``m_axis`` takes beats, and the cost
        is bus time only.
      - ``grant``
+
+Release 1.1
+-----------
+
+The change to about 4:1, with the capture mode and the written hand-off
+constraints, had the same kind of review, from the requirements, the plan,
+the locked limits and release 1.0's documents. It recomputed the outline on
+the placement grid and gave R14 to R17. Release 1.0's own review found the
+rows C1 to C3, which release 1.1 fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - Release 1.0 gave the chip a block 127.44 um high and release 1.1 is
+       159.30 um high, so a chip that holds the old height loses 32 um at
+       each of eight sites. At the corrected size no outline of the old
+       height comes near 4:1.
+     - serious
+     - The requirements give a ratio and no height, so release 1.1 is a
+       derivative at about 4:1, and tag v1.0 still builds the 127.44 um
+       outline. The README and the integration notes say so.
+     - design figures (outline and aspect ratio, 3.8 to 4.2)
+   * - R15
+     - A hand-off SDC with each port budget resolved to a number at SS
+       gives the ports at FF the difference between the two corners' clock
+       arrivals as false credit, which is more than the top's hold slack.
+     - serious
+     - Each written budget names its reference register's clock pin, so one
+       file per mode holds at every corner.
+     - ``make handoff-sdc`` (port slacks of each written file equal to the
+       committed constraints' at SS and FF, and the comparison fails on a
+       copy with numeric references)
+   * - R16
+     - Three macro columns leave a 120 um lane about 52.7 um of logic width
+       and 22% less logic area than release 1.0, with the overflow in the
+       corridors around the banks.
+     - serious
+     - Two macro columns that use the height, with every pin edge on logic
+       or a pin channel of at least 5 um, leaving about 70 um of logic
+       width.
+     - the lane's trial placement and global route (Floorplan notes, Lane);
+       floorplan check
+   * - R17
+     - A higher die-area ceiling would pass the outline without the
+       narrower west end and hub columns, and so no longer check the plan.
+     - medium
+     - Every die-area ceiling stays as locked at RTL freeze.
+     - sign-off's die-area goals at every level
+   * - C1
+     - Capture (``scan_mode`` 1, ``scan_en`` 0) is never timed. The paths
+       between the ring, reference and core domains, which functional mode
+       bounds with no hold check, share scan_clk in capture, and a hold miss
+       there would corrupt the captured state.
+     - serious
+     - A capture mode at every level, in the layout's timing at the top and
+       in every sign-off configuration, with hold fixed in the layout.
+     - sign-off's setup and hold in capture at SS and FF at every level;
+       flat timing in capture
+   * - C2
+     - Top-level signal wires cross the PLL's halo, which the top's abstract
+       gives the chip as a routing blockage (16 shapes in release 1.0).
+     - medium
+     - Routing obstructions over the halo except the PLL's east pin window,
+       and the west pins kept 0.5 um clear of them.
+     - design figures (``ilu_top.signal_shapes_in_pll_halo``)
+   * - C3
+     - The hand-off SDC files source the sign-off command's procedure for the
+       mean clock arrival, so a chip flow without it can't read them.
+     - medium
+     - The hand-off files are written by the timer with reference pins and
+       source nothing.
+     - ``make handoff-sdc``; ``make check-views`` on the hand-off set

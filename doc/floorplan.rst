@@ -14,6 +14,11 @@ to the south. From west to east the row holds the PLL with the ring entry,
 to M5 and the top on M1 to M7, crossing the partitions on M6 and M7. M8 and
 M9 carry only power.
 
+Release 1.1 is 638.928 x 159.30 um (4.01:1) with the RTL, the west-to-east
+order, the pin sides and the mirrored lanes of release 1.0. Tag v1.0 still
+builds release 1.0's outline of 800.496 x 127.44 um (6.28:1) for a chip that
+holds the old height.
+
 Each level is built by the stages in ``flow/``, which are plain OpenROAD
 commands. The settings of a level, with the targets that
 ``scripts/check_floorplan.tcl`` holds the placed design to, are in
@@ -21,6 +26,11 @@ commands. The settings of a level, with the targets that
 placed partitions (LEF with the signal pins on the edges and the M5 straps as
 supply pins, and a slow-corner timing view from placement estimates) until
 the partitions are routed.
+
+The release 1.1 figures in these notes come from the layouts in ``build/``
+made by the flow scripts of commit 997a0c8, and each timing figure is the
+flow's own at the named stage (its log in ``build/<level>/``), not a sign-off
+figure. Figures of earlier runs name their release or run.
 
 Estimates
 ~~~~~~~~~
@@ -31,50 +41,147 @@ Liberty views. Every slack, slew and clock figure in these notes that touches
 an SRAM or is measured at the top, and every drop and power figure of the
 top, is therefore an estimate, whichever run it comes from.
 
-Partition outline
-~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
-The partition height is fixed by the top and the width follows from the
-area. We keep the core about 125 um high, as the neighbours on the long
-edges leave it, and take two port-buffer strips of 19 rows (5.13 um) off it.
-That leaves a partition die of 426 rows (115.02 um) and a partition core of
-422 rows (113.94 um) inside a margin of 0.54 um.
+The requirements (section "Floorplan") ask for about 4:1 between the two
+neighbours and give no height. We hold the die to 3.8:1 to 4.2:1, which the
+design figures check. The die-area ceilings are the ones locked at RTL
+freeze: 102,020 um2 for the top, 17,640 um2 for a lane and 8,650 um2 for
+dispatch.
 
-The core width is the synthesized cell area, counted with the scan flops that
-will replace the plain ones, plus the SRAM area, over 52% of the core height:
+A 4:1 die of 102,020 um2 is about 159.7 um high (the square root of
+102,020 / 4). Two port-buffer strips of 19 rows (5.13 um) along the long
+edges and the top's core margins of 1.08 um leave about 147.3 um for the
+partitions, which we round down to 544 rows of 0.27 um. Every partition die
+is therefore 146.88 um high, with a core of 540 rows (145.8 um) inside a
+0.54 um margin, and the block's die is 159.30 um high.
 
-.. math::
-
-   W = \frac{A_{cells} + A_{SRAM}}{0.52 \times 113.94\ \mu m}
-
-The die width is rounded up to a multiple of 0.432 um, which is a multiple
-of both the site (0.054 um) and the M5 pitch (0.048 um). The top places every
-partition, channel and hub column on that step, so dispatch's M5 pins lie on
-the top's M5 tracks. The first placement of the synthesized
-netlists gave:
+Partition widths, channels and hub columns are multiples of 0.432 um, which
+is a multiple of both the site (0.054 um) and the M5 pitch (0.048 um), and
+the top places every partition at an x on that step, so dispatch's M5 pins
+lie on the top's M5 tracks. Each partition takes the widest die on the step
+that stays under its ceiling:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells (um2)
-     - SRAM (um2)
-     - core (um)
+     - ceiling / 146.88 um
      - die (um)
+     - steps
+     - die area (um2)
+     - utilization at the floorplan
    * - ``ilu_lane``
-     - 4,411
-     - 4,073
-     - 143.208 x 113.94
-     - 144.288 x 115.02
+     - 120.10
+     - 120.096 x 146.88
+     - 278
+     - 17,639.7
+     - 51.9%
    * - ``ilu_dispatch``
-     - 2,952
-     - 1,404
-     - 73.656 x 113.94
-     - 74.736 x 115.02
+     - 58.89
+     - 58.752 x 146.88
+     - 136
+     - 8,629.5
+     - 52.0%
 
-The lane's cell area is about twice the estimate of 2,100 um2 made before
-synthesis, so a lane is 144.3 um wide instead of 100 um. The outline is
-rederived whenever the netlists change.
+Dispatch is rounded down, since 137 steps (59.184 um) would give 8,693 um2.
+The utilization is the synthesized cell area, counted with the scan flops
+that will replace the plain ones, plus the SRAM area, over the core
+(``1_floorplan`` log). Both land on the 52% starting utilization.
+
+The top's length follows from the partitions, the channels and the hub
+columns. The positions are those of the partitions in
+``build/ilu_top/final.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - west edge x (um)
+   * - core margin
+     - 1.08
+     - 0
+   * - west end (PLL, halo and west logic)
+     - 46.44
+     - 1.08
+   * - ``u_lane0``
+     - 120.096
+     - 47.52
+   * - plain channel
+     - 10.8
+     - 167.616
+   * - ``u_lane1``
+     - 120.096
+     - 178.416
+   * - hub column
+     - 12.096
+     - 298.512
+   * - ``u_dispatch``
+     - 58.752
+     - 310.608
+   * - hub column
+     - 12.096
+     - 369.36
+   * - ``u_lane2`` (MY)
+     - 120.096
+     - 381.456
+   * - plain channel
+     - 10.8
+     - 501.552
+   * - ``u_lane3`` (MY)
+     - 120.096
+     - 512.352
+   * - ring exit
+     - 5.4
+     - 632.448
+   * - core margin
+     - 1.08
+     - 637.848
+
+The core is 636.768 x 157.14 um and the die 638.928 x 159.30 um
+(101,781.2 um2, 4.01:1). The west end is planned at 46.224 um, enough for
+the PLL and its halo (44 um) with the west logic north and south of them.
+Since the 1.08 um core margin is two and a half steps, the first partition
+moves up to the next step at x = 47.52 um, so the west end comes out
+46.44 um wide and the die 0.216 um wider than the planned 638.712 um. Each
+hub column is 28 steps, which gives the top's cells about the area of
+release 1.0's 15.12 um column at the new height (1,777 against 1,739 um2).
+Vertically the partitions stand at y = 6.24 um, on the 0.048 um M4 pitch, so
+the south strip is 5.16 um and the north strip 5.10 um rather than 5.13 um
+each.
+
+Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (um)
+     - release 1.0
+     - release 1.1
+   * - die
+     - 800.496 x 127.44
+     - 638.928 x 159.30
+   * - partition height
+     - 115.02
+     - 146.88
+   * - lane width
+     - 153.36
+     - 120.096
+   * - dispatch width
+     - 75.168
+     - 58.752
+   * - west end
+     - 52.1 (PLL, halo and 8.1 um of logic beside it)
+     - 46.44 (logic north and south of the PLL)
+   * - hub columns
+     - 2 x 15.12
+     - 2 x 12.096
+
+The longest hub hop, from lane 0's port edge to the middle of the hub column
+east of dispatch, is 207.8 um on the partitions' placement in ``final.def``,
+against about 262 um in release 1.0.
 
 Lane
 ~~~~
@@ -85,144 +192,238 @@ upright, and a pin edge faces east or west. Since the SRAMs block M1 to M4
 and the partition's M5 runs north-south, no east-west wire can cross an SRAM
 inside the lane, so a column of SRAMs is a wall for everything behind it.
 
-We place the SRAMs along the back (west) edge and keep the port (east) edge
-free:
-
-- The directory SRAM and the two working-row register files are stacked in
-  one column against the back edge, register file 1 at the bottom, the
-  directory in the middle and register file 0 at the top (109.2 um). They are
-  placed in MY, so their pins face east into the pin channel. Nothing lies
-  behind this column, so it blocks no route.
-- The column stands on the core's south edge, and the 4.74 um left above it
-  holds full rows. With the column centred, the row cutting dropped the two
-  slivers of about 1.8 um above and below it, and the M5 straps over the
-  column met no rail, so they reached the grid only through the SRAMs' own
-  supply pins.
-- The two bank SRAMs stand back to back beyond the channel, centred on the
-  core height. The first is placed in R0 with its pins west into the channel
-  and the second in MY with its pins east towards the logic.
-- The pin channel between the column and the first bank SRAM is 16.2 um. It
-  carries the pins of the directory and both register files (559) and of the
-  first bank SRAM (267), and these leave it around the ends of the 84 um bank
-  column, where about 15 um is left above and below. Half of the 826 signals
-  at each end, at about 26 usable M3 and M5 tracks per um, need 16 um.
-- The port edge is 77.4 um from the nearest SRAM, and all 762 ports are
-  placed on it on M4.
-- The corridors above and below the bank column, from the stack to 5.4 um
-  past the second bank SRAM, carry a partial placement blockage of 50%. It
-  steers global placement only and is removed before legalization, since the
-  taps under it would fail the placement check.
-
-The corridors were added after a trial global route of the first lane
-placement. Its tightest spot lay in the corridor above the second bank SRAM
-(128% of what detailed routing can fill, with 4.8% of the die over 100%),
-where the channel's signals turn east. With the same netlist:
+Release 1.0 stood the SRAMs in three columns (the directory and both
+register files stacked, then the two bank SRAMs back to back), about 67 um
+with their pin channels. In a 120.096 um lane that would leave the logic
+about 52.7 um, 22% less logic area than before (design review, R16). Release
+1.1 uses the height and puts the SRAMs in two columns along the back (west)
+edge, with the port (east) edge free:
 
 .. list-table::
    :header-rows: 1
 
-   * - corridor density
-     - placed WNS (ps)
-     - placed TNS (ps)
-     - tightest spot
-     - die over 100%
-     - WNS after global route (ps)
-     - TNS after global route (ps)
-   * - no limit
-     - -102
-     - -1,223
-     - 128%
-     - 4.8%
-     - -171
-     - -5,082
-   * - 30%
-     - -65
-     - -11,098
-     - 117%
-     - 3.0%
-     - -82
-     - -20,799
-   * - 50%
-     - -48
-     - -1,232
-     - 117%
-     - 3.5%
-     - -76
-     - -6,592
+   * - column
+     - SRAM
+     - orientation
+     - x (um)
+     - y (um)
+     - pins face
+   * - A
+     - bank 0 (``u_bank.g_bank[0].u_bank.u_ram``)
+     - MY
+     - 0.54 to 17.26
+     - 10.416 to 94.416
+     - east, into the pin channel
+   * - A
+     - directory (``u_bank.u_directory.u_ram``)
+     - MY
+     - 0.54 to 17.26
+     - 94.512 to 136.512
+     - east, into the pin channel
+   * - B
+     - bank 1 (``u_bank.g_bank[1].u_bank.u_ram``)
+     - MY
+     - 29.376 to 46.096
+     - 14.592 to 98.592
+     - east, to the logic
+   * - B
+     - register file 0 (``u_rows.g_buffer[0].u_entries.u_rf``)
+     - R0
+     - 29.468 to 37.828
+     - 98.688 to 132.288
+     - west, into the pin channel
+   * - B
+     - register file 1 (``u_rows.g_buffer[1].u_entries.u_rf``)
+     - MY
+     - 37.98 to 46.34
+     - 98.688 to 132.288
+     - east, to the logic
 
-At 30% the logic behind the register files (``u_rows`` to ``u_merge``) was
-pushed away from them and the total negative slack grew ninefold, so we use
-50%. Each row is one placement, and the slack after global route is
-estimated from its wires.
+- Each column is centred on the core height, at a y on the 0.048 um M4
+  pitch, with 0.096 um between stacked macros (see Routing).
+- The pin channel between the columns is 12.096 um as set, and 12.116 um as
+  built, because column B's x is snapped to the site. It carries the pins of
+  bank 0, the directory and register file 0 (616 signals), which leave it
+  round the ends of column B, where about 14 um is left above and below.
+- The two register files stand back to back on the phases of the 0.144 um
+  M3 and M5 track pattern at which the router reached every pin (0.092 um
+  for the west-facing file, 0.108 um for the east-facing one), with their
+  backs at least 0.1 um apart. On the bank SRAM's phase, the router dropped
+  vias onto the east file's pins within spacing of its M4 supply bars (287
+  markers), and two files on one phase left a marker on the first pin of one
+  or the other.
+- The corridors above and below column B, from column A's east edge to
+  5.4 um past column B, carry a partial placement blockage of 50%, as in
+  release 1.0. It steers global placement only and is removed before
+  legalization, since the taps under it would fail the placement check.
+- The logic region runs from column B's halo (x = 47.42 um) to the core's
+  east edge, 72.1 um wide. The port edge is 73.8 um from the nearest SRAM.
+
+All 762 ports stand on the east edge on M4 (``flow/ilu_lane/pins.tcl``). They
+are placed once at the floorplan and again after a first global placement
+that ignores them (``flow/global_place.tcl``), so that each port stands in
+front of the logic that it feeds.
+
+The lane was placed and globally routed before the top was built on it.
+Against release 1.0's lane, with the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - logic region width (um)
+     - 101.5
+     - 72.1
+   * - cell utilization of the logic region
+     - 41.9%
+     - 48.0%
+   * - placed setup WNS at SS, ``2_place`` (ps)
+     - -46.92
+     - -12.95
+   * - setup WNS after the global route's repair, ``4_global_route`` (ps)
+     - +28.56
+     - +34.25
+   * - gcell edges over the adjusted capacity, ``4_global_route``
+     - 1,305
+     - 23
+
+The utilization of 1.1 counts the standard cells without taps east of
+x = 47.42 um in ``2_place`` (5,044 um2 over 72.1 x 145.8 um). The gcell edges
+over the adjusted capacity all still have free tracks. The routed lane meets
++42.85 ps setup and +16.82 ps hold after the ECO stage (``7_eco``). The
+detailed route left six M4 markers at register file 1's pin edge
+(x = 46.24 um, ``5_route``), and the ECO stage's reroute of those nets
+cleared them, so the lane has no route marker.
 
 Dispatch
 ~~~~~~~~
 
-The two queue SRAMs stand back to back in the middle of dispatch, the even
-one in R0 (pins west) and the odd one in MY (pins east), so that both pin
-edges face logic. Their top edge lies 10.26 um below the core's north edge,
-which leaves room for the input registers under the stream pins.
+Dispatch is 58.752 x 146.88 um. The two queue SRAMs stand back to back in the
+middle (x = 12.69 to 46.13 um), the even one in R0 (pins west) and the odd
+one in MY (pins east), so that both pin edges face logic. Their top edge lies
+10.26 um below the core's north edge, which leaves room for the input
+registers under the stream pins.
 
-The ports are placed by where their partner lies:
+The ports are placed by where their partner lies
+(``flow/ilu_dispatch/pins.tcl``):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
-   * - ``s_axis_*``
-     - north
-   * - ``m_axis_*``
-     - south
+     - layer
+   * - ``s_axis_*`` (147)
+     - north, fixed
+     - M5
+   * - ``m_axis_*`` (163)
+     - south, fixed
+     - M5
    * - ``row2_*``, ``row3_*``, ``chk2_*``, ``chk3_*``, and the lane 2 and 3
        bits of ``diag_*`` and ``recip_valid``
      - east
+     - M4
    * - all other ports, lanes 0 and 1 among them
      - west
+     - M4
+
+The top's stream pins stand right above dispatch's, each with a port buffer
+in the top's strip. The stream pins are therefore spread evenly over the free
+M5 tracks of each edge, in name order, and fixed, and the stream registers
+follow them in placement. A track is free when it is at least 2 um from a
+corner and 0.1 um clear of the top's strap pairs in the port strips, which
+cross dispatch's edges at 2.292 um (VSS, with VDD 0.192 um east) modulo the
+5.52 um strap pitch, in dispatch's coordinates at x = 310.608 um in the top.
+A pin under a strap can only leave through M6, and two such pins side by
+side broke the end-of-line spacing at the top. In ``final.def`` the pins run
+from x = 2.028 to 56.748 um, between 0.288 and 0.912 um apart. The lane ports
+on the east and west edges are placed at the floorplan and again after a
+first global placement, as in the lane.
+
+In the first route of the 1.1 outline (recorded with commit 58c0505), the
+stream pins still followed the logic. 34 of them fell into 5 um, and the
+top's south port strip was left with 2,976 route markers. With the spread
+pins the top routes without markers (see Top). Dispatch itself routes with
+no marker and meets +55.03 ps setup and +10.46 ps hold (``6_final``).
 
 Top
 ~~~
 
-The top's widths, west to east:
+The PLL (36 x 28 um) is placed in R0 against the west edge of the core,
+halfway up at y = 65.664 um, with its pins east. Its 8 um halo holds no rows
+and no cells, and a placement blockage covers it (x = 0 to 45.08 um,
+y = 57.664 to 101.664 um). The rows that cross the halo start east of it.
+The west end is planned for the ring entry, the clock muxes and the reset
+synchronizers, north and south of the PLL and its halo. In ``final.def`` it
+holds the ring entry (the two register stages of ``ring_in_*``, 34 flops) and
+both clock muxes, ``u_ring_clock_mux`` south of the halo and
+``u_ref_clock_mux`` north of it, in 300 cells (39.2 um2) outside the strips.
+Placement put the five reset synchronizers and most of the ring's registers
+into the plain channel between lanes 0 and 1 instead (x = 169 to 174 um,
+near the north strip), since nothing holds them in the west end.
+
+Top-level signal wires must stay out of the halo, as the top's abstract
+tells the chip. Routing obstructions on M1 to M7 cover the halo, except a
+window on its east side level with the PLL's signal pins (3.4 to 25.45 um
+above its origin), which is open on M4 alone, the layer of the PLL's pins.
+The PLL's nets leave the pins eastward on M4, and no other net can cross the
+window on that layer. No metal lies over the PLL itself but its own pins'
+wiring at its east edge. The design figures fail on any other top-level
+signal shape in the halo and on an aspect ratio outside 3.8 to 4.2. Both
+failed on the release 1.0 layout (6.28:1 and 16 stray shapes).
+
+The window was first open on every layer. The router then took ``net7437``,
+which joins a slew buffer south of the halo to one north of it, through the
+window on M5 at x = 41.244 um with M6 stubs at both ends, and the design
+figures failed with two shapes. With the window on M4 alone, the rebuilt top
+(commit 1bd269d) has no signal shape in the halo, an aspect ratio of 4.0108
+and no route marker after the ECO stage.
+
+The port strips carry a partial placement blockage of 10%, from the halo's
+east edge to the core's east edge. In the first run of the 1.1 outline
+(recorded with commit 58c0505), with the strips open, global placement
+packed 2,513 top cells (the output stream's AO332 multiplexers and slew
+buffers, 263 um2) into the 5.13 um south strip under dispatch, and the global
+route overflowed there. The blockage sends that logic to the hub columns, and like
+the lane's corridors it is removed before legalization. The runs recorded
+with these commits, each at the global route after its repair
+(``4_global_route``):
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - width (um)
-     - reason
-   * - PLL, halo and west logic
-     - 36 + 8 + 8.1
-     - the ring entry, clock muxes and reset synchronizers beside the halo
-   * - ``u_lane0``, plain channel, ``u_lane1``
-     - 144.288 + 10.8 + 144.288
-     - the channel takes the via stacks of lane 0's ports to M6
-   * - hub column, ``u_dispatch``, hub column
-     - 15.12 + 74.736 + 15.12
-     - each hub column is 15.12 um or what the top's cells need at 52%
-   * - ``u_lane2``, plain channel, ``u_lane3``
-     - 144.288 + 10.8 + 144.288
-     -
-   * - ring exit
-     - 5.4
-     -
+   * - strips
+     - recorded with
+     - gcell edges over the adjusted capacity
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - open
+     - 58c0505
+     - 1,246
+     - \-
+     - \-
+   * - 30%
+     - fb26740
+     - 626
+     - \-
+     - \-
+   * - 10%
+     - a036990
+     - 94
+     - +94.25
+     - +12.05
+   * - 10%, west pins clear of the halo
+     - 997a0c8 (``build/``)
+     - 72
+     - +70.10
+     - +10.84
 
-With the first netlists the top's cells (1,449 um2) fit the strips, the
-channels and the west end, so both hub columns stay at 15.12 um. The core is
-761.616 x 125.28 um and the die 763.776 x 127.44 um. That is 6:1 rather than
-about 4:1, because of the wider lanes.
+In ``2_place`` of the current layout the south strip under dispatch holds
+232 cells (18.8 um2), nearly all of them buffers.
 
-The PLL is placed in R0 against the west edge of the core, halfway up, with
-its pins east. Its 8 um halo holds no rows and no cells, and a placement
-blockage covers it. No metal lies over the PLL itself but its own pins'
-wiring at its east edge, which the design figures check on the routed top.
-The router may still take signal wires of the west-end logic across the
-halo's edges, and the design figures name them: in the layouts of
-``make signoff`` at commit a4fa0e2 these are ``ref_clk`` and ``scan_clk`` on
-their way to the clock muxes, the ``scan_mode`` select of both muxes, and two
-buffered nets of the west-end logic, on M2 to M7, besides the core grid's VDD and
-VSS. The obstructions over the east strip of the halo on M4 to M9 keep the
-core straps out of it. No west pin is placed beside the PLL or its halo.
+The top's pins are placed by side:
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +442,26 @@ core straps out of it. No west pin is placed beside the PLL or its halo.
      - M4
    * - ``ref_clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
        ``scan_*``
-     - west, outside the PLL's span
+     - west, north and south of the halo
      - M4
 
-Every top port gets a BUFx4 port buffer, which the placer puts into the
-strip under the pin.
+The west pins keep 0.5 um clear of the halo's obstruction, which reaches the
+west edge. In the run before commit 997a0c8 the pins ran up to its ends, and
+``ref_clk`` and ``ring_in_data[11]`` broke spacing against it, which left
+four route markers. In ``final.def`` the southern group ends at y = 57.132 um
+and the northern group starts at y = 102.252 um. Every top port gets a BUFx4
+port buffer, which the placer puts into the strip under the pin.
+
+Placement keeps most of the hub in the hub columns (819 of its 846 cells,
+299 um2), but 15 hub cells stand in the plain channels, among them
+``u_hub.fin_gnt[0]`` between lanes 0 and 1 and ``u_hub.bank_crd[3]`` between
+lanes 2 and 3. Measured in ``final.def`` from each partition pin through the
+top's logic to the first register, the longest run is therefore 393.8 um
+(``u_lane3/fin_req`` to ``u_hub.fin_gnt[0]``), not the 207.8 um of the hub
+column.
+
+The top routes with no marker and meets +90.18 ps setup and +14.06 ps hold
+after the ECO stage (``7_eco``), which added 146 hold buffers.
 
 Rows, taps and halos
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,13 +505,14 @@ along the strap do.
 
 The PLL's supply never meets the core grid. Before the grid is built,
 obstructions on M4 to M9 over the halo east of the PLL keep the core straps
-out. Each PLL supply pin (``VDDA`` on net ``VDD_PLL``, ``VSSA`` on net
-``VSS_PLL``) has three M4 fingers of 0.432 um on the PLL's east edge. Each
-finger gets an M4 wire east into the halo with two 3 x 3 via stacks on it up
-to M7, every piece within the kit's largest widths (M4 and M5 0.48 um, M6 and
-M7 0.64 um); an M8 bar joins the pin's six stacks and a 2.0 um M9 landing
-over the bar takes the pin's west-end bump, whose feed point is the landing's
-middle.
+out. They are removed once the PLL's supply wiring is drawn, and the halo's
+routing obstructions (see Top) take their place. Each PLL supply pin
+(``VDDA`` on net ``VDD_PLL``, ``VSSA`` on net ``VSS_PLL``) has three M4
+fingers of 0.432 um on the PLL's east edge. Each finger gets an M4 wire east
+into the halo with two 3 x 3 via stacks on it up to M7, every piece within
+the kit's largest widths (M4 and M5 0.48 um, M6 and M7 0.64 um); an M8 bar
+joins the pin's six stacks and a 2.0 um M9 landing over the bar takes the
+pin's west-end bump, whose feed point is the landing's middle.
 
 Scan chains
 ~~~~~~~~~~~
@@ -340,14 +557,19 @@ Placement
 ~~~~~~~~~
 
 Global placement is timing-driven and routability-driven at a target density
-of 0.60, after the port buffers are inserted. Before the detailed placement,
-a fanout limit of 24 gives ``scan_en`` its buffer tree.
+of 0.60, after the port buffers are inserted. In the lane and dispatch a
+first global placement that ignores the ports comes before it, and the ports
+are placed again on its result. The partial blockages (the lane's corridors
+at 50% and the top's port strips at 10%) steer global placement only and are
+removed before the detailed placement. Before the detailed placement, a
+fanout limit of 24 gives ``scan_en`` its buffer tree.
 
 First placement
 ~~~~~~~~~~~~~~~
 
-These figures come from the synthesized netlists of the first RTL, with
-timing at the slow corner from placement estimates and ideal clocks. The
+These figures come from the synthesized netlists of the first RTL on
+release 1.0's first outline (lanes 144.288 x 115.02 um), with timing at the
+slow corner from placement estimates and ideal clocks. The
 top's figures rest on the partitions' abstracts and their estimated timing
 views, so they are estimates.
 
@@ -388,9 +610,10 @@ this first placement, against the first estimate of 114,000. A lane placed
 31,500 cells against its estimate of 21,000. The top's count doubled
 from its netlist of 8,825 cells: timing-driven placement, the port buffers and
 the repair of long wires between the west end, the hubs and the lanes added
-about 8,300 buffers. The final layouts hold 192,560, which is now the planned
-size. The specification (Planned size) counts them per level and unit and
-says what the excess holds.
+about 8,300 buffers. Release 1.0's final layouts held 192,560, which is now
+the planned size, and the release 1.1 layouts hold 191,022 (design figures).
+The specification (Planned size) counts them per level and unit and says
+what the excess holds.
 
 The lane's worst paths run from ``u_rows`` to the merge queue
 (``u_merge.queue_value``). At the top the worst endpoints are:
@@ -410,11 +633,8 @@ in the lane, -8.2 ps in dispatch and +28 ps at the top.
 With the same netlist, the lane's figures moved between -48 and -94 ps and
 between -1.2 and -4.1 ns over three runs that differed only a little (the
 die 0.216 um narrower, then the stack moved to the south edge). Differences
-of this size between single placements are noise, which also bounds what the
-corridor comparison above can show.
-
-Not done yet: IR drop analysis and a check of the via stacks against the
-sign-off deck.
+of this size between single placements are noise, which also bounds what
+release 1.0's trial of the corridor density (none, 30% and 50%) could show.
 
 Clock tree, routing and views
 -----------------------------
@@ -450,8 +670,8 @@ whose database comes out the same stops the chain there.
      - ``final.def`` and ``final.v``, then timing on extracted wires
    * - ``7_eco``
      - ``eco.tcl``
-     - the lane only: repair rounds on the routed layout, ``final.def`` and
-       ``final.v`` written again
+     - the lane and the top: repair rounds on the routed layout,
+       ``final.def`` and ``final.v`` written again
 
 ``final.gds`` is streamed from ``final.def`` by ``flow/gds.py`` in KLayout,
 with the platform's layer map and every standard cell kept as an instance of
@@ -459,25 +679,27 @@ its own layout. The SRAMs, register files and the PLL have no layout and stay
 empty cells. At the top, each partition's cell is filled from its own
 ``final.gds``. The settings of these stages are in
 ``flow/<level>/routing.tcl``. ``LAST_STAGE_<level>`` in ``flow/layout.mk``
-names a level's last stage: ``7_eco`` for the lane, ``6_final`` for the
-others.
+names a level's last stage: ``7_eco`` for the lane and the top,
+``6_final`` for dispatch.
 
 The ECO stage (``flow/eco.tcl``) works on the routed, extracted layout in
 rounds. The first repairs slew and load limits, then setup and hold, with the
 level's own edits in ``flow/<level>/eco.tcl`` in their place where that file
-exists. The lane's own round first clears the register files' pin channels
-and gives their leaf buffers a smaller cell (see Clock tree), then repairs as
-the others do. Hold repair in
-this round puts some 800 buffers into the lane, many round the VDD strap
-above the second bank SRAM's pins (x = 64.2 um); in three of the layouts
-tried, the router left M2 markers there after four calls, and each such
-layout was changed rather than taken. Only new and resized cells are legalized, the nets that they touch
-lose their wires and are routed again, and the router is called up to four
-times until it leaves no marker; otherwise the stage stops with an error. The
-repair estimates wires as the crow flies, so a net that the router takes round
-an SRAM can still come out over the slew limit: up to two further rounds give
-the driver of each net still over the limit on the new extraction, where it is
-a buffer or an inverter, the strongest cell of its kind and threshold voltage.
+exists. The lane's own round first clears the stretch east of each register
+file and gives their leaf buffers a smaller cell (see Clock tree), then
+repairs as the others do. Only new and resized cells are legalized, the nets
+that they touch lose their wires and are routed again, and in the first round
+so are the nets that the detailed route left markers on
+(``5_route_drc.rpt``). The router is called up to four times until it leaves
+no marker, otherwise the stage stops with an error. In the current lane the
+round added 794 hold buffers. In release 1.0, hold repair put a similar
+number round the VDD strap above the second bank SRAM's pins, and in three of
+the layouts tried the router left M2 markers there after four calls, so each
+such layout was changed rather than taken. The repair estimates wires as the
+crow flies, so a net that the router takes round an SRAM can still come out
+over the slew limit: up to two further rounds give the driver of each net
+still over the limit on the new extraction, where it is a buffer or an
+inverter, the strongest cell of its kind and threshold voltage.
 
 Clock tree
 ~~~~~~~~~~
@@ -495,17 +717,27 @@ net, just outside its pin edge, so that it stands at the flops' depth of the
 register tree. Hung directly on the nearest leaf, as in the first full
 layout, the register files' two 25 fF clock pins at the end of a 56 um wire
 slowed the lane's landing-register leaf to 119 ps at TT against the 60 ps
-limit. The rows in a register file's pin channel, between the file's halo and
-the first VDD strap beyond it, are fed from that strap alone: the file's twin
-there, a BUFx12f, dropped 0.52% against the 0.5% limit, and with a BUFx6f a
-logic cell beside it still dropped 0.51%. The lane's ECO round therefore moves
-every cell out of that stretch beside each register file to just past the
-strap (728 cells) and gives the files' twins a BUFx6f. Other placements
-were tried (R7 to R9 in the runs' closure record): twins on the first VDD
-strap beyond the pin edge, twins beside the leaf drivers that they copy, and
-twins only for SRAMs whose nearest leaf is 30 um or more away. Each changed
-the routing above the second bank SRAM's pins, and the ECO's router still
-had markers there when it was stopped.
+limit.
+
+The rows in a register file's pin channel, between the file's halo and the
+first VDD strap beyond it, are fed from that strap alone. In release 1.0 the
+file's twin there, a BUFx12f, dropped 0.52% against the 0.5% limit, and with
+a BUFx6f a logic cell beside it still dropped 0.51%. The lane's ECO round
+therefore moves every cell out of the stretch east of each register file to
+just past the strap and gives the files' twins a BUFx6f. In release 1.0 both
+files faced east and the round moved 728 cells. In release 1.1 only register
+file 1 faces the logic, and the round moved 217 cells from its stretch
+(x = 46.34 to 47.652 um). Register file 0 faces west into the pin channel,
+which the round does not reach, because it looks east of each file. For
+register file 0 its search ends on a strap over register file 1
+(x = 42.132 um), where no cell stands.
+
+Other placements of the twins were tried in release 1.0 (R7 to R9 in the
+runs' closure record): twins on the first VDD strap beyond the pin edge,
+twins beside the leaf drivers that they copy, and twins only for SRAMs whose
+nearest leaf is 30 um or more away. Each changed the routing above the
+second bank SRAM's pins, and the ECO's router still had markers there when it
+was stopped.
 
 The forwarded clocks ``core_clk_north`` and ``core_clk_south`` leave the top
 as copies of the tree that the neighbours compare with the stream registers'
@@ -532,15 +764,17 @@ lane's ``scan_in[2]`` on port buffering and on hold by 17 ps.
 
 Once the tree stands, the SDC is read again with ``::clock_tree_built`` set,
 so that the port budgets count from the registers' mean clock arrival. From
-here on every stage times two modes at SS and FF: the functional SDC, with
-``scan_en`` left free of its case analysis, and the shift SDC. The first
-top-level route was repaired in the functional mode alone. Sign-off then
-found hold and removal misses in shift of up to 100 ps on paths from the ring
-into the core domain, which share one clock there, and setup misses of up to
-694 ps on the paths from ``ring_rst_n``, which the shift SDC bounds to one
-core period. During repair the SRAM clock pins get
-23 ps of hold uncertainty instead of 8 ps, because their views are typical
-only.
+here on every stage times the functional SDC, with ``scan_en`` left free of
+its case analysis, and the shift SDC at SS and FF. The top also times and
+repairs the capture SDC, since there the core, ring and reference trees meet
+on ``scan_clk``. Inside a partition capture has the functional tree and
+shift's port budgets, so the other two modes already give its hold checks.
+The first top-level route was repaired in the functional mode alone. Sign-off
+then found hold and removal misses in shift of up to 100 ps on paths from the
+ring into the core domain, which share one clock there, and setup misses of
+up to 694 ps on the paths from ``ring_rst_n``, which the shift SDC bounds to
+one core period. During repair the SRAM clock pins get 23 ps of hold
+uncertainty instead of 8 ps, because their views are typical only.
 
 Routing
 ~~~~~~~
@@ -557,149 +791,107 @@ found no access to 276 SRAM pins in dispatch and 1,057 in the lane, because
 the macros stood on the 0.27 um row grid. Every macro, the PLL and the
 partitions at the top are now placed at a y on the 0.048 um M4 pitch.
 
-In the lane, the directory SRAM and the register files were stacked without
-a gap. One M4 wire to the lowest pin of register file 0 then broke the
-spacing to the directory's obstruction, and the router could not clear it.
-The stack now leaves 0.096 um between macros.
+In release 1.0's lane, the directory SRAM and the register files were
+stacked without a gap. One M4 wire to the lowest pin of register file 0 then
+broke the spacing to the directory's obstruction, and the router could not
+clear it. Both columns now leave 0.096 um between stacked macros.
 
 Views
 ~~~~~
 
 Each partition's ``<p>.lef`` and ``<p>_ss.lib``, ``<p>_tt.lib`` and
-``<p>_ff.lib`` come from ``6_final`` on extracted wires, and each Liberty
-file from a session with that corner alone, because a session with several
-corners gives every view the slow corner's clock to output. The SDC is read with
-``SDC_NO_DRIVERS`` set, so no arc carries the input driver. The LEF keeps the
-signal pins on the edges and the M5 straps as supply pins, and blocks M1 to
-M5 over the rest of the die. The top reads the views at SS and FF, and its
-tree builder takes the partitions' clock tree delays from them. ``VIEW_STAGE = 2_place`` writes views from
-placement, so that the top can start before the partitions are routed.
+``<p>_ff.lib`` come from its last stage (``7_eco`` for the lane, ``6_final``
+for dispatch) on extracted wires, and each Liberty file from a session with
+that corner alone, because a session with several corners gives every view
+the slow corner's clock to output. The SDC is read with ``SDC_NO_DRIVERS``
+set, so no arc carries the input driver. The LEF keeps the signal pins on the
+edges and the M5 straps as supply pins, and blocks M1 to M5 over the rest of
+the die. The top reads the views at SS and FF, and its tree builder takes the
+partitions' clock tree delays from them. ``VIEW_STAGE = 2_place`` writes
+views from placement, so that the top can start before the partitions are
+routed.
 
 Results
 ~~~~~~~
 
-The figures below are the flow's own, from the netlists that were current
-when this section was written. Setup is the worst slack at SS and hold at
-FF, over both modes. Up to ``4_global_route`` the wires are estimated, and
-``6_final`` is timed on extracted wires. The top is timed on the
-partitions' views, so paths inside the partitions are not in its figures.
+The figures below are the flow's own on the release 1.1 layouts in
+``build/``. Setup is the worst slack at SS and hold at FF, over every mode
+that the level times. Up to ``4_global_route`` the wires are estimated, and
+``6_final`` and ``7_eco`` are timed on extracted wires. The top is timed on
+the partitions' views, so paths inside the partitions are not in its
+figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - stage
-     - setup WNS (ps)
-     - setup TNS (ps)
-     - hold WNS (ps)
-   * - ``ilu_lane``
-     - ``3_cts``
-     - -94
-     - -921
-     - -41
-   * - ``ilu_lane``
-     - ``3_repair``
-     - +12
-     - 0
-     - +15
-   * - ``ilu_lane``
-     - ``4_global_route``, before repair
-     - -70
-     - -689
-     - -16
-   * - ``ilu_lane``
-     - ``4_global_route``
-     - -109
-     - -659
-     - +15
-   * - ``ilu_lane``
-     - ``6_final``
-     - -83
-     - -317
-     - +11
-   * - ``ilu_dispatch``
-     - ``3_cts``
-     - +7
-     - 0
-     - -49
-   * - ``ilu_dispatch``
-     - ``4_global_route``
-     - +37
-     - 0
-     - +10
-   * - ``ilu_dispatch``
-     - ``6_final``
-     - +35
-     - 0
-     - +12
-   * - ``ilu_top``
-     - ``3_cts``
-     - -75
-     - -1,764
-     - -266
-   * - ``ilu_top``
-     - ``4_global_route``, before repair
-     - -17
-     - -77
-     - -110
-   * - ``ilu_top``
-     - ``4_global_route``
-     - +16
-     - 0
-     - +12
-   * - ``ilu_top``
-     - ``6_final``
-     - +23
-     - 0
-     - +10
+   * - stage
+     - lane setup (ps)
+     - lane hold (ps)
+     - dispatch setup (ps)
+     - dispatch hold (ps)
+     - top setup (ps)
+     - top hold (ps)
+   * - ``2_place``, ideal clocks
+     - -12.95
+     - +27.27
+     - -6.90
+     - -7.24
+     - -29.57
+     - +15.53
+   * - ``3_cts``
+     - -28.94
+     - -21.23
+     - -22.17
+     - -15.20
+     - -16.43
+     - -252.12
+   * - ``3_repair``
+     - +33.90
+     - +15.00
+     - +47.94
+     - +10.00
+     - +13.73
+     - +10.17
+   * - ``4_global_route``, before repair
+     - -32.48
+     - +8.84
+     - +42.64
+     - +0.94
+     - +81.69
+     - -7.85
+   * - ``4_global_route``
+     - +34.25
+     - +15.08
+     - +53.84
+     - +10.39
+     - +70.10
+     - +10.84
+   * - ``6_final``
+     - +42.85
+     - +13.65
+     - +55.03
+     - +10.46
+     - +90.18
+     - +11.24
+   * - ``7_eco``
+     - +42.85
+     - +16.82
+     - \-
+     - \-
+     - +90.18
+     - +14.06
 
-No level overflows in global routing. The edges that run over the reserved
-capacity all still have free tracks (1,385 in the lane, 4 in dispatch and
-755 at the top), and the detailed route of every level ends with no
-violation. Cell area after routing is 9,601 um2 in the lane (55%), 4,743 um2
-in dispatch (56%) and 83,572 um2 at the top with the partitions (84%).
+Setup TNS is 0 at every level from ``3_repair`` on, except the lane's
+-46.64 ps at the global route before its repair. No level overflows in global
+routing. The gcell edges over the reserved capacity all still have free
+tracks (23 in the lane, 2 in dispatch and 72 at the top), and every level
+ends with no route marker. Cell area after routing, with the SRAMs, is
+9,612 um2 in the lane (55%), 4,727 um2 in dispatch (56%) and 83,123 um2 at
+the top with the partitions and the PLL (83%).
 
-The lane missed setup by 83 ps on extracted wires in that run. Its worst
-paths run from ``u_mulsub.m2_kind`` into the multiplier's first stage
-(``u_mulsub.u_mul.s1_low`` and ``s1_high``), and 1,026 ps of the worst one is
-logic, a chain of full adders, against 102 ps of buffers and 67 ps of wire.
-Eight pins also broke the 320 ps slew limit (up to 386 ps), on nets of about
-40 fF that run from the logic round the bank SRAMs to the register files'
-pins. A round of ``flow/eco.tcl`` on that layout mended the slew and raised
-hold to +17 ps, but left setup at -83 ps, so it is not part of the build.
-
-Two later runs of the lane, on the same netlist, changed only the flow:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - setup WNS (ps)
-     - setup TNS (ps)
-     - hold WNS (ps)
-     - pins over the slew limit
-   * - as above
-     - -83
-     - -317
-     - +11
-     - 8
-   * - port buffers on ``scan_in``, ``scan_en`` and ``scan_mode``
-     - +31
-     - 0
-     - +13
-     - 7
-   * - and a 20% slew and load margin in the repair at global route
-     - -30
-     - -60
-     - +13
-     - 0
-
-Neither change touches the multiplier's paths, and the placement is the same
-in all three, so the swing of setup comes from the repairs and the router
-reacting to small changes elsewhere. The multiplier's first stage has too
-little slack for layout to hold it steadily.
-
-In the lane, setup on the extracted wires came out 7 to 185 ps better than
-at the global route of the same run, in the six runs where we noted both.
-We judged the lane at the detailed route for that reason. The hold margin of its repairs is 15 ps,
-because at 10 ps it came out at +5 to +7 ps once extracted.
+In release 1.0 the lane's setup swung between -83 and +31 ps over routed
+runs that changed only the flow, on the multiplier's first stage
+(``u_mulsub.u_mul.s1_low`` and ``s1_high``), whose worst path is 1,026 ps of
+full adders. Whether the 1.1 lane's +42.85 ps holds over such runs has not
+been checked. The lane's hold margin in repair stays at 15 ps, because at
+10 ps release 1.0's lane came out at +5 to +7 ps once extracted.
