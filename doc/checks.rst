@@ -349,11 +349,16 @@ timed port fails.
 The target also makes the bad input that the design review describes. It
 copies the top's functional file with each reference pin replaced by that
 pin's clock arrival at SS as a number, and the comparison must fail on it.
-The lane's functional file served as the first such input while the script
-was written: the numeric copy differed by up to 25.4 ps at SS, where the
-early and late arrivals and the common clock path no longer count, and by up
-to 103.3 ps at FF, where the copy gave ``scan_out[1]`` a hold slack of
--36.9 ps against +66.4 ps.
+On the layouts of commit 1bd269d every written file agreed with its
+committed constraints to the last digit (2,750 port slacks for the lane,
+3,798 for dispatch and 1,332 for the top in each mode). The numeric copy of
+the top's functional file failed as it must. At FF it differed by up to
+261.3 ps, and gave ``scan_out[14]`` a hold slack of -30.5 ps against
++230.8 ps. It differed at SS as well, by up to 115.3 ps, because a single
+number carries neither the early and late arrivals of the reference pin nor
+the credit for the clock path that the two registers share. The comparison
+also failed on a list with a line that does not parse
+(``COMPARE PORT SLACKS FAIL: bad.txt:1 does not parse``).
 
 Views and hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~

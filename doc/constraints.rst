@@ -204,9 +204,10 @@ handoff-sdc`` reads them on each routed level and lets the timer write them
 back out, so every budget in the written files names that pin with
 ``-reference_pin`` and the files need nothing outside the hand-off set. A
 budget written as a number taken at one corner would be wrong at the other.
-At the top's north stream registers the mean arrival is several hundred ps
-at SS and about two thirds of that at FF, and the difference would be free
-hold credit at FF.
+The top's north stream registers have a mean clock arrival of 463.3 ps at SS
+and 310.0 ps at FF (flat timing on the layouts of commit 1bd269d), and a
+number taken at SS would give every port on them the difference as hold
+credit at FF.
 
 These figures are estimates from cell timing and wire figures before any
 layout. They are to be checked against the first placed partitions and the
