@@ -34,16 +34,16 @@ ilu_lane,wire_length_um,297419
 ilu_top,bench_cycles,23223
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.622
-ilu_top,cell_area_um2,3245.41
-ilu_top,core_area_um2,100016
-ilu_top,die_area_um2,102015
-ilu_top,excepted_endpoints,1379
-ilu_top,exceptions,22
-ilu_top,hold_slack_ns,0.009644
+ilu_top,cell_area_um2,2773.39
+ilu_top,core_area_um2,100062
+ilu_top,die_area_um2,101781
+ilu_top,excepted_endpoints,2480
+ilu_top,exceptions,28
+ilu_top,hold_slack_ns,0.010702
 ilu_top,max_delays_ns,13.75
 ilu_top,period_ns,10
-ilu_top,power_mw,165.977
-ilu_top,setup_slack_ns,0.113338
-ilu_top,synth_cells,9212
-ilu_top,timed_endpoints,12583
-ilu_top,wire_length_um,568518
+ilu_top,power_mw,161.991
+ilu_top,setup_slack_ns,0.170984
+ilu_top,synth_cells,9103
+ilu_top,timed_endpoints,18869
+ilu_top,wire_length_um,489315
