@@ -28,7 +28,7 @@ supply pins, and a slow-corner timing view from placement estimates) until
 the partitions are routed.
 
 The release 1.1 figures in these notes come from the layouts in ``build/``
-made by the flow scripts of commit 997a0c8, and each timing figure is the
+made by the flow scripts of commit 1bd269d, and each timing figure is the
 flow's own at the named stage (its log in ``build/<level>/``), not a sign-off
 figure. Figures of earlier runs name their release or run.
 
@@ -415,12 +415,17 @@ with these commits, each at the global route after its repair
      - +94.25
      - +12.05
    * - 10%, west pins clear of the halo
-     - 997a0c8 (``build/``)
+     - 997a0c8
      - 72
      - +70.10
      - +10.84
+   * - 10%, halo window on M4 alone
+     - 1bd269d (``build/``)
+     - 41
+     - +158.51
+     - +12.45
 
-In ``2_place`` of the current layout the south strip under dispatch holds
+In ``2_place`` of the layout of commit 997a0c8 the south strip under dispatch holds
 232 cells (18.8 um2), nearly all of them buffers.
 
 The top's pins are placed by side:
@@ -836,57 +841,57 @@ figures.
      - +27.27
      - -6.90
      - -7.24
-     - -29.57
-     - +15.53
+     - -28.12
+     - +15.67
    * - ``3_cts``
      - -28.94
      - -21.23
      - -22.17
      - -15.20
-     - -16.43
-     - -252.12
+     - -8.80
+     - -192.99
    * - ``3_repair``
      - +33.90
      - +15.00
      - +47.94
      - +10.00
-     - +13.73
-     - +10.17
+     - +5.56
+     - +10.11
    * - ``4_global_route``, before repair
      - -32.48
      - +8.84
      - +42.64
      - +0.94
-     - +81.69
-     - -7.85
+     - +4.72
+     - -19.07
    * - ``4_global_route``
      - +34.25
      - +15.08
      - +53.84
      - +10.39
-     - +70.10
-     - +10.84
+     - +158.51
+     - +12.45
    * - ``6_final``
      - +42.85
      - +13.65
      - +55.03
      - +10.46
-     - +90.18
-     - +11.24
+     - +165.31
+     - -3.20
    * - ``7_eco``
      - +42.85
      - +16.82
      - \-
      - \-
-     - +90.18
-     - +14.06
+     - +165.31
+     - +12.27
 
 Setup TNS is 0 at every level from ``3_repair`` on, except the lane's
 -46.64 ps at the global route before its repair. No level overflows in global
 routing. The gcell edges over the reserved capacity all still have free
-tracks (23 in the lane, 2 in dispatch and 72 at the top), and every level
+tracks (23 in the lane, 2 in dispatch and 41 at the top), and every level
 ends with no route marker. Cell area after routing, with the SRAMs, is
-9,612 um2 in the lane (55%), 4,727 um2 in dispatch (56%) and 83,123 um2 at
+9,612 um2 in the lane (55%), 4,727 um2 in dispatch (56%) and 83,183 um2 at
 the top with the partitions and the PLL (83%).
 
 In release 1.0 the lane's setup swung between -83 and +31 ps over routed
