@@ -358,3 +358,21 @@ rows C1 to C3, which release 1.1 fixes.
      - The hand-off files are written by the timer with reference pins and
        source nothing.
      - ``make handoff-sdc``; ``make check-views`` on the hand-off set
+
+Every check named for R14 to R17 and C1 to C3 passed in the release run
+W25 to W27 of release 1.1 (``make -j2 handoff SIGNOFF_FLAGS=--release`` at
+commit b1f219b):
+
+- The design figures (R14, C2): die 638.928 x 159.30 um, aspect ratio
+  4.0108, no top-level signal shape in the PLL halo.
+- ``make handoff-sdc`` (R15, C3): the nine written files give the committed
+  constraints' port slacks at SS and FF, and the copy with numeric SS
+  references failed the comparison (``scan_out[14]`` hold at FF -30.5 ps
+  against +230.8 ps). The views check passed on the hand-off set.
+- The lane's trial placement and global route (R16) are run L1 of the
+  release record, and the floorplan check passed at every level.
+- Sign-off's die-area goals (R17): 17,639.7, 8,629.5 and 101,781 um2
+  against ceilings of 17,640, 8,650 and 102,020.
+- Capture (C1): sign-off's setup and hold in capture passed at SS, TT and FF
+  at every level (hold at FF +16.2, +10.2 and +12.9 ps), and the flat timing
+  in capture passed at SS and FF.

@@ -110,7 +110,11 @@ of W8 to W10 byte for byte; W14 to W16 are the closing run, ``make -j2
 signoff`` in a clean clone of commit 948a8a1 in the project's folder, in
 ``closing_run.rst``; W17 to W19 are the release run, ``make handoff
 SIGNOFF_FLAGS=--release`` at commit dda3341, in ``release.rst``, whose
-excerpts the files beside this table now hold):
+excerpts the files beside this table held until release 1.1; W20 to W24
+are the development runs of release 1.1 and W25 to W27 its release run,
+``make -j2 handoff SIGNOFF_FLAGS=--release`` at commit b1f219b, both in
+``release_1_1.rst`` with the layout runs L1 to L7; the files beside this
+table now hold the excerpts of W25 to W27):
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +231,46 @@ excerpts the files beside this table now hold):
      - as W8 to W10
      - as W8 to W10
      - none; layouts byte-identical to W14 to W16 (release)
+   * - W20, W21
+     - 997a0c8 + capture mode of 0678335
+     - ilu_lane, ilu_dispatch (1.1)
+     - SIGNOFF FAIL: crossings (bypassed reset in capture), record
+     - as W22, W23
+     - as W22, W23
+     - as W22, W23
+     - an ``other`` crossing for the resets in capture (release_1_1)
+   * - W22
+     - 0678335
+     - ilu_lane (1.1)
+     - SIGNOFF PASS, 28 passed
+     - +54 / +16
+     - 0.25%
+     - 35.3
+     - none (release_1_1)
+   * - W23
+     - 0678335
+     - ilu_dispatch (1.1)
+     - SIGNOFF PASS, 28 passed
+     - +60 / +10
+     - 0.16%
+     - 13.7
+     - none (release_1_1)
+   * - W24
+     - d38c41f
+     - ilu_top (1.1)
+     - SIGNOFF PASS, 29 passed
+     - +171 / +11
+     - 0.78%, PLL pair 0.86%
+     - 162.0
+     - none (release_1_1)
+   * - W25 to W27
+     - b1f219b (release 1.1), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed
+     - as W22 to W24
+     - as W22 to W24
+     - as W22 to W24
+     - none; layouts byte-identical to W22 to W24 (release_1_1)
 
 Bench and mutant runs:
 

@@ -119,3 +119,48 @@ and +10.2 ps), with the forwarded clocks 15.4 ps (north) and -0.8 ps
 (south) from their stream registers at SS. ``make handoff-sdc`` passed, and
 ``make scan-shift``, ``make bench-x``, ``make design-figures`` and ``make
 check-bump-sources`` passed.
+
+Release run
+-----------
+
+W25 to W27 are ``make -j2 handoff SIGNOFF_FLAGS=--release`` in a clean clone
+of commit b1f219b in the project's folder, from an empty build folder. It
+took 66 minutes from the first synthesis to the hand-off set's views check
+and exited with 0. Its DEF and netlists of every level are byte-identical to
+those of W22 to W24, which were built at other thread counts (6 for the
+partitions, 8 for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or check
+     - result
+   * - W25, ``ilu_lane``
+     - SIGNOFF PASS ilu_lane: 29 passed (``--release``)
+   * - W26, ``ilu_dispatch``
+     - SIGNOFF PASS ilu_dispatch: 29 passed (``--release``)
+   * - W27, ``ilu_top``
+     - SIGNOFF PASS ilu_top: 30 passed (``--release``, levels and record
+       included)
+   * - ``make check-bump-sources``
+     - the committed feed points match the top's grid
+   * - ``make scan-shift``
+     - SCAN SHIFT PASS at every level, all 16 chains at the top
+   * - ``make flat-timing``
+     - every mode, corner and check ok (``flat_timing.txt``)
+   * - ``make design-figures``
+     - DESIGN FIGURES PASS, aspect ratio 4.0108, no signal shape in the PLL
+       halo
+   * - ``make check-floorplan``
+     - FLOORPLAN CHECK PASS at every level
+   * - ``make bench-x``
+     - BENCH PASS
+   * - ``make handoff-sdc``
+     - HANDOFF SDC PASS: nine written files equal to the committed
+       constraints; the numeric copy failed the comparison
+   * - ``make handoff-set``
+     - 82 files and the manifest, CHECK VIEWS PASS on the set
+
+The excerpts beside this record (``signoff_<level>.txt``,
+``flat_timing.txt``, ``scan_shift.txt``) are from this run. Nothing was
+skipped or waived, and ``signoff/pending`` is empty.
