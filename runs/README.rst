@@ -356,3 +356,5 @@ Rebuilds from a clean checkout
 
 CI: one whole ``.ci/run`` in a clean clone of commit 5688d5c passed 15 of
 15 steps in 837 s, with the time of each step in ``ci.rst``.
+For release 1.1, ``.ci/run`` in a clean clone of commit 7c83b5b passed 15
+of 15 steps in 637 s.
