@@ -184,16 +184,19 @@ module ilu_lane #(
   logic [1:0][7:0]   buffer_entries;
   logic [1:0][6:0]   buffer_diagonal;
   logic [1:0][31:0]  buffer_diagonal_value;
-  logic [127:0][9:0] factor_columns;
-  logic [127:0][9:0] schedule_columns;
-  logic [127:0]      schedule_hints;
-  logic [63:0]       factor_read_data;
-  logic [63:0]       finish_read_data;
-  logic              mulsub_read_enable;
-  logic [6:0]        mulsub_read_slot;
+  logic [1:0][63:0]  read_data;
+  logic              stream_request;
+  logic [6:0]        stream_slot;
+  logic              stream_grant;
+  logic              sched_read_request;
+  logic [6:0]        sched_read_slot;
+  logic              sched_read_grant;
   logic              mulsub_write_enable;
   logic [6:0]        mulsub_write_slot;
-  logic [63:0]       mulsub_write_data;
+  logic [31:0]       mulsub_write_value;
+  logic              mulsub_written_valid;
+  logic [6:0]        mulsub_written_slot;
+  logic [31:0]       mulsub_written_value;
   logic              finish_read_enable;
   logic [6:0]        finish_read_slot;
 
@@ -333,22 +336,21 @@ module ilu_lane #(
     .diagonal           (buffer_diagonal),
     .diagonal_value     (buffer_diagonal_value),
     .factor_buffer      (factor_buffer),
-    .factor_buffer_next (factor_buffer ^ factor_done),
     .factor_active      (factoring),
-    .factor_columns     (factor_columns),
-    .schedule_buffer_next(schedule_start ? schedule_next : schedule_buffer),
-    .schedule_columns   (schedule_columns),
-    .schedule_hints     (schedule_hints),
-    .factor_read_enable (mulsub_read_enable),
-    .factor_read_slot   (mulsub_read_slot),
-    .factor_read_data   (factor_read_data),
+    .stream_request     (stream_request),
+    .stream_slot        (stream_slot),
+    .stream_grant       (stream_grant),
     .factor_write_enable(mulsub_write_enable),
     .factor_write_slot  (mulsub_write_slot),
-    .factor_write_data  (mulsub_write_data),
+    .factor_write_value (mulsub_write_value),
+    .schedule_buffer    (schedule_buffer),
+    .schedule_request   (sched_read_request),
+    .schedule_slot      (sched_read_slot),
+    .schedule_grant     (sched_read_grant),
     .finish_buffer      (finish_buffer),
     .finish_read_enable (finish_read_enable),
     .finish_read_slot   (finish_read_slot),
-    .finish_read_data   (finish_read_data)
+    .read_data          (read_data)
   );
 
   // PIVOT ACQUISITION
@@ -371,10 +373,12 @@ module ilu_lane #(
     .start            (schedule_start),
     .pivots           (schedule_pivots),
     .buffer           (schedule_buffer),
-    .columns          (schedule_columns),
-    .hints            (schedule_hints),
     .merge_started    (schedule_started),
     .idle             (sched_idle),
+    .read_request     (sched_read_request),
+    .read_slot        (sched_read_slot),
+    .read_grant       (sched_read_grant),
+    .read_data        (read_data[schedule_buffer]),
     .buffer_used      (buffer_used),
     .buffer_pop       (head_pop),
     .push             (push),
@@ -436,8 +440,8 @@ module ilu_lane #(
   logic        op_valid;
   logic        op_scale;
   logic [6:0]  op_slot;
-  logic [9:0]  op_column;
   logic [31:0] op_value;
+  logic [31:0] op_entry;
   logic        op_ready;
   logic        diagonal_hit;
   logic        diagonal_passed;
@@ -450,8 +454,17 @@ module ilu_lane #(
     .start            (factor_start),
     .pivots           (pivots),
     .entries          (buffer_entries[factor_buffer]),
-    .columns          (factor_columns),
     .diagonal_column  (buffer_index[factor_buffer]),
+    .read_request     (stream_request),
+    .read_slot        (stream_slot),
+    .read_grant       (stream_grant),
+    .read_data        (read_data[factor_buffer]),
+    .result_valid     (mulsub_write_enable),
+    .result_slot      (mulsub_write_slot),
+    .result_value     (mulsub_write_value),
+    .written_valid    (mulsub_written_valid),
+    .written_slot     (mulsub_written_slot),
+    .written_value    (mulsub_written_value),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_keep        (head_keep),
@@ -462,8 +475,8 @@ module ilu_lane #(
     .op_valid         (op_valid),
     .op_scale         (op_scale),
     .op_slot          (op_slot),
-    .op_column        (op_column),
     .op_value         (op_value),
+    .op_entry         (op_entry),
     .op_ready         (op_ready),
     .started          (merge_started),
     .idle             (merge_idle),
@@ -480,19 +493,18 @@ module ilu_lane #(
   ilu_lane_mulsub u_mulsub (
     .clk           (clk),
     .reset_n       (reset_n),
-    .start         (factor_start && pivots != 7'd0),
     .op_valid      (op_valid),
     .op_scale      (op_scale),
     .op_slot       (op_slot),
-    .op_column     (op_column),
     .op_value      (op_value),
+    .op_entry      (op_entry),
     .op_ready      (op_ready),
-    .read_enable   (mulsub_read_enable),
-    .read_slot     (mulsub_read_slot),
-    .read_data     (factor_read_data),
     .write_enable  (mulsub_write_enable),
     .write_slot    (mulsub_write_slot),
-    .write_data    (mulsub_write_data),
+    .write_value   (mulsub_write_value),
+    .written_valid (mulsub_written_valid),
+    .written_slot  (mulsub_written_slot),
+    .written_value (mulsub_written_value),
     .busy          (mulsub_busy),
     .update_written(update_written)
   );
@@ -545,12 +557,12 @@ module ilu_lane #(
     if (factor_start) begin
       diagonal <= buffer_diagonal_value[factor_buffer];
     end else if (diagonal_write) begin
-      diagonal <= mulsub_write_data[31:0];
+      diagonal <= mulsub_write_value;
     end
     if (diagonal_send) begin
       recip_buffer <= factor_buffer;
       diag_row <= buffer_index[factor_buffer];
-      diag_value <= diagonal_write ? mulsub_write_data[31:0] : diagonal;
+      diag_value <= diagonal_write ? mulsub_write_value : diagonal;
     end
     if (in_recip_valid) begin
       recip_values[recip_buffer] <= in_recip_value;
@@ -581,7 +593,7 @@ module ilu_lane #(
     .done           (finish_done),
     .read_enable    (finish_read_enable),
     .read_slot      (finish_read_slot),
-    .read_data      (finish_read_data),
+    .read_data      (read_data[finish_buffer]),
     .recip_ready    (recip_ready[finish_buffer] || (in_recip_valid && recip_buffer == finish_buffer)),
     .recip_value    (recip_values[finish_buffer]),
     .recip_bad      (recip_bads[finish_buffer]),

@@ -3,124 +3,107 @@ module ilu_lane_mulsub (
   input  logic        clk,
   input  logic        reset_n,
 
-  // ROW START
-  input  logic        start,           // pulse: a row with pivots begins factoring
-
   // OPERATIONS FROM THE MERGE
   input  logic        op_valid,
   input  logic        op_scale,        // 1: l(i,k) = a(i,k) r(k) into slot, 0: update of slot
   input  logic [6:0]  op_slot,
-  input  logic [9:0]  op_column,
   input  logic [31:0] op_value,        // r(k) or u(k,j)
+  input  logic [31:0] op_entry,        // a(i,k) or a(i,j) as carried from the stream
   output logic        op_ready,
 
   // WORKING ROW
-  output logic        read_enable,
-  output logic [6:0]  read_slot,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0] read_data,       // one cycle after read_enable, value bits only
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        write_enable,
   output logic [6:0]  write_slot,
-  output logic [63:0] write_data,
+  output logic [31:0] write_value,
+
+  // RESULTS FOR FORWARDING
+  output logic        written_valid,
+  output logic [6:0]  written_slot,
+  output logic [31:0] written_value,
 
   // STATUS
   output logic        busy,
   output logic        update_written
 );
 
-  localparam logic [1:0] KIND_UPDATE = 2'd0;
-  localparam logic [1:0] KIND_SCALE = 2'd1;
-  localparam logic [1:0] KIND_LOAD = 2'd2;   // loads the first pivot's a(i,k)
-
   // PIPELINE REGISTERS
-  logic        load_pending;
   logic        issue_valid;
-  logic [1:0]  issue_kind;
+  logic        issue_scale;
   logic [6:0]  issue_slot;
-  logic [9:0]  issue_column;
   logic [31:0] issue_value;
+  logic [31:0] issue_entry;
   logic        m1_valid;
-  logic [1:0]  m1_kind;
+  logic        m1_scale;
   logic [6:0]  m1_slot;
-  logic [6:0]  m1_read_slot;
-  logic [9:0]  m1_column;
+  logic [31:0] m1_entry;
   logic        m2_valid;
-  logic [1:0]  m2_kind;
+  logic        m2_scale;
   logic [6:0]  m2_slot;
-  logic [9:0]  m2_column;
-  logic [31:0] m2_a;
+  logic [31:0] m2_entry;
   logic        m3_valid;
-  logic [1:0]  m3_kind;
+  logic        m3_scale;
   logic [6:0]  m3_slot;
-  logic [9:0]  m3_column;
   logic        m4_valid;
-  logic [1:0]  m4_kind;
+  logic        m4_scale;
   logic [6:0]  m4_slot;
-  logic [9:0]  m4_column;
   logic        s_valid;
-  logic [1:0]  s_kind;
+  logic        s_scale;
   logic [6:0]  s_slot;
-  logic [9:0]  s_column;
   logic [31:0] s_value;
   logic        w_valid;
   logic [6:0]  w_slot;
   logic [31:0] w_value;
-  logic [31:0] next_value;             // a(i,k) of the next pivot, kept current
-  logic [6:0]  next_slot;
   logic [31:0] multiplier;             // l(i,k) of the current pivot
 
   // ISSUE
   logic scale_hazard;
-  logic issue_update;
-  logic issue_scale;
-  logic issue_load;
+  logic take_update;
+  logic take_scale;
 
   // A scale needs the final a(i,k), so it waits until no update of that slot is short of the result stage.
-  assign scale_hazard = (issue_valid && (issue_kind != KIND_UPDATE || issue_slot == op_slot))
-                     || (m1_valid && m1_kind == KIND_UPDATE && m1_slot == op_slot)
-                     || (m2_valid && m2_kind == KIND_UPDATE && m2_slot == op_slot)
-                     || (m3_valid && m3_kind == KIND_UPDATE && m3_slot == op_slot);
+  assign scale_hazard = (issue_valid && (issue_scale || issue_slot == op_slot))
+                     || (m1_valid && !m1_scale && m1_slot == op_slot)
+                     || (m2_valid && !m2_scale && m2_slot == op_slot)
+                     || (m3_valid && !m3_scale && m3_slot == op_slot);
 
-  assign issue_load = load_pending;
   // The first update after a scale waits until l(i,k) is in the multiplier register, so that no
   // forward from the product reaches the multiplier's inputs.
-  assign issue_update = !load_pending && op_valid && !op_scale && !(issue_valid && issue_kind == KIND_SCALE)
-                     && !(m1_valid && m1_kind == KIND_SCALE);
-  assign issue_scale = !load_pending && op_valid && op_scale && !scale_hazard;
-  assign op_ready = issue_update || issue_scale;
+  assign take_update = op_valid && !op_scale && !(issue_valid && issue_scale) && !(m1_valid && m1_scale);
+  assign take_scale = op_valid && op_scale && !scale_hazard;
+  assign op_ready = take_update || take_scale;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      load_pending <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
-      load_pending <= start;
-      issue_valid <= issue_load || issue_update || issue_scale;
+      issue_valid <= op_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_kind <= issue_load ? KIND_LOAD : (op_scale ? KIND_SCALE : KIND_UPDATE);
+    issue_scale <= op_scale;
     issue_slot <= op_slot;
-    issue_column <= op_column;
     issue_value <= op_value;
+    issue_entry <= op_entry;
   end
 
-  // READ AND MULTIPLY
+  // FORWARDING
+  // Each stage that still holds a(i,j) takes a result of its slot as it is written.
+  logic issue_from_result;
+  logic m1_from_result;
+  logic m2_from_result;
+  logic [31:0] issue_current;
+
+  assign issue_from_result = s_valid && s_slot == issue_slot;  // forward: result_to_issue
+  assign m1_from_result = s_valid && s_slot == m1_slot;  // forward: result_to_multiply
+  assign m2_from_result = s_valid && s_slot == m2_slot;  // forward: result_to_subtract
+  assign issue_current = issue_from_result ? s_value : issue_entry;
+
+  // MULTIPLY
   logic [31:0] multiply_x;
   logic [31:0] product;
 
-  assign read_enable = issue_valid;
-  assign read_slot = issue_kind == KIND_UPDATE ? issue_slot : (issue_kind == KIND_SCALE ? issue_slot + 7'd1 : 7'd0);
-
-  always_comb begin
-    if (issue_kind == KIND_SCALE) begin
-      multiply_x = (s_valid && s_slot == next_slot) ? s_value : next_value;
-    end else begin
-      multiply_x = multiplier;
-    end
-  end
+  assign multiply_x = issue_scale ? issue_current : multiplier;
 
   ilu_fp_mul u_mul (
     .clk    (clk),
@@ -128,19 +111,6 @@ module ilu_lane_mulsub (
     .y      (issue_value),
     .product(product)
   );
-
-  // OPERAND FORWARDING
-  logic [31:0] read_value;
-
-  always_comb begin
-    if (s_valid && s_slot == m1_read_slot) begin
-      read_value = s_value;
-    end else if (w_valid && w_slot == m1_read_slot) begin
-      read_value = w_value;
-    end else begin
-      read_value = read_data[31:0];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -152,7 +122,7 @@ module ilu_lane_mulsub (
       w_valid <= 1'b0;
     end else begin
       m1_valid <= issue_valid;
-      m2_valid <= m1_valid && m1_kind != KIND_LOAD;
+      m2_valid <= m1_valid;
       m3_valid <= m2_valid;
       m4_valid <= m3_valid;
       s_valid <= m4_valid;
@@ -161,36 +131,24 @@ module ilu_lane_mulsub (
   end
 
   always_ff @(posedge clk) begin
-    m1_kind <= issue_kind;
+    m1_scale <= issue_scale;
     m1_slot <= issue_slot;
-    m1_read_slot <= read_slot;
-    m1_column <= issue_column;
-    m2_kind <= m1_kind;
+    m1_entry <= issue_current;
+    m2_scale <= m1_scale;
     m2_slot <= m1_slot;
-    m2_column <= m1_column;
-    m2_a <= read_value;
-    m3_kind <= m2_kind;
+    m2_entry <= m1_from_result ? s_value : m1_entry;
+    m3_scale <= m2_scale;
     m3_slot <= m2_slot;
-    m3_column <= m2_column;
-    m4_kind <= m3_kind;
+    m4_scale <= m3_scale;
     m4_slot <= m3_slot;
-    m4_column <= m3_column;
-    s_kind <= m4_kind;
+    s_scale <= m4_scale;
     s_slot <= m4_slot;
-    s_column <= m4_column;
     w_slot <= s_slot;
     w_value <= s_value;
   end
 
-  // NEXT PIVOT VALUE AND MULTIPLIER
   always_ff @(posedge clk) begin
-    if (m1_valid && m1_kind != KIND_UPDATE) begin
-      next_value <= read_value;
-      next_slot <= m1_read_slot;
-    end else if (s_valid && s_slot == next_slot) begin
-      next_value <= s_value;
-    end
-    if (m2_valid && m2_kind == KIND_SCALE) begin
+    if (m2_valid && m2_scale) begin
       multiplier <= product;
     end
   end
@@ -200,13 +158,12 @@ module ilu_lane_mulsub (
   logic [31:0] subtract_b;
   logic [31:0] difference;
 
-  // An update three issues behind one of the same slot takes the result as it is written.
   always_comb begin
-    if (m2_kind == KIND_SCALE) begin
+    if (m2_scale) begin
       subtract_a = product;
       subtract_b = 32'd0;
     end else begin
-      subtract_a = (s_valid && s_slot == m2_slot) ? s_value : m2_a;
+      subtract_a = m2_from_result ? s_value : m2_entry;
       subtract_b = product;
     end
   end
@@ -223,9 +180,12 @@ module ilu_lane_mulsub (
   // WRITE BACK
   assign write_enable = s_valid;
   assign write_slot = s_slot;
-  assign write_data = {16'd0, 6'd0, s_column, s_value};
+  assign write_value = s_value;
+  assign written_valid = w_valid;
+  assign written_slot = w_slot;
+  assign written_value = w_value;
 
-  assign busy = load_pending || issue_valid || m1_valid || m2_valid || m3_valid || m4_valid || s_valid;
-  assign update_written = s_valid && s_kind == KIND_UPDATE;
+  assign busy = issue_valid || m1_valid || m2_valid || m3_valid || m4_valid || s_valid;
+  assign update_written = s_valid && !s_scale;
 
 endmodule

@@ -5,7 +5,9 @@ module ilu_lane_rows (
 
   // ROW LOAD
   input  logic              load_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]       load_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]        load_index,
   input  logic              load_block,
   input  logic              load_first,
@@ -26,26 +28,27 @@ module ilu_lane_rows (
 
   // FACTORING BUFFER
   input  logic              factor_buffer,
-  input  logic              factor_buffer_next,  // value of factor_buffer in the next cycle
   input  logic              factor_active,
-  output logic [127:0][9:0] factor_columns,
-  input  logic              factor_read_enable,
-  input  logic [6:0]        factor_read_slot,
-  output logic [63:0]       factor_read_data,
+  input  logic              stream_request,
+  input  logic [6:0]        stream_slot,
+  output logic              stream_grant,
   input  logic              factor_write_enable,
   input  logic [6:0]        factor_write_slot,
-  input  logic [63:0]       factor_write_data,
+  input  logic [31:0]       factor_write_value,
 
   // SCHEDULED BUFFER
-  input  logic              schedule_buffer_next,
-  output logic [127:0][9:0] schedule_columns,
-  output logic [127:0]      schedule_hints,
+  input  logic              schedule_buffer,
+  input  logic              schedule_request,
+  input  logic [6:0]        schedule_slot,
+  output logic              schedule_grant,
 
   // FINISHING BUFFER
   input  logic              finish_buffer,
   input  logic              finish_read_enable,
   input  logic [6:0]        finish_read_slot,
-  output logic [63:0]       finish_read_data
+
+  // READ DATA, ONE CYCLE AFTER THE READ
+  output logic [1:0][63:0]  read_data
 );
 
   // LOAD POSITION
@@ -102,81 +105,60 @@ module ilu_lane_rows (
     end
   end
 
-  // COLUMNS AND HINTS FOR THE MERGE
-  logic [1:0][127:0][9:0] columns;
-  logic [1:0][127:0]      hints;
+  // READ PORTS
+  // On the factoring buffer the scheduler goes ahead of the merge's stream, which has a queue
+  // to cover the lost cycle. Elsewhere the finish goes first, though it never reads the buffer
+  // that the scheduler walks.
+  logic schedule_on_factor;
+  logic finish_on_schedule;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (entry_write && load_buffer == 1'(b)) begin
-        columns[b][write_slot] <= load_data[41:32];
-        hints[b][write_slot] <= load_hint;
-      end
-    end
-  end
-
-  // The select is copied eight times, each copy driving sixteen slots, to keep its fanout off the merge's path.
-  logic [7:0] select_copy;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      select_copy <= 8'h00;
-    end else begin
-      select_copy <= {8{factor_buffer_next}};
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
-      factor_columns[slot] = columns[select_copy[slot / 16]][slot];
-    end
-  end
-
-  logic [7:0] schedule_copy;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      schedule_copy <= 8'h00;
-    end else begin
-      schedule_copy <= {8{schedule_buffer_next}};
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
-      schedule_columns[slot] = columns[schedule_copy[slot / 16]][slot];
-      schedule_hints[slot] = hints[schedule_copy[slot / 16]][slot];
-    end
-  end
+  assign schedule_on_factor = factor_active && schedule_buffer == factor_buffer;
+  assign finish_on_schedule = finish_read_enable && finish_buffer == schedule_buffer && !schedule_on_factor;
+  assign stream_grant = factor_active && !(schedule_on_factor && schedule_request);
+  assign schedule_grant = !finish_on_schedule;
 
   // ENTRY MEMORIES
-  logic [1:0][63:0] read_data;
-
+  // Hints sit in bit 49, and the multiply-subtract writes the value bits alone, so that an
+  // update never erases a hint that the scheduler has still to read.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic       loading;
-    logic       factoring;
-    logic       entry_write_enable;
-    logic [6:0] entry_write_slot;
+    logic        loading;
+    logic        factoring;
+    logic        scheduling;
+    logic        finishing;
+    logic        entry_write_enable;
+    logic [6:0]  entry_write_slot;
     logic [63:0] entry_write_data;
+    logic        entry_read_enable;
+    logic [6:0]  entry_read_slot;
 
     assign loading = entry_write && load_buffer == 1'(b);
     assign factoring = factor_active && factor_buffer == 1'(b);
+    assign scheduling = schedule_request && schedule_grant && schedule_buffer == 1'(b);
+    assign finishing = finish_read_enable && finish_buffer == 1'(b);
     assign entry_write_enable = loading || (factoring && factor_write_enable);
     assign entry_write_slot = loading ? write_slot : factor_write_slot;
-    assign entry_write_data = loading ? load_data : factor_write_data;
+    assign entry_write_data = loading ? {14'd0, load_hint, load_data[48:0]} : {32'd0, factor_write_value};
+
+    always_comb begin
+      if (factoring) begin
+        entry_read_enable = scheduling || stream_request;
+        entry_read_slot = scheduling ? schedule_slot : stream_slot;
+      end else begin
+        entry_read_enable = scheduling || finishing;
+        entry_read_slot = finishing ? finish_read_slot : schedule_slot;
+      end
+    end
 
     ilu_regfile_128x64 u_entries (
       .clk          (clk),
-      .read_enable  (factoring ? factor_read_enable : (finish_buffer == 1'(b) && finish_read_enable)),
-      .read_address (factoring ? factor_read_slot : finish_read_slot),
+      .read_enable  (entry_read_enable),
+      .read_address (entry_read_slot),
       .read_data    (read_data[b]),
       .write_enable (entry_write_enable),
       .write_address(entry_write_slot),
-      .write_data   (entry_write_data)
+      .write_data   (entry_write_data),
+      .write_mask   ({{32{loading}}, 32'hffff_ffff})
     );
   end
-
-  assign factor_read_data = read_data[factor_buffer];
-  assign finish_read_data = read_data[finish_buffer];
 
 endmodule

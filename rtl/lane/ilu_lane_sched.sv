@@ -7,10 +7,16 @@ module ilu_lane_sched (
   input  logic              start,
   input  logic [6:0]        pivots,
   input  logic              buffer,            // working-row buffer of the row
-  input  logic [127:0][9:0] columns,
-  input  logic [127:0]      hints,
   input  logic [7:0]        merge_started,
   output logic              idle,
+
+  // LOWER ENTRIES, READ FROM THE ROW'S BUFFER
+  output logic              read_request,
+  output logic [6:0]        read_slot,
+  input  logic              read_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]       read_data,         // one cycle after a granted request
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // PIVOT BUFFER
   input  logic [4:0]        buffer_used,
@@ -77,8 +83,23 @@ module ilu_lane_sched (
   logic [3:0] free_words;
 
   assign idle = state == IDLE && !draining;
-  assign pivot_row = columns[slot];
-  assign pivot_hint = hints[slot];
+
+  // LOWER ENTRIES AHEAD
+  // The columns and hints of the current slot and the next one are read ahead into registers.
+  // A read lands one cycle after its grant, and is taken only where its slot belongs.
+  logic [1:0]      ahead_valid;
+  logic [1:0][9:0] ahead_column;
+  logic [1:0]      ahead_hint;
+  logic [6:0]      ahead_next;
+  logic            ahead_landing;
+  logic [6:0]      ahead_landing_slot;
+  logic            pivot_ready;
+
+  assign pivot_row = ahead_column[0];
+  assign pivot_hint = ahead_hint[0];
+  assign pivot_ready = ahead_valid[0];
+  assign read_request = state != IDLE && ahead_next != pivot_count && 7'(ahead_next - slot) < 7'd2;
+  assign read_slot = ahead_next;
 
   // A word popped this cycle is already counted as free. One word of the sixteen stays unused, so
   // that credits fit the four-bit fields.
@@ -111,7 +132,7 @@ module ilu_lane_sched (
   logic       credit_now;
   logic       covered;
 
-  assign request_now = (state == FETCH || (state == NEXT && slot != pivot_count && pivot_hint
+  assign request_now = (state == FETCH || (state == NEXT && pivot_ready && slot != pivot_count && pivot_hint
                         && {1'b0, slot} <= merge_started + 8'd1)) && free_words != 4'd0;
   assign current_word = state == FETCHING && fetch_rsp_valid && !draining;
   assign current_last = current_word && fetch_rsp_last;
@@ -186,7 +207,7 @@ module ilu_lane_sched (
         NEXT: begin
           if (slot == pivot_count) begin
             state <= IDLE;
-          end else if ({1'b0, slot} <= merge_started + 8'd1) begin
+          end else if (pivot_ready && {1'b0, slot} <= merge_started + 8'd1) begin
             if (request_now) begin
               state <= FETCHING;
             end else if (pivot_hint) begin
@@ -255,6 +276,44 @@ module ilu_lane_sched (
     end
     if (state == NEXT || state == FETCH) begin
       fetch_req_credit <= free_words;
+    end
+  end
+
+  // LOWER ENTRIES AHEAD UPDATE
+  logic [6:0] slot_next;
+
+  assign slot_next = (state == IDLE && start) ? 7'd0 : slot + {6'd0, slot_done};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || (state == IDLE && start)) begin
+      ahead_valid <= 2'b00;
+      ahead_next <= 7'd0;
+      ahead_landing <= 1'b0;
+    end else begin
+      ahead_landing <= read_request && read_grant;
+      ahead_next <= ahead_next + {6'd0, read_request && read_grant};
+      if (ahead_landing && ahead_landing_slot == slot_next) begin
+        ahead_valid[0] <= 1'b1;
+      end else if (slot_done) begin
+        ahead_valid[0] <= ahead_valid[1];
+      end
+      if (ahead_landing && ahead_landing_slot == slot_next + 7'd1) begin
+        ahead_valid[1] <= 1'b1;
+      end else if (slot_done) begin
+        ahead_valid[1] <= 1'b0;
+      end
+    end
+    ahead_landing_slot <= read_slot;
+    if (ahead_landing && ahead_landing_slot == slot_next) begin
+      ahead_column[0] <= read_data[41:32];
+      ahead_hint[0] <= read_data[49];
+    end else if (slot_done) begin
+      ahead_column[0] <= ahead_column[1];
+      ahead_hint[0] <= ahead_hint[1];
+    end
+    if (ahead_landing && ahead_landing_slot == slot_next + 7'd1) begin
+      ahead_column[1] <= read_data[41:32];
+      ahead_hint[1] <= read_data[49];
     end
   end
 

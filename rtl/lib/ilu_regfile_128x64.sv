@@ -1,4 +1,4 @@
-// 128x64 register file wrapper: one read and one write a cycle on the same clock.
+// 128x64 register file wrapper: one read and one masked write a cycle on the same clock.
 module ilu_regfile_128x64 (
   input  logic        clk,
   input  logic        read_enable,
@@ -6,7 +6,8 @@ module ilu_regfile_128x64 (
   output logic [63:0] read_data,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
 );
 
   fakeregfile_128x64 u_rf (
@@ -18,7 +19,7 @@ module ilu_regfile_128x64 (
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  (write_mask)
   );
 
 endmodule
