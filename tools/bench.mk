@@ -33,3 +33,16 @@ bench: bench-build
 bench-x:
 	poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f tb/ilu_reset_x.f $(BENCH_CELL_MODELS) \
 	  --top ilu_reset_x_tb --seed 1
+
+# Read-port figures of the workload: the sign-off bench with the port probe bound into each lane.
+PORT_DIR ?= build/ports
+.PHONY: port-figures
+port-figures:
+	@mkdir -p $(PORT_DIR)/obj
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-SPECIFYIGN --top-module ilu_tb -Mdir $(PORT_DIR)/obj \
+	  -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -f tb/ilu_tb.f tb/ilu_lane_port_probe.sv \
+	  $(BENCH_CELL_MODELS) > $(PORT_DIR)/build.log 2>&1 || { tail -n 20 $(PORT_DIR)/build.log; exit 1; }
+	$(PORT_DIR)/obj/Vilu_tb +test=workload +period_ns=1.25 > $(PORT_DIR)/workload.log 2>&1
+	@grep '^FIGURE' $(PORT_DIR)/workload.log
+	python3 scripts/port_figures.py $(PORT_DIR)/workload.log | tee $(PORT_DIR)/port_figures.txt
