@@ -88,15 +88,16 @@ module ilu_lane_mulsub (
   end
 
   // FORWARDING
-  // Each stage that still holds a(i,j) takes a result of its slot as it is written.
+  // Each stage that still holds a(i,j) takes a result of its slot as it is written. Two updates
+  // of one slot have a scale between them, and an update waits until the scale is past the first
+  // multiplier stage, so the later one is at most in that stage when the earlier one is written.
+  // The subtractor's input therefore needs no forward.
   logic issue_from_result;
   logic m1_from_result;
-  logic m2_from_result;
   logic [31:0] issue_current;
 
   assign issue_from_result = s_valid && s_slot == issue_slot;  // forward: result_to_issue
   assign m1_from_result = s_valid && s_slot == m1_slot;  // forward: result_to_multiply
-  assign m2_from_result = s_valid && s_slot == m2_slot;  // forward: result_to_subtract
   assign issue_current = issue_from_result ? s_value : issue_entry;
 
   // MULTIPLY
@@ -163,7 +164,7 @@ module ilu_lane_mulsub (
       subtract_a = product;
       subtract_b = 32'd0;
     end else begin
-      subtract_a = m2_from_result ? s_value : m2_entry;
+      subtract_a = m2_entry;
       subtract_b = product;
     end
   end
