@@ -2,8 +2,8 @@ set design_top ilu_dispatch
 
 # FLOORPLAN
 set utilization 0.52
-set core_height 145.8         ;# 540 rows, the partition die is 146.88 high
-set die_width 58.752          ;# 136 steps of 0.432 um, 8,629.5 um2 under the 8,650 um2 ceiling
+set core_height 137.16        ;# 508 rows, the partition die is 138.24 high
+set die_width 62.208          ;# 144 steps of 0.432 um, 8,599.6 um2 under the 8,650 um2 ceiling
 set core_margin 0.54
 set die_step 0.432            ;# common multiple of the site and M5 pitches
 set macro_halo 1.08

@@ -2,8 +2,8 @@ set design_top ilu_lane
 
 # FLOORPLAN
 set utilization 0.52
-set core_height 145.8         ;# 540 rows, the partition die is 146.88 high
-set die_width 120.096         ;# 278 steps of 0.432 um, 17,639.7 um2 under the 17,640 um2 ceiling
+set core_height 137.16        ;# 508 rows, the partition die is 138.24 high
+set die_width 102.384         ;# 237 steps of 0.432 um, 52% starting utilization
 set core_margin 0.54
 set die_step 0.432            ;# common multiple of the site and M5 pitches
 set macro_halo 1.08
@@ -11,7 +11,7 @@ set tap_distance 25
 set pin_channel 12.096        ;# between the two macro columns, so that the rows east of the second column reach its VDD strap
 set regfile_west_phase 0.092  ;# um, origin of the west-facing register file modulo 0.144 um
 set regfile_east_phase 0.108  ;# um, the same for the east-facing one
-set corridor_density 50.0     ;# percent, above and below the second column
+set corridor_density 5.0      ;# percent, above and below the second column, where the channel's signals leave
 set corridor_overhang 5.4     ;# corridors reach past the second column
 
 # POWER GRID

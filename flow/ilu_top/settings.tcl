@@ -5,7 +5,7 @@ set utilization 0.52
 set core_margin 1.08
 set strip 5.13                ;# port buffer strips along the north and south edges, 19 rows
 set channel 10.8              ;# plain channel between two lanes
-set hub_width 12.096         ;# 28 steps, the hub's cells at the partitions' height
+set hub_width 12.96          ;# 30 steps, release 1.1's hub area at the partitions' height
 set pll_halo 8.0
 set pll_pin_window {3.4 25.45} ;# um above the PLL's origin, its signal pins' span on the east edge
 set pll_pin_layer M4
