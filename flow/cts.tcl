@@ -207,6 +207,150 @@ if {[info exists forwarded_clock_taps]} {
   }
 }
 
+# SCAN ORDER BY LEAF
+# A shift hop between two leaves keeps only the common part of the two clock
+# paths, so the early and late derates on the rest count against its hold
+# check, and the leaves' skew with them. Each chain therefore takes the flops
+# of one leaf in a row: a chain keeps its flops and its snake, and its leaves
+# follow in the order of their flops' mean place in it. Lockup latches split a
+# chain into parts that are reordered alone, so every hop stays on one tree.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port $net]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$inversions % 2 == 0 && [regexp {^SDF} $master]} {
+      return [list flop $inst]
+    }
+    if {$inversions % 2 == 0 && [regexp {^(DLL|DHL)} $master]} {
+      return [list latch $inst]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $net]
+}
+
+set scan_parts {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set sink NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  set part {}
+  set part_sink $sink
+  while {$sink ne "NULL"} {
+    lassign [scan_source $sink] kind found
+    if {$kind eq "flop"} {
+      set part [linsert $part 0 $found]
+      set sink [$found findITerm SI]
+      continue
+    }
+    if {[llength $part] > 0} {
+      lappend scan_parts [list $part $part_sink]
+    }
+    set part {}
+    set sink [expr {$kind eq "latch" ? [$found findITerm D] : "NULL"}]
+    set part_sink $sink
+  }
+}
+
+set scan_dropped {}
+set leaf_hops 0
+foreach item $scan_parts {
+  lassign $item members part_sink
+  set first_source [[[lindex $members 0] findITerm SI] getNet]
+  set leaf_rank {}
+  set index 0
+  foreach inst $members {
+    dict lappend leaf_rank [[[$inst findITerm CLK] getNet] getName] $index
+    incr index
+  }
+  set keyed {}
+  set index 0
+  foreach inst $members {
+    set indices [dict get $leaf_rank [[[$inst findITerm CLK] getNet] getName]]
+    set mean [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]
+    lappend keyed [list $mean $index $inst]
+    incr index
+  }
+  set order [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  while {[string match $sync_first_stage [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  # The part's scan output moves to its new last flop.
+  set new_last [lindex $order end]
+  if {$new_last ne [lindex $members end]} {
+    lappend scan_dropped [$part_sink getNet]
+    $part_sink disconnect
+    $part_sink connect [[$new_last findITerm QN] getNet]
+  }
+  set previous $first_source
+  set previous_leaf ""
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    if {$old ne $previous} {
+      $si disconnect
+      $si connect $previous
+      lappend scan_dropped $old
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr leaf_hops
+    }
+    set previous_leaf $leaf
+    set previous [[$inst findITerm QN] getNet]
+  }
+}
+
+# Repeaters left without loads by the new order go.
+set cleared 0
+while {[llength $scan_dropped] > 0} {
+  set next {}
+  foreach net [lsort -unique $scan_dropped] {
+    if {[$net getITermCount] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend next $input
+    incr cleared
+  }
+  set scan_dropped $next
+}
+puts "Scan order by leaf: [llength $scan_parts] chain parts, $leaf_hops hops between leaves, $cleared repeaters removed"
+
 # BUDGETS FROM THE TREE
 set ::clock_tree_built 1
 read_constraints

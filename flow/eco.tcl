@@ -145,6 +145,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       $inst setPlacementStatus PLACED
     }
   }
+  # A level's edits may close stretches to new cells, until this legalization.
+  if {[info exists eco_keepouts]} {
+    foreach blockage $eco_keepouts {
+      odb::dbBlockage_destroy $blockage
+    }
+    unset eco_keepouts
+  }
 
   # WIRES OF CHANGED NETS
   set touched {}
