@@ -99,3 +99,12 @@ names = [
   "fetch_rsp_data[124]", "fetch_rsp_data[125]", "fetch_rsp_data[126]", "fetch_rsp_data[127]"
 ]
 reason = "a lane reads column bits 9:0 and no end-of-row bit of a pivot's entries, and none of the header's entry count and error code, which only dispatch uses; a broadcast ends by its count, not by bcast_last; a lane's stripe follows from the row indices, so cfg_lane_id is only a strap for integration"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "row_data[49]", "row_data[50]", "row_data[51]", "row_data[52]", "row_data[53]", "row_data[54]",
+  "row_data[55]", "row_data[56]", "row_data[57]", "row_data[58]", "row_data[59]", "row_data[60]",
+  "row_data[61]", "row_data[62]", "row_data[63]"
+]
+reason = "bits 63:49 of a row entry are zero in the row format, and the lane stores the entry's hint in bit 49 of the register-file word instead"
