@@ -194,6 +194,18 @@ tester changes them only while scan_clk is stopped. The PLL's lock still
 reaches the ring's synchronizers and keeps its bound of one scan_clk period.
 ref_clk is held low, since it drives only the bypassed PLL.
 
+The core reset is ``rst_n && (scan_mode || (lock && !control_core_reset))``,
+which equals ``rst_n`` while ``scan_mode`` is 1, so in shift and capture the
+ring's control register cannot change it. The case analysis does not turn off
+the gate's arc from that register, because the gate's other term still
+depends on ``rst_n``. Shift and capture therefore cut the paths from the
+control register to the core reset's loads (the core reset synchronizer's
+flops and the partitions' ``rst_n`` pins), a false path within scan_clk whose
+proof is the identity above. In the first release 1.2 top, their removal
+checks padded the register's output with about 450 ps of hold buffers, and
+the functional path from the register to lane 3's reset synchronizer, which
+carries them, missed its one-period bound by 153 ps in the flat timing.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
