@@ -12,6 +12,8 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 TIE = re.compile(r"^TIE(HI|LO)")
 ANONYMOUS = re.compile(r"^_\d+_$")
 HARD_BLOCKS = {"ilu_lane", "ilu_dispatch", "core_pll"}   # blocks that the top places, their pins count as ports
+PARTITIONS = {"ilu_lane", "ilu_dispatch"}
+HUB = "u_hub"
 
 # Names that layout gives the cells it adds, with the stage that gives them.
 # Tie cells are told by their master instead, because the split of a tie
@@ -466,6 +468,46 @@ def layout_root(netlist, name, added, units):
     raise Failure(f"{netlist.path}: no root for {name} within 256 cells")
 
 
+# The ends of a repeater: forward through the cells that layout added (the
+# restructured logic too) and the buffers and inverters that synthesis left
+# unnamed, to the first other loads. Each end is a partition pin, a unit's
+# cell or a port.
+def layout_ends(netlist, name, added, units):
+    ends = set()
+    stack = [name]
+    seen = set()
+    while stack:
+        cell = stack.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for pin, nets in netlist.cells[cell][1].items():
+            for net in nets:
+                if net is None:
+                    continue
+                net = netlist.resolve(net)
+                if (cell, pin) not in netlist.drivers.get(net, []):
+                    continue
+                if net in netlist.port_of:
+                    ends.add("port")
+                for load, _ in netlist.loads.get(net, []):
+                    master = netlist.cells[load][0]
+                    if master in PARTITIONS:
+                        ends.add("partition")
+                    elif load in added or (REPEATER.match(master) and ANONYMOUS.match(load)):
+                        stack.append(load)
+                    elif master not in HARD_BLOCKS:
+                        ends.add(units[load])
+    return ends
+
+
+# A repeater is on the crossbar or the broadcast when its chain joins the
+# hub and a partition pin, in either direction.
+def between_hub_and_partitions(netlist, root, ends):
+    from_partition = root in netlist.cells and netlist.cells[root][0] in PARTITIONS
+    return (root == HUB and "partition" in ends) or (from_partition and HUB in ends)
+
+
 # DEF
 def def_components(path):
     if not Path(path).is_file():
@@ -553,6 +595,7 @@ def level_counts(level, synth_path, final_path, stages, directions):
     by_stage = defaultdict(Counter)
     by_root = defaultdict(Counter)
     repeater_roots = Counter()
+    crossbar_roots = Counter()
     others = []
     for name in sorted(added):
         master = final.cells[name][0]
@@ -562,6 +605,8 @@ def level_counts(level, synth_path, final_path, stages, directions):
             kind = "scan control tree"
         if kind in ("limit repeaters", "timing repeaters"):
             repeater_roots[re.sub(r"^(u_lane)\d\.", r"\1*.", detail)] += 1
+            if between_hub_and_partitions(final, root, layout_ends(final, name, added, units)):
+                crossbar_roots[re.sub(r"^(u_lane)\d\.", r"\1*.", detail)] += 1
         if kind == "other":
             others.append(f"{name} ({master})")
         kinds[kind] += 1
@@ -582,6 +627,13 @@ def level_counts(level, synth_path, final_path, stages, directions):
     rows.append(("rest", sum(repeater_roots.values()) - sum(count for _, count in rows)))
     table(f"{level}: limit and timing repeaters by the register group, block pin or port that drives them",
           rows, ("root", "cells"))
+    if crossbar_roots:
+        rows = [(detail, count) for detail, count in crossbar_roots.most_common(12)]
+        rows.append(("rest", sum(crossbar_roots.values()) - sum(count for _, count in rows)))
+        rows.append(("total", sum(crossbar_roots.values())))
+        table(f"{level}: crossbar and broadcast repeaters, between the hub and the partitions' pins, by root",
+              rows, ("root", "cells"))
+        print(f"COUNT {level}.added.crossbar_and_broadcast_repeaters {sum(crossbar_roots.values())}")
     if others:
         print(f"\n{level}: {len(others)} added cells of no known kind:")
         for text in others:

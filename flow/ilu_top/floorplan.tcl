@@ -65,10 +65,13 @@ foreach row [$block getRows] {
 # The partitions' M4 pins meet the top's M4 tracks only where y is a
 # multiple of the 0.048 um M4 pitch.
 set y [snap [expr {$core_margin + $strip}] 0.048]
+set partition_y $y
 set x $first_x
+set hub_columns {}
 foreach inst [list [lindex $lanes 0] [lindex $lanes 1] hub $dispatch hub [lindex $lanes 2] [lindex $lanes 3]] \
     orient {R0 R0 {} R0 {} MY MY} gap [list $channel 0 0 0 0 $channel 0] {
   if {$inst eq "hub"} {
+    lappend hub_columns [list $x [expr {$x + $hub_width}]]
     set x [expr {$x + $hub_width}]
     continue
   }
@@ -115,4 +118,138 @@ foreach {strip_y1 strip_y2} [list $core_margin [expr {$core_margin + $strip}] \
   set blockage [odb::dbBlockage_create $block [expr {round([lindex $keepout 2] * $dbu)}] [expr {round($strip_y1 * $dbu)}] \
     [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round($strip_y2 * $dbu)}]]
   $blockage setMaxDensity $strip_density
+}
+
+# REGIONS
+# The placer and the legalizer keep every cell outside a region's group out
+# of its boxes, whatever the region's type, so both regions are fences and
+# their boxes leave room for the cells that join no group. These are the
+# clock tree, the port buffers and the repair buffers, among them the
+# repeaters between the hub and the lanes, which filled about half of each
+# hub column in release 1.1. The west-end logic stands in a band north and
+# south of the halo, and the hub in the lane side of each hub column.
+lassign $keepout halo_x1 halo_y1 halo_x2 halo_y2
+set west_boxes [list \
+  [list $core_margin [expr {$halo_y1 - $west_logic_depth}] $first_x $halo_y1] \
+  [list $core_margin $halo_y2 $first_x [expr {$halo_y2 + $west_logic_depth}]]]
+
+set partition_top [expr {$partition_y + $partition_height}]
+set hub_band [snap [expr {$hub_width * $hub_logic_share}] 0.432]
+set dispatch_x [um [[$dispatch getBBox] xMin]]
+set hub_boxes {}
+foreach column $hub_columns {
+  lassign $column column_x1 column_x2
+  if {$column_x2 <= $dispatch_x} {
+    lappend hub_boxes [list $column_x1 $partition_y [expr {$column_x1 + $hub_band}] $partition_top]
+  } else {
+    lappend hub_boxes [list [expr {$column_x2 - $hub_band}] $partition_y $column_x2 $partition_top]
+  }
+}
+
+# Members by name
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set member [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {group patterns} [list west_logic $west_logic_cells hub_logic $hub_logic_cells] {
+    if {[matches $name $patterns]} {
+      dict set member $name $group
+    }
+  }
+}
+
+# Unnamed logic joins a group when every register in its fan-out cone is
+# one of that group's. Left out, the hub's multiplexers were pushed out of
+# the columns with their registers inside, and the hub missed by 2 ns.
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+set reached [dict create]
+proc reached_groups {inst} {
+  global member reached
+  set name [$inst getName]
+  if {[dict exists $reached $name]} {
+    return [dict get $reached $name]
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set sink [$load getInst]
+      if {![$load isInputSignal] || [[$sink getMaster] isBlock]} {
+        continue
+      }
+      if {[sequential $sink]} {
+        lappend groups [expr {[dict exists $member [$sink getName]] ? [dict get $member [$sink getName]] : "other"}]
+      } else {
+        lappend groups {*}[reached_groups $sink]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  dict set reached $name $groups
+  return $groups
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $member $name] || [[$inst getMaster] isBlock] || [sequential $inst]} {
+    continue
+  }
+  set groups [reached_groups $inst]
+  if {[llength $groups] == 1 && $groups ne "other"} {
+    dict set member $name $groups
+  }
+}
+
+# Groups
+# The scan swap rebuilds every plain flop, which would drop it from its
+# group, so the members take their scan twins here and the swap only joins
+# them to scan_en.
+set db [ord::get_db]
+foreach {name boxes} [list west_logic $west_boxes hub_logic $hub_boxes] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  }
+  set region_group($name) [odb::dbGroup_create $region $name]
+  puts "Region $name: [join [lmap box $boxes {format "(%.3f %.3f %.3f %.3f)" {*}$box}] {, }]"
+}
+foreach name [dict keys $member] {
+  set inst [$block findInst $name]
+  if {[regexp {^DFF([HL])QN(x\d+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge drive vt]} {
+    set scan [odb::dbInst_create $block [$db findMaster SDF${edge}${drive}_$vt] ${name}_scan]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    set inst $scan
+  }
+  $region_group([dict get $member $name]) addInst $inst
+}
+foreach name {west_logic hub_logic} {
+  set cells [$region_group($name) getInsts]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  puts [format "Group %s: %d cells, %.1f um2" $name [llength $cells] $area]
 }

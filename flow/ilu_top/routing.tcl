@@ -14,7 +14,7 @@ set held_clock_cells {u_ring_clock_mux.u_clock_ao u_ref_clock_mux.u_clock_ao}
 
 # REPAIR
 set setup_margin 15           ;# ps
-set hold_margin 10
+set hold_margin 20            ;# ps, flat timing put the stream inputs into dispatch about 15 ps under the views
 set sram_hold_uncertainty 23  ;# no SRAMs at the top, kept for the common stages
 
 # GLOBAL ROUTE

@@ -11,8 +11,16 @@ set pll_pin_window {3.4 25.45} ;# um above the PLL's origin, its signal pins' sp
 set pll_pin_layer M4
 set west_end 46.224           ;# PLL and halo, with the ring entry, clock muxes and reset synchronizers north and south
 set east_logic 5.4            ;# ring exit
+set west_logic_depth 10.8     ;# west-end logic region north and south of the PLL halo
+set hub_logic_share 0.5       ;# part of each hub column, on the lane side, held for the hub
 set macro_halo 1.08
 set tap_distance 25
+
+# REGIONS
+# Registers and cells taken by name. Unnamed logic follows the registers
+# that its fan-out reaches (flow/ilu_top/floorplan.tcl).
+set west_logic_cells {u_*_reset_sync.* u_ring.in_valid_q* u_ring.in_data_q* u_pll_regs.* u_*_clock_mux.*}
+set hub_logic_cells {u_hub.*}
 
 # POWER GRID
 set strap_width 0.12
