@@ -496,8 +496,10 @@ def layout_ends(netlist, name, added, units):
                         ends.add("partition")
                     elif load in added or (REPEATER.match(master) and ANONYMOUS.match(load)):
                         stack.append(load)
-                    elif master not in HARD_BLOCKS:
+                    elif load in units:
                         ends.add(units[load])
+                    else:
+                        ends.add("macro")
     return ends
 
 
