@@ -305,7 +305,7 @@ rows C1 to C3, which release 1.1 fixes.
        height comes near 4:1.
      - serious
      - The requirements give a ratio and no height, so release 1.1 is a
-       derivative at about 4:1, and tag v1.0 still builds the 127.44 um
+       derivative at about 4:1, and commit dda3341 still builds the 127.44 um
        outline. The README and the integration notes say so.
      - design figures (outline and aspect ratio, 3.8 to 4.2)
    * - R15
@@ -376,3 +376,75 @@ commit b1f219b):
 - Capture (C1): sign-off's setup and hold in capture passed at SS, TT and FF
   at every level (hold at FF +16.2, +10.2 and +12.9 ps), and the flat timing
   in capture passed at SS and FF.
+
+Release 1.2
+-----------
+
+Release 1.2 reads the working rows' columns from the register files instead
+of a flip-flop copy and derives the outline again. The change had one
+independent review, from the requirements, the plan, the locked limits and
+release 1.1's specification, floorplan notes and lane RTL, which recounted
+the workload and worked the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - Pivot k has one upper entry, at column c, and the next pivot k' also
+       holds c. The stream reads a(i,c) for k' before k's update is written,
+       and at k's write-back the update of k' is in the first multiplier
+       stage, which release 1.1's forward (result stage into the subtractor)
+       doesn't reach. A stream read in the cycle that the register file
+       writes the same slot returns the old word. Either way the factor is
+       wrong and nothing is flagged.
+     - serious
+     - Every register that carries a(i,j) to the subtractor (stream queue,
+       kept entries, match FIFO, issue register, first multiplier stage)
+       takes the result of its slot from the result stage, and the landing
+       read also takes the write-back register. The subtractor's input needs
+       no forward, because two updates of one slot have a scale between them.
+     - the lane testbench's directed cases (``make lane-bench``), each seen
+       to fail with its forward removed (``make lane-bench-forwards``),
+       beside the locked bench
+   * - R19
+     - The stream starts at the slot after the pivot's, so it never reads the
+       scale's a(i,k), and the scheduler competes for the same port. An
+       interior row needs about 188 reads against about 174 cycles a lane has
+       for a row at the bar. The register files hold no hints, and an update
+       in place would erase one kept in a free bit.
+     - serious
+     - The stream starts at the pivot's own slot and gives a(i,k) to the
+       scale, the scheduler reads through the port ahead of the stream, hints
+       sit in bit 49, and the multiply-subtract writes only the value bits
+       through the write mask.
+     - the trial's figures per structure (updates a cycle, fetch latency,
+       port use per row class in the Release 1.2 run record), and the
+       locked bench's workload and pivot-stress runs
+   * - R20
+     - Taking each partition from its placed cell area at 52% gives dispatch
+       8,990 um2 of core, above its 8,650 um2 ceiling. At 4.0:1 the ends of
+       the lane's second macro column leave about 8 um for the 616 signals of
+       the pin channel, against 14 um in release 1.1.
+     - serious
+     - Each partition from its synthesized cell area counted with scan flops
+       plus its macros at 52%, dispatch at the widest die under its ceiling,
+       and the ratio set within 3.8:1 to 4.2:1 where the lane's trial global
+       route clears the channel.
+     - design figures (starting utilization, aspect ratio), sign-off's
+       die-area goals, the lane's trial global routes
+   * - R21
+     - At 20,000 synthesized and 6,000 added by layout a lane places 26,000
+       against 24,000, and the fallback of one column copy keeps about 5,700
+       cells of copy and multiplexers.
+     - serious
+     - The placed lane count binds, the trial gate is 19,000 synthesized, and
+       layout's share is aimed at about 5,000 through the hold buffers'
+       causes.
+     - ``make cell-counts`` on the release run, and the trial's table per
+       structure

@@ -14,10 +14,11 @@ to the south. From west to east the row holds the PLL with the ring entry,
 to M5 and the top on M1 to M7, crossing the partitions on M6 and M7. M8 and
 M9 carry only power.
 
-Release 1.1 is 638.928 x 159.30 um (4.01:1) with the RTL, the west-to-east
-order, the pin sides and the mirrored lanes of release 1.0. Tag v1.0 still
-builds release 1.0's outline of 800.496 x 127.44 um (6.28:1) for a chip that
-holds the old height.
+Release 1.2 is 573.264 x 150.66 um (3.81:1). Its lane reads the working
+rows' columns from the register files, and every level was derived again
+from its synthesized area. Commit b1f219b still builds release 1.1's outline
+of 638.928 x 159.30 um (4.01:1), and commit dda3341 release 1.0's of
+800.496 x 127.44 um (6.28:1), for a chip that holds an older outline.
 
 Each level is built by the stages in ``flow/``, which are plain OpenROAD
 commands. The settings of a level, with the targets that
@@ -48,47 +49,110 @@ The requirements (section "Floorplan") ask for about 4:1 between the two
 neighbours and give no height. We hold the die to 3.8:1 to 4.2:1, which the
 design figures check. The die-area ceilings are the ones locked at RTL
 freeze: 102,020 um2 for the top, 17,640 um2 for a lane and 8,650 um2 for
-dispatch.
+dispatch. Release 1.2 meets them with room.
 
-A 4:1 die of 102,020 um2 is about 159.7 um high (the square root of
-102,020 / 4). Two port-buffer strips of 19 rows (5.13 um) along the long
-edges and the top's core margins of 1.08 um leave about 147.3 um for the
-partitions, which we round down to 544 rows of 0.27 um. Every partition die
-is therefore 146.88 um high, with a core of 540 rows (145.8 um) inside a
-0.54 um margin, and the block's die is 159.30 um high.
-
-Partition widths, channels and hub columns are multiples of 0.432 um, which
-is a multiple of both the site (0.054 um) and the M5 pitch (0.048 um), and
-the top places every partition at an x on that step, so dispatch's M5 pins
-lie on the top's M5 tracks. Each partition takes the widest die on the step
-that stays under its ceiling:
+Each partition is sized from its synthesized cell area, counted with the scan
+flops that will replace the plain ones, plus its SRAMs, at the 52% starting
+utilization (the ``1_floorplan`` log's cell and macro areas):
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - ceiling / 146.88 um
+     - cells (um2)
+     - SRAMs (um2)
+     - core at 52% (um2)
+   * - ``ilu_lane``
+     - 3,136
+     - 4,073
+     - 13,863
+   * - ``ilu_dispatch``
+     - 2,968
+     - 1,404
+     - 8,408
+
+All partitions are one height, a whole number of 0.27 um rows inside a
+0.54 um margin, and every width is a multiple of 0.432 um, which is a
+multiple of both the site (0.054 um) and the M5 pitch (0.048 um). The top
+places every partition at an x on that step, so dispatch's M5 pins lie on
+the top's M5 tracks. For each height the lane takes the narrowest die on the
+step at or under 52%, dispatch the widest die on the step under its ceiling,
+and each hub column the width that keeps release 1.1's hub area (about
+1,777 um2). With the two port-buffer strips (5.13 um each), the top's core
+margins (1.08 um), the west end (46.44 um), two plain channels of 10.8 um and
+the ring exit (5.4 um), the block's ratio follows from the height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - partition die height (um)
+     - lane die (um)
+     - dispatch die (um)
+     - block die (um)
+     - ratio
+   * - 484
+     - 131.76
+     - 107.568
+     - 65.232
+     - 598.752 x 144.18
+     - 4.15
+   * - 496
+     - 135.00
+     - 104.976
+     - 63.936
+     - 586.224 x 147.42
+     - 3.98
+   * - 504
+     - 137.16
+     - 103.248
+     - 62.640
+     - 577.584 x 149.58
+     - 3.86
+   * - 508
+     - 138.24
+     - 102.384
+     - 62.208
+     - 573.264 x 150.66
+     - 3.81
+
+The ratio is then set by the lane's pin channel. The 616 signals of the
+channel between the lane's two macro columns (bank 0, the directory and
+register file 0) leave round the ends of the second column, which is
+117.7 um tall. At 496 rows (3.98:1) the ends leave 8.1 um each, and at
+508 rows 9.7 um. The lane was placed and globally routed at both heights and
+between them (runs L8 to L14 of the Release 1.2 record). At 496 rows global
+routing ended with overflow with the corridors held at 50% (L8), and with
+the corridors nearly empty it left 734 gcell edges over the adjusted
+capacity (L10). Moving the second column 1.6 or 2.7 um south to give the
+north end more room made it worse (L13, L14), so both ends are needed, and
+504 rows left 1,081 edges (L12). At 508 rows with the corridors at 5% only
+57 edges remain, all with free tracks (L11, against 23 in release 1.1), so
+release 1.2 is 508 rows, 3.81:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
      - die (um)
      - steps
      - die area (um2)
-     - utilization at the floorplan
+     - ceiling (um2)
    * - ``ilu_lane``
-     - 120.10
-     - 120.096 x 146.88
-     - 278
-     - 17,639.7
-     - 51.9%
+     - 102.384 x 138.24
+     - 237
+     - 14,153.6
+     - 17,640
    * - ``ilu_dispatch``
-     - 58.89
-     - 58.752 x 146.88
-     - 136
-     - 8,629.5
-     - 52.0%
-
-Dispatch is rounded down, since 137 steps (59.184 um) would give 8,693 um2.
-The utilization is the synthesized cell area, counted with the scan flops
-that will replace the plain ones, plus the SRAM area, over the core
-(``1_floorplan`` log). Both land on the 52% starting utilization.
+     - 62.208 x 138.24
+     - 144
+     - 8,599.6
+     - 8,650
+   * - ``ilu_top``
+     - 573.264 x 150.66
+     -
+     - 86,368.0
+     - 102,020
 
 The top's length follows from the partitions, the channels and the hub
 columns. The positions are those of the partitions in
@@ -107,50 +171,69 @@ columns. The positions are those of the partitions in
      - 46.44
      - 1.08
    * - ``u_lane0``
-     - 120.096
+     - 102.384
      - 47.52
    * - plain channel
      - 10.8
-     - 167.616
+     - 149.904
    * - ``u_lane1``
-     - 120.096
-     - 178.416
+     - 102.384
+     - 160.704
    * - hub column
-     - 12.096
-     - 298.512
+     - 12.96
+     - 263.088
    * - ``u_dispatch``
-     - 58.752
-     - 310.608
+     - 62.208
+     - 276.048
    * - hub column
-     - 12.096
-     - 369.36
+     - 12.96
+     - 338.256
    * - ``u_lane2`` (MY)
-     - 120.096
-     - 381.456
+     - 102.384
+     - 351.216
    * - plain channel
      - 10.8
-     - 501.552
+     - 453.6
    * - ``u_lane3`` (MY)
-     - 120.096
-     - 512.352
+     - 102.384
+     - 464.4
    * - ring exit
      - 5.4
-     - 632.448
+     - 566.784
    * - core margin
      - 1.08
-     - 637.848
+     - 572.184
 
-The core is 636.768 x 157.14 um and the die 638.928 x 159.30 um
-(101,781.2 um2, 4.01:1). The west end is planned at 46.224 um, enough for
-the PLL and its halo (44 um) with the west logic north and south of them.
-Since the 1.08 um core margin is two and a half steps, the first partition
-moves up to the next step at x = 47.52 um, so the west end comes out
-46.44 um wide and the die 0.216 um wider than the planned 638.712 um. Each
-hub column is 28 steps, which gives the top's cells about the area of
-release 1.0's 15.12 um column at the new height (1,777 against 1,739 um2).
-Vertically the partitions stand at y = 6.24 um, on the 0.048 um M4 pitch, so
-the south strip is 5.16 um and the north strip 5.10 um rather than 5.13 um
-each.
+The core is 571.104 x 148.50 um and the die 573.264 x 150.66 um
+(86,368.0 um2, 3.81:1). As in release 1.1 the first partition moves up to
+the step at x = 47.52 um, so the west end is 46.44 um wide. Each hub column
+is 30 steps, which keeps release 1.1's hub area at the lower height
+(1,792 against 1,777 um2). The partitions stand at y = 6.24 um, on the
+0.048 um M4 pitch, so the south strip is 5.16 um and the north strip 5.10 um.
+
+Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (um)
+     - release 1.1
+     - release 1.2
+   * - die
+     - 638.928 x 159.30
+     - 573.264 x 150.66
+   * - partition height
+     - 146.88
+     - 138.24
+   * - lane width
+     - 120.096
+     - 102.384
+   * - dispatch width
+     - 58.752
+     - 62.208
+   * - hub columns
+     - 2 x 12.096
+     - 2 x 12.96
 
 Against release 1.0:
 
@@ -179,8 +262,8 @@ Against release 1.0:
      - 2 x 15.12
      - 2 x 12.096
 
-The longest hub hop, from lane 0's port edge to the middle of the hub column
-east of dispatch, is 207.8 um on the partitions' placement in ``final.def``,
+In release 1.1 the longest hub hop, from lane 0's port edge to the middle of
+the hub column east of dispatch, was 207.8 um on the partitions' placement in ``final.def``,
 against about 262 um in release 1.0.
 
 Lane
@@ -212,31 +295,31 @@ edge, with the port (east) edge free:
      - bank 0 (``u_bank.g_bank[0].u_bank.u_ram``)
      - MY
      - 0.54 to 17.26
-     - 10.416 to 94.416
+     - 6.096 to 90.096
      - east, into the pin channel
    * - A
      - directory (``u_bank.u_directory.u_ram``)
      - MY
      - 0.54 to 17.26
-     - 94.512 to 136.512
+     - 90.192 to 132.192
      - east, into the pin channel
    * - B
      - bank 1 (``u_bank.g_bank[1].u_bank.u_ram``)
      - MY
      - 29.376 to 46.096
-     - 14.592 to 98.592
+     - 10.272 to 94.272
      - east, to the logic
    * - B
      - register file 0 (``u_rows.g_buffer[0].u_entries.u_rf``)
      - R0
      - 29.468 to 37.828
-     - 98.688 to 132.288
+     - 94.368 to 127.968
      - west, into the pin channel
    * - B
      - register file 1 (``u_rows.g_buffer[1].u_entries.u_rf``)
      - MY
      - 37.98 to 46.34
-     - 98.688 to 132.288
+     - 94.368 to 127.968
      - east, to the logic
 
 - Each column is centred on the core height, at a y on the 0.048 um M4
@@ -244,7 +327,8 @@ edge, with the port (east) edge free:
 - The pin channel between the columns is 12.096 um as set, and 12.116 um as
   built, because column B's x is snapped to the site. It carries the pins of
   bank 0, the directory and register file 0 (616 signals), which leave it
-  round the ends of column B, where about 14 um is left above and below.
+  round the ends of column B, where 9.73 um is left above and below
+  (about 14 um in release 1.1).
 - The two register files stand back to back on the phases of the 0.144 um
   M3 and M5 track pattern at which the router reached every pin (0.092 um
   for the west-facing file, 0.108 um for the east-facing one), with their
@@ -253,19 +337,28 @@ edge, with the port (east) edge free:
   markers), and two files on one phase left a marker on the first pin of one
   or the other.
 - The corridors above and below column B, from column A's east edge to
-  5.4 um past column B, carry a partial placement blockage of 50%, as in
-  release 1.0. It steers global placement only and is removed before
+  5.4 um past column B, carry a partial placement blockage of 5% (50% in
+  releases 1.0 and 1.1), so that the channel's signals keep the corridors'
+  tracks (runs L9 and L11 of the Release 1.2 record). It steers global placement only and is removed before
   legalization, since the taps under it would fail the placement check.
 - The logic region runs from column B's halo (x = 47.42 um) to the core's
-  east edge, 72.1 um wide. The port edge is 73.8 um from the nearest SRAM.
+  east edge, 54.4 um wide. The port edge is 56.0 um from the nearest SRAM.
 
 All 762 ports stand on the east edge on M4 (``flow/ilu_lane/pins.tcl``). They
 are placed once at the floorplan and again after a first global placement
 that ignores them (``flow/global_place.tcl``), so that each port stands in
 front of the logic that it feeds.
 
-The lane was placed and globally routed before the top was built on it.
-Against release 1.0's lane, with the same RTL:
+Release 1.2's lane was judged at placement and global route at four heights
+before dispatch and the top were built on it (Outline, above). Its routed
+lane meets +47.56 ps setup and +18.44 ps hold after the ECO stage, with no
+route marker (run L16 of the Release 1.2 record). The ECO stage clears the
+stretch between each register file's halo and the nearest VDD strap on its
+pin side, east of register file 1 and west of register file 0 (452 cells
+moved).
+
+Release 1.1's lane was placed and globally routed in the same way. Against
+release 1.0's lane, with the same RTL:
 
 .. list-table::
    :header-rows: 1
@@ -352,17 +445,37 @@ Top
 ~~~
 
 The PLL (36 x 28 um) is placed in R0 against the west edge of the core,
-halfway up at y = 65.664 um, with its pins east. Its 8 um halo holds no rows
+halfway up at y = 61.344 um, with its pins east. Its 8 um halo holds no rows
 and no cells, and a placement blockage covers it (x = 0 to 45.08 um,
-y = 57.664 to 101.664 um). The rows that cross the halo start east of it.
-The west end is planned for the ring entry, the clock muxes and the reset
-synchronizers, north and south of the PLL and its halo. In ``final.def`` it
-holds the ring entry (the two register stages of ``ring_in_*``, 34 flops) and
-both clock muxes, ``u_ring_clock_mux`` south of the halo and
-``u_ref_clock_mux`` north of it, in 300 cells (39.2 um2) outside the strips.
-Placement put the five reset synchronizers and most of the ring's registers
-into the plain channel between lanes 0 and 1 instead (x = 169 to 174 um,
-near the north strip), since nothing holds them in the west end.
+y = 53.344 to 97.344 um). The rows that cross the halo start east of it.
+
+Two placement regions hold the top's own logic where the plan puts it.
+Release 1.1 had none, and its placement put the five reset synchronizers
+and most of the ring's registers into the plain channel between lanes 0 and
+1, and some hub cells into plain channels.
+
+- The west-end logic (the five reset synchronizers, the ring's input
+  registers, the PLL controls and the two clock muxes, 131 cells) stands in
+  two bands 10.8 um deep north and south of the halo, from the core's west
+  edge to lane 0 (y = 42.544 to 53.344 um and 97.344 to 108.144 um).
+- The hub (``u_hub``, with the logic whose fan-out reaches only the hub's
+  registers, 4,033 cells) stands in the half of each hub column on its lane's
+  side (x = 263.088 to 269.568 um and 344.736 to 351.216 um, from the
+  partitions' south edge to their north edge).
+
+The layout tool keeps every other cell out of a region's boxes, whatever the
+region's type, so both regions are fences. The other half of each hub column
+is left to the clock tree, the port buffers and the repeaters between the hub
+and the partitions. The cells join their groups at the floorplan, where the
+group's flops also take their scan twins, because the scan swap would
+otherwise rebuild them outside the group. The settings are
+``west_logic_depth`` and ``hub_logic_share`` in
+``flow/ilu_top/settings.tcl``. Tried first on release 1.1's outline, the
+regions raised the top from 21,427 to 26,153 placed cells, mostly repeaters
+between the hub columns and the lanes, and took the top's setup slack at SS
+from +165.31 to +52.95 ps (``7_eco``); the regions on the lane side of the
+hub columns did better than whole columns (-512 ps placed) or the dispatch
+side (-278 ps placed).
 
 Top-level signal wires must stay out of the halo, as the top's abstract
 tells the chip. Routing obstructions on M1 to M7 cover the halo, except a
@@ -533,6 +646,16 @@ After global placement the chains are stitched by location. The scan flops
 have only QN, so every hop inverts. The port buffers are inserted before the
 stitch, while the scan outputs are still tied, so the stitch gives each chain
 its own BUFx4 at the ``scan_out`` pin.
+
+After the clock tree, each chain is ordered again by clock leaf
+(``flow/cts.tcl``). A shift hop between two leaves keeps only the common part
+of the two clock paths, so the early and late derates on the rest count
+against its hold check. In release 1.1's routed lane (run W25), 842 of the 993 hold buffers on
+scan hops sat on the 2,942 hops between leaves. Each chain keeps its flops and
+its snake but takes the flops of one leaf in a row, with the leaves in the
+order of their flops' mean place in the chain, and lockup latches split a
+chain into parts ordered alone. In release 1.2's lane 173 hops between leaves
+are left, and the lane's hold buffers fell from 2,413 to 1,951.
 
 .. list-table::
    :header-rows: 1

@@ -248,11 +248,16 @@ keeps the counters and the FETCH table that the ring reads.
 Lane
 ----
 
-The lane holds two working-row buffers (``fakeregfile_128x64``), each with a
-copy of the row's columns in flip-flops for the merge. One buffer loads while
-the other is factored and then broadcast.
+The lane holds two working-row buffers (``fakeregfile_128x64``), each with
+one read port and one write port. One buffer loads while the other is
+factored and then broadcast. An entry is loaded with its hint in bit 49,
+which is zero in the row format, and the multiply-subtract writes back only
+the value bits (31:0) through the write mask, so an update never erases a
+hint or a column.
 
-The scheduler walks the working row's lower entries in order. For each pivot k
+The scheduler walks the working row's lower entries in order. It reads each
+entry's column and hint from the row's buffer two slots ahead, through the
+buffer's read port, where it goes before the merge. For each pivot k
 it takes a hint of 1 as final, otherwise it checks k and watches the
 broadcast, and it fetches k once k is finished, unless it has captured k's
 broadcast. While pivot k is merged, the next pivot is checked and fetched
@@ -268,16 +273,29 @@ rule. The pivot buffer is a flip-flop FIFO of 16 words ahead of the merge. The
 scheduler grants credits for at most 15 of them, so that a fetch's credit fits
 its 4-bit fields.
 
-The merge keeps a pointer into the working row's columns and takes
-MERGE_WIDTH pivot entries a cycle, comparing and advancing in one cycle.
-Matches go into a short FIFO in front of the multiply-subtract, and the merge
-stalls when it is full.
+The merge streams the factoring row from its buffer, one entry a cycle, into
+a queue of 2 x MERGE_WIDTH + 3 entries, and compares MERGE_WIDTH pivot
+entries a cycle against the first 2 x MERGE_WIDTH of them, advancing in the
+same cycle. Reads are issued from the registered queue count. A pivot's
+stream starts at the pivot's own slot, whose entry gives a(i,k) to the scale,
+and the 2 x MERGE_WIDTH + 1 entries after it are kept aside. When the pivot's
+last word has been merged, the kept entries become the queue, so the next
+pivot starts without waiting for the port. Matches go into a four-entry FIFO
+in front of the multiply-subtract, each with its a(i,j), and the merge stalls
+when the FIFO is full.
+
+Every register that carries an a(i,j) toward the subtractor (the queue, the
+kept entries, the match FIFO, the issue register and the first two multiplier
+stages) takes the result of its slot from the result stage in the cycle that
+it is written. A read that lands takes it from the result stage or from the
+write-back register, because the register file returns the old word when a
+slot is read and written in the same cycle.
 
 The multiply-subtract first forms l(i,k) = a(i,k) r(k) into slot k, then
-a(i,j) - l(i,k) u(k,j) for each match. It is pipelined, writes the working row
-in place, and forwards its result into the subtraction of a following update
-of the same slot. The scheduler stalls only where forwarding cannot cover a
-hazard (l(i,k) needs the final a(i,k)).
+a(i,j) - l(i,k) u(k,j) for each match. It is pipelined and writes the working
+row in place. It stalls a scale until no update of the scale's slot is short
+of the result stage, since l(i,k) needs the final a(i,k), and the first
+update after a scale until l(i,k) is in the multiplier register.
 
 The row sends its diagonal for the reciprocal as soon as the diagonal's last
 update is written, and asks for the broadcast grant at the same time. Once r
@@ -309,17 +327,19 @@ Planned size
 
 The requirements (Function) plan the block at about 114,000 standard cells as
 placed, from estimates made before any design: lane 21,000, dispatch 19,000
-and top 11,000. With MERGE_WIDTH 1 the engine places 192,560 standard cells.
-That is the corrected planned size, and 114,000 stays only as the first
-estimate. The design was neither padded nor cut to move the figure.
+and top 11,000. Release 1.1 placed 192,560 cells by the same count, most of
+the excess in the lane's flip-flop copy of each working row's columns and the
+multiplexers that read it (13,583 synthesized cells). Release 1.2 reads the
+columns from the register files instead, and places 137,855 cells, against
+its targets of 24,000 a lane and 140,000 for the block.
 
-Every figure in this section was counted by ``make cell-counts`` (the script
-of commit d021804) on the synthesized and final netlists of ``make signoff``
-at commit a4fa0e2 (runs W8 to W10). A fresh clone of commit 7d504c9
-reproduced those DEF and netlists byte for byte. Counts leave out taps,
-fillers and decaps, as the design figures do, and the placed counts equal the
-design figures of the same runs. The checks notes (Cell counts) describe how
-cells are given to units and how the cells that layout added are told apart.
+Every figure in this section was counted by ``make cell-counts``
+(``scripts/cell_counts.py``) on the synthesized and final netlists and the
+stage DEFs of the layouts of commit f961a77's flow. Counts leave out taps,
+fillers and decaps, as the design figures do. The checks notes (Cell counts)
+describe how cells are given to units and how the cells that layout added are
+told apart. A unit's placed count is the number of its synthesized cells
+still in the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -332,34 +352,28 @@ cells are given to units and how the cells that layout added are told apart.
      - placed, all instances
    * - ``ilu_lane``
      - 21,000
-     - 31,126
-     - 36,560
+     - 18,277
+     - 22,788
      - 4
-     - 146,240
+     - 91,152
    * - ``ilu_dispatch``
      - 19,000
      - 17,678
-     - 21,129
+     - 21,358
      - 1
-     - 21,129
+     - 21,358
    * - ``ilu_top``
      - 11,000
-     - 9,212
-     - 25,191
+     - 9,114
+     - 25,345
      - 1
-     - 25,191
+     - 25,345
    * - block
      - 114,000
-     - 151,394
-     -
-     -
-     - 192,560
-
-In the tables below, a unit's placed count is the number of its synthesized
-cells still in the final netlist. Layout removes a few buffers and inverters
-and restructures some logic, and the cells it adds are counted by kind. Shared
-logic is logic whose fan-out reaches the registers of more than one unit, and
-port logic reaches only outputs (at the top, also the partitions' pins).
+     - 99,900
+     - 
+     - 
+     - 137,855
 
 Lane
 ~~~~
@@ -371,172 +385,174 @@ Lane
      - contents
      - synthesized
      - placed
-   * - ``u_rows``
-     - working-row buffers with their column copies
-     - 6,981
-     - 6,969
-   * - ``u_pivots``
-     - 16-word pivot buffer
-     - 4,657
-     - 4,645
+   * - ``u_merge``
+     - merge, stream queue, kept entries and match FIFO
+     - 3,669
+     - 3,647
    * - ``u_mulsub``
      - multiply-subtract
-     - 3,516
-     - 3,493
+     - 3,421
+     - 3,396
+   * - ``u_pivots``
+     - 16-word pivot buffer
+     - 3,292
+     - 3,291
    * - ``u_finish``
      - finish and broadcast
-     - 2,447
-     - 2,446
+     - 2,441
+     - 2,441
    * - ``u_bank``
      - bank, directory and arbiter
-     - 1,369
-     - 1,359
-   * - ``u_merge``
-     - merge and match queue
-     - 1,254
-     - 1,253
-   * - ``u_sched``
-     - scheduler
-     - 928
-     - 921
+     - 1,365
+     - 1,360
+   * - shared logic
+     - logic whose fan-out reaches more than one unit
+     - 1,363
+     - 1,321
    * - ``ilu_lane`` itself
      - input registers, diagonal and reciprocal registers, status
-     - 943
-     - 943
+     - 984
+     - 984
+   * - ``u_sched``
+     - scheduler with its two lower entries ahead
+     - 938
+     - 936
+   * - ``u_rows``
+     - working-row buffers and their port selection
+     - 646
+     - 645
+   * - port logic
+     - port logic
+     - 155
+     - 152
    * - ``u_reset``
      - reset synchronizer
      - 3
      - 3
-   * - shared logic
-     - the column copies' output inverters and the multiplexers that read
-       them (7,088, below), and the merge's compare and advance logic
-     - 8,874
-     - 8,823
-   * - port logic
-     -
-     - 154
-     - 151
    * - hold buffers
-     - hold repair from 3_repair on, 804 of them in the ECO round
-     -
-     - 1,968
+     - added by layout
+     - 
+     - 1,951
    * - timing repeaters
-     - timing-driven placement and setup repair
-     -
-     - 1,674
+     - added by layout
+     - 
+     - 1,045
    * - port buffers
-     - inserted before global placement, and two for ``scan_in`` and
-       ``scan_en`` at the clock tree stage
-     -
-     - 662
-   * - scan-enable tree
-     - buffers whose root is ``scan_en``
-     -
-     - 474
+     - added by layout
+     - 
+     - 670
+   * - scan-enable and scan-mode tree
+     - added by layout
+     - 
+     - 315
    * - limit repeaters
-     - slew, load, fanout and length repair
-     -
-     - 440
+     - added by layout
+     - 
+     - 278
    * - clock tree
-     - tree buffers and SRAM leaf buffers
-     -
-     - 168
+     - added by layout
+     - 
+     - 189
    * - tie cells
-     - added beside their loads, mostly at SRAM pins
-     -
-     - 165
+     - added by layout
+     - 
+     - 129
+   * - restructured logic
+     - added by layout
+     - 
+     - 32
    * - scan chain outputs
-     - one buffer for each chain
-     -
+     - added by layout
+     - 
      - 3
    * - total
      - estimate 21,000
-     - 31,126
-     - 36,560
+     - 18,277
+     - 22,788
 
-Synthesis puts the lane 10,126 cells over its estimate, and layout adds
-another 5,434 net (5,554 added, 120 removed). Most of the excess is in the
-copy of each working row's columns that the merge and the scheduler read
-from flip-flops, and in the multiplexers that read it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - structure
-     - registers
-     - logic
-     - cells
-   * - working-row column copies: ``u_rows.columns`` and ``u_rows.hints``,
-       two buffers of 128 slots with 10 column bits and a hint each, their
-       write multiplexers (3,516) and output inverters (2,648)
-     - 2,816
-     - 6,164
-     - 8,980
-   * - merge's column select and window multiplexers (``factor_columns`` and
-       the two-slot window at ``u_merge.pointer``)
-     - 0
-     - 2,807
-     - 2,807
-   * - scheduler's column select and pivot-row multiplexer
-       (``schedule_columns`` at ``u_sched.slot``)
-     - 0
-     - 1,796
-     - 1,796
-   * - pivot-buffer words 8 to 15 and their write logic
-     - 728
-     - 1,468
-     - 2,196
-   * - second-fetch credit and drain logic (``in_flight``, ``draining``,
-       ``header_in``, ``fetch_left`` in ``u_sched``)
-     - 13
-     - 100
-     - 113
-
-The column copies and their multiplexers hold 13,583 synthesized cells, more
-than the whole excess of synthesis. The second fetch itself costs the lane
-113 cells. The upper half of the pivot buffer came with the same throughput
-change (``runs/throughput.rst``) and holds 2,196. The multiplexer counts take
-only the cells whose fan-in is the column copies, their selects and the read
-pointer, so the compare logic behind them stays in the shared logic. Layout
-adds 479 cells for scan (the scan-enable tree, two scan port buffers and
-three chain output buffers) and 1,968 hold buffers. The scan flops replace
-the plain ones one for one and add no cells.
+The lane synthesizes 18,277 cells, within the trial gate of 19,000, and
+layout adds 4,612 and removes 101. Against release 1.1's 31,126,
+``u_rows`` fell from 6,981 to 646 cells and the shared logic, which held the
+copies' multiplexers, from 8,874 to 1,363, while ``u_merge`` grew from 1,254
+to 3,669 with the stream queue, the kept entries and a(i,j) in each match
+entry with its forwarding. The Release 1.2 run record gives each structure
+tried. Of the
+cells layout adds, 1,951 are hold buffers, against 2,413 in
+the first layout at this outline before the scan chains were ordered by clock
+leaf (the floorplan notes, Scan chains).
 
 Dispatch
 ~~~~~~~~
 
-Dispatch synthesizes 1,322 cells under its estimate, and layout takes it
-2,129 over.
-
 .. list-table::
    :header-rows: 1
 
-   * - cells
-     - count
-   * - synthesized (estimate 19,000)
-     - 17,678
-   * - removed or restructured by layout
-     - -193
-   * - hold buffers
-     - 1,218
-   * - port buffers
+   * - unit or kind
+     - synthesized
+     - placed
+   * - ``u_map``
+     - 5,412
+     - 5,409
+   * - ``u_recip``
+     - 3,860
+     - 3,800
+   * - ``u_output``
+     - 3,790
+     - 3,787
+   * - ``u_sender``
+     - 1,748
+     - 1,742
+   * - ``u_input``
+     - 1,438
+     - 1,373
+   * - ``u_queue``
+     - 1,074
+     - 1,071
+   * - shared logic
+     - 159
+     - 145
+   * - port logic
+     - 153
+     - 137
+   * - ``ilu_dispatch`` itself
+     - 41
+     - 41
+   * - ``u_reset_sync``
+     - 3
+     - 3
+   * - hold buffers (added)
+     - 
+     - 1,179
+   * - port buffers (added)
+     - 
      - 949
-   * - timing repeaters
-     - 763
-   * - scan-enable tree
-     - 240
-   * - logic restructured by setup repair
+   * - timing repeaters (added)
+     - 
+     - 767
+   * - scan-enable and scan-mode tree (added)
+     - 
+     - 283
+   * - clock tree (added)
+     - 
+     - 246
+   * - limit repeaters (added)
+     - 
      - 217
-   * - limit repeaters
-     - 146
-   * - clock tree
-     - 98
-   * - tie cells
-     - 11
-   * - scan chain outputs
+   * - restructured logic (added)
+     - 
+     - 195
+   * - tie cells (added)
+     - 
+     - 12
+   * - scan chain outputs (added)
+     - 
      - 2
-   * - placed
-     - 21,129
+   * - total
+     - 17,678
+     - 21,358
+
+Dispatch's RTL is release 1.1's. It synthesizes 1,322 cells under its estimate, while layout takes it
+2,358 over.
 
 Top
 ~~~
@@ -545,117 +561,88 @@ Top
    :header-rows: 1
 
    * - unit or kind
-     - contents
      - synthesized
      - placed
    * - ``u_hub``
-     - crossbar and broadcast
-     - 4,144
-     - 3,982
+     - 4,033
+     - 3,931
    * - ``u_ring``
-     - register ring
-     - 3,148
-     - 3,148
+     - 3,162
+     - 3,159
    * - ``u_core_regs``
-     - core registers, counters and FETCH table
-     - 1,612
-     - 1,568
-   * - ``u_pll_regs``
-     - PLL controls
-     - 59
-     - 59
-   * - reset synchronizers and clock muxes
-     - five synchronizers, two muxes
-     - 20
-     - 20
-   * - ``ilu_top`` itself
-     - ``cfg_in_block``
-     - 5
-     - 5
-   * - shared logic
-     - mostly between ``u_core_regs`` and ``u_ring``
-     - 49
-     - 49
+     - 1,623
+     - 1,565
    * - port logic
-     - output inverters of registers that drive ports and partition pins
-     - 175
-     - 173
-   * - repeaters
-     - timing-driven placement, setup repair, and slew, load, fanout and
-       length repair
-     -
-     - 13,170
-   * - hold buffers
-     - hold repair from 3_repair on, 331 of them in the ECO round
-     -
-     - 1,809
-   * - port buffers
-     - inserted before global placement, and one for ``scan_clk`` at the
-       clock tree stage
-     -
-     - 371
-   * - scan-enable and scan-mode trees
-     - buffers whose root is ``scan_en`` (305) or ``scan_mode`` (15)
-     -
-     - 320
-   * - restructured logic
-     - setup repair
-     -
-     - 228
-   * - clock tree
-     - core, reference and ring trees
-     -
-     - 213
-   * - tie cells
-     - added beside their loads, most at the partitions' pins
-     -
+     - 174
+     - 172
+   * - ``u_pll_regs``
+     - 59
+     - 59
+   * - shared logic
+     - 37
+     - 37
+   * - ``ilu_top`` itself
+     - 6
+     - 6
+   * - ``u_core_reset_sync``
+     - 4
+     - 4
+   * - ``u_ref_reset_sync``
+     - 3
+     - 3
+   * - ``u_ring_pll_reset_sync``
+     - 3
+     - 3
+   * - ``u_core_regs_reset_sync``
+     - 3
+     - 3
+   * - ``u_ring_reset_sync``
+     - 3
+     - 3
+   * - ``u_ring_clock_mux``
+     - 2
+     - 2
+   * - ``u_ref_clock_mux``
+     - 2
+     - 2
+   * - limit repeaters (added)
+     - 
+     - 8,454
+   * - timing repeaters (added)
+     - 
+     - 3,884
+   * - hold buffers (added)
+     - 
+     - 2,885
+   * - scan-enable and scan-mode tree (added)
+     - 
+     - 366
+   * - port buffers (added)
+     - 
+     - 364
+   * - clock tree (added)
+     - 
+     - 189
+   * - restructured logic (added)
+     - 
+     - 178
+   * - tie cells (added)
+     - 
      - 72
-   * - scan
-     - two chain output buffers and two lockup latches
-     -
+   * - scan chain outputs (added)
+     - 
      - 4
    * - total
-     - estimate 11,000
-     - 9,212
-     - 25,191
+     - 9,114
+     - 25,345
 
-The top's own logic comes in 1,788 cells under the estimate. Layout adds
-16,187 cells and removes 208, and most of what it adds is repeaters on the
-long buses between the hub, in the middle of the block, and the lanes. Each
-repeater is counted by the register, partition pin or port at the root of
-its chain:
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - root
-     - repeaters
-   * - bank responses, lanes to hub
-     - ``bank_rsp_data`` of the four lanes
-     - 2,862
-   * - fetch responses, hub to lanes
-     - ``u_hub.fetch_rsp_data``
-     - 2,063
-   * - broadcast, hub to every partition
-     - ``u_hub.bcast_data``
-     - 1,934
-   * - broadcast beats, lanes to hub
-     - ``fin_data`` of the four lanes
-     - 1,626
-   * - diagonal and reciprocal
-     - ``diag_value`` and ``diag_row`` of the lanes, ``recip_value`` of
-       dispatch
-     - 900
-   * - other nets
-     - hub and ring logic, row load, scan and the rest
-     - 3,785
-   * - total
-     -
-     - 13,170
-
-The crossbar and broadcast buses alone take 8,485 repeaters, which is most of
-the roughly 16,000 cells that the top gains in layout.
+The top's own logic comes in 1,886 cells under the estimate. Layout adds
+16,396 cells and removes 165, mostly repeaters on the long buses
+between the hub columns and the lanes: 7,486 of the limit and timing
+repeaters lie on chains between the hub and the partitions' pins (the
+crossbar and the broadcast). The placement regions that hold the hub in its
+columns and the west-end logic beside the PLL (the floorplan notes, Top) add
+to them, since no repeater may stand in a region's boxes.
 
 Throughput
 ----------
@@ -742,11 +729,20 @@ i - 1 is written by cycle 10 and lane i mod 4 is waiting on row i - 1 with
 every earlier pivot in its buffer. The fetches of a row's other twelve pivots
 (8 cycles each, overlapped two at a time) and its 65 updates, one a cycle in
 each lane, must fit in the four rows' time that each lane has. The workload
-run measures 40.3 cycles a row on average with MERGE_WIDTH 1 (1.62 updates a
-cycle) and 41.5 cycles between broadcasts with MERGE_WIDTH 2 (1.63), because
+run measures 23,763 cycles for its 576 rows with MERGE_WIDTH 1 (1.585 updates
+a cycle, 41.3 cycles a row) and 23,359 with MERGE_WIDTH 2 (1.612), because
 about a quarter of the rows miss capturing row i - 1's broadcast while an
 earlier fetch is still arriving, owners are contended (9.3 cycles of fetch
-latency on average), and a broadcast moves one beat every two cycles.
+latency on average), and a broadcast moves one beat every two cycles. The
+stream from the register file makes the interior rows (13 pivots) slower
+than the four rows' time of about 174 cycles at the bar, 228.6 cycles from
+factoring start to end against release 1.1's faster window over the column
+copies (1.622 updates a cycle), and the rows with fewer pivots make up for
+them. The read port is busy in 77% of an interior row's cycles and 67% over
+all rows (``make port-figures``), so it is not the limit. The chain of the
+table above is unchanged: in most rows of the workload the diagonal's last
+update is written 11 cycles after row i - 1's header reaches the lane, as in
+release 1.1.
 
 Clocks, modes and resets
 ------------------------

@@ -162,3 +162,39 @@ The top's draw is still one mutant from its limit, and each of its seven
 survivors is one that the table above gives as uncatchable at the ports or
 equivalent by reading. Bench and coverage passed at every level, with the
 same figures (1.622 updates a cycle, 23,223 cycles, fetch latency 8).
+
+Release 1.2
+-----------
+
+The bench is locked for release 1.2 as it signed off release 1.1, so a
+survivor of the new lane RTL gets no new test. The lane's draw in the first
+sign-off run of release 1.2 (``make signoff`` on commit be02b1a's lane)
+passed with four survivors, 2 over all modules and 2 in control logic, each
+read here against the RTL:
+
+- survivor 2, ``u_sched.ahead_hint[0]`` stuck at 1 as the condition of
+  ``state <= FETCH``: the condition is reached only in NEXT when no fetch can
+  be requested for want of a free pivot-buffer word, and it then sends a
+  pivot with hint 0 to FETCH instead of a check. The fetch waits for a free
+  word, and in the bench every such pivot is finished by then, so the row is
+  the same. A pivot not yet finished would be fetched early, which the lane
+  testbench's protocol check (no fetch before a pivot is finished) reports;
+  sign-off's draw runs only the locked bench.
+- survivor 14, ``u_merge.kept_take`` stuck at 1 in the write of
+  ``kept_column``: it writes a landing's column into the first kept entry not
+  yet valid, which the landing of that entry's own slot always writes again
+  before the count makes it valid. Equivalent.
+- survivor 27, ``u_merge.pivot_count[5]`` stuck at 1 in ``streaming``: the
+  stream keeps reading after a row's last pivot when the row has fewer than
+  32 pivots. Those reads land after every pivot is merged and are dropped,
+  and the scheduler goes before the stream on the port, so only port cycles
+  change. Equivalent in function.
+- survivor 100, ``u_merge.offer_valid`` stuck at 1: it differs only in a data
+  cycle whose word has no pending entry, and a word is popped in the cycle
+  that its last pending entry is taken, while no fetched or captured word
+  has both keep bits 0. Equivalent.
+
+Dispatch's RTL did not change. Its draw in the same run left four survivors
+(``ilu_dispatch_input.sv:256``, ``:242`` and ``ilu_dispatch_sender.sv:147``
+twice), all read in the table above. The top's draw is that of the release
+run, in the Release 1.2 run record.

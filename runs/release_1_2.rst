@@ -1,0 +1,383 @@
+Release 1.2
+===========
+
+Release 1.2 takes the flip-flop copy of each working row's columns and hints
+out of the lane, reads the columns from the register files, and derives the
+outline again. These are the runs that decided it, failed ones included.
+
+RTL trial
+---------
+
+Every structure below streams the factoring row from its register file's one
+read port, one entry a cycle, into a queue whose first entries are the merge's
+compare window (two entries at MERGE_WIDTH 1). Each pivot's stream starts at
+the pivot's own slot, whose entry hands a(i,k) to the scale, and the entries
+after it are kept aside so that the next pivot can start before the port has
+read them again. The scheduler reads its lower entries two slots ahead
+through the port of the buffer it walks, before the stream. The structures
+differ in the stream queue's depth and the number of kept entries.
+
+Each was synthesized alone (``make synth-lane``) and run on the sign-off
+bench (``make bench``, the locked runs of ``tb/ilu_tb.runs``) and on the
+workload with the port probe (``make port-figures``). The kept structure is
+T1, commit d5027fa; the others differ from it in the two sizes alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - queue / kept
+     - synthesized cells
+     - updates a cycle
+     - fetch (cycles)
+     - bench runs passing
+   * - T1 (kept)
+     - 5 / 3
+     - 18,157
+     - 1.585
+     - 8
+     - 12 of 12
+   * - T2
+     - 4 / 3
+     - 18,138
+     - 1.559
+     - 8
+     - 12 of 12
+   * - T3
+     - 4 / 2
+     - 17,854
+     - 1.514
+     - 8
+     - 12 of 12
+   * - T4
+     - 4 / 1 (the pivot's own entry only)
+     - 17,545
+     - 1.468
+     - 8
+     - 11 of 12, workload under the bar
+   * - T5
+     - 3 / 2
+     - 17,563
+     - 1.443
+     - 8
+     - 11 of 12, workload under the bar
+   * - T6 (MERGE_WIDTH 2)
+     - 7 / 5
+     - 20,022
+     - 1.612
+     - 8
+     - 12 of 12
+
+Release 1.1 synthesized 31,126 cells and ran the workload at 1.622 updates a
+cycle. The bar is 1.5 at MERGE_WIDTH 1. Synthesis counts move by a few
+hundred cells with the timing pressure of the netlist, so T1 and T2 differ by
+less than that noise while T1's deeper queue gains 0.026 updates a cycle.
+T6 holds the bar of 2.0 at MERGE_WIDTH 2 neither before nor after this
+change (1.612).
+
+Synthesized cells by unit (``scripts/cell_counts.py`` on each synthesized
+netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - T1
+     - T2
+     - T3
+     - T4
+     - T5
+     - T6
+   * - ``u_merge``
+     - 1,254
+     - 3,659
+     - 3,354
+     - 3,145
+     - 2,927
+     - 2,938
+     - 4,847
+   * - ``u_mulsub``
+     - 3,516
+     - 3,444
+     - 3,414
+     - 3,416
+     - 3,398
+     - 3,467
+     - 3,528
+   * - ``u_pivots``
+     - 4,657
+     - 3,186
+     - 3,389
+     - 3,205
+     - 3,155
+     - 3,176
+     - 3,240
+   * - ``u_finish``
+     - 2,447
+     - 2,419
+     - 2,424
+     - 2,444
+     - 2,373
+     - 2,378
+     - 2,392
+   * - ``u_bank``
+     - 1,369
+     - 1,359
+     - 1,366
+     - 1,466
+     - 1,463
+     - 1,371
+     - 1,365
+   * - ``u_sched``
+     - 928
+     - 940
+     - 949
+     - 927
+     - 938
+     - 928
+     - 949
+   * - ``u_rows``
+     - 6,981
+     - 644
+     - 648
+     - 648
+     - 643
+     - 644
+     - 646
+   * - ``ilu_lane`` itself
+     - 943
+     - 985
+     - 988
+     - 985
+     - 975
+     - 984
+     - 998
+   * - shared logic
+     - 8,874
+     - 1,351
+     - 1,441
+     - 1,461
+     - 1,484
+     - 1,489
+     - 1,874
+   * - port logic and reset
+     - 157
+     - 170
+     - 165
+     - 157
+     - 189
+     - 188
+     - 183
+   * - total
+     - 31,126
+     - 18,157
+     - 18,138
+     - 17,854
+     - 17,545
+     - 17,563
+     - 20,022
+
+Read-port use on the workload by row class (pivots are a row's lower
+entries; interior rows have 13). Cycles count from the row's factoring start
+to its end, stream and scheduler reads are those on the factoring buffer's
+port, and occupancy is their sum over the cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - 1 to 4 pivots
+     - 5 to 8
+     - 9 to 12
+     - 13
+     - every row
+   * - T1: cycles, reads, occupancy
+     - 90.7, 36.9, 0.41
+     - 116.9, 66.5, 0.57
+     - 149.9, 87.6, 0.58
+     - 228.6, 175.7, 0.77
+     - 162.5, 108.5, 0.67
+   * - T2
+     - 91.1, 36.6, 0.40
+     - 116.8, 63.8, 0.55
+     - 155.7, 84.5, 0.54
+     - 232.7, 171.5, 0.74
+     - 165.3, 105.5, 0.64
+   * - T3
+     - 91.5, 39.1, 0.43
+     - 115.4, 69.9, 0.61
+     - 159.2, 92.7, 0.58
+     - 244.6, 183.2, 0.75
+     - 170.3, 113.7, 0.67
+   * - T4
+     - 91.9, 41.4, 0.45
+     - 118.6, 75.6, 0.64
+     - 164.2, 101.5, 0.62
+     - 253.9, 195.2, 0.77
+     - 175.8, 121.9, 0.69
+   * - T5
+     - 95.5, 38.2, 0.40
+     - 118.6, 66.3, 0.56
+     - 168.4, 89.6, 0.53
+     - 258.4, 177.8, 0.69
+     - 178.8, 109.8, 0.61
+   * - T6
+     - 89.5, 32.2, 0.36
+     - 116.5, 57.1, 0.49
+     - 152.8, 75.6, 0.50
+     - 220.3, 148.9, 0.68
+     - 159.6, 92.6, 0.58
+
+In T1 an interior row reads the port 175.7 times (165.0 stream reads and
+10.7 scheduler reads) in 228.6 cycles, and a row of every class leaves the
+port free in a quarter of its cycles or more, so the port is not what limits
+the workload. The interior rows take longer than the 174 cycles that four
+rows at the bar give a lane, and the rows at the grid's faces, with fewer
+pivots, make up for them. Fewer kept entries (T3, T4) cost the next pivot's
+start, since its window must wait for the port, and a shallower queue (T5)
+runs dry behind the scheduler's reads. The plan's fallback, a column copy for
+the factoring buffer, was not needed, since T1 holds the bar.
+
+The workload's rows were 576 (two blocks of 288), and the scheduler reads a
+row's first lower entries before the row starts factoring, so fewer than one
+scheduler read a pivot falls on the factoring buffer.
+
+Layout runs
+-----------
+
+The lane was placed and globally routed at four heights before dispatch and
+the top were built on it (``make global-route-ilu_lane``, each run from the
+floorplan, on the RTL of commit d5027fa). The logic region is the core east
+of the second macro column's halo (x = 47.42 um). Timing is the flow's own at
+SS, placed with estimated wires and after the global route's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rows, ratio
+     - corridors
+     - logic region
+     - placed setup (ps)
+     - setup after global route (ps)
+     - gcell edges over the adjusted capacity
+   * - L8
+     - 496, 3.98:1
+     - 50%
+     - \-
+     - -20.40
+     - -28.58
+     - 1,406, overflow left after rerouting
+   * - L9
+     - 508, 3.81:1
+     - 50%
+     - 38.6%
+     - -45.06
+     - +34.53
+     - 728, all with free tracks
+   * - L10
+     - 496, 3.98:1
+     - 5%
+     - 40.0%
+     - -14.16
+     - +39.22
+     - 734, all with free tracks
+   * - L11
+     - 508, 3.81:1
+     - 5%
+     - 40.9%
+     - -28.31
+     - +28.71
+     - 57, all with free tracks
+   * - L12
+     - 504, 3.86:1
+     - 5%
+     - 38.3%
+     - -44.17
+     - -20.56
+     - 1,081, all with free tracks
+   * - L13
+     - 496, second column 2.7 um south
+     - 5%
+     - 39.4%
+     - -54.53
+     - +27.79
+     - overflow left after rerouting
+   * - L14
+     - 496, second column 1.6 um south
+     - 5%
+     - 39.6%
+     - -57.77
+     - +66.03
+     - 1,199, all with free tracks
+
+Every over-capacity edge lay in the horizontal corridors round the second
+column's ends, most at the north end, where the directory's and register
+file 0's signals leave the channel. Cells held to 50% in the corridors took
+tracks that the channel's signals need, so the corridors are held at 5%.
+Moving the column south starved the south end (L13, L14). The height is 508
+rows, the lowest that left the channel near release 1.1's 23 edges.
+
+L15 is the full lane and dispatch at 508 rows (``make gds-ilu_lane
+gds-ilu_dispatch``, commit a12a601): the lane routes with no marker, +49.90 ps
+setup and +11.66 ps hold after its ECO stage, with 15 gcell edges over the
+adjusted capacity at its global route, and places 23,268 cells (18,277
+synthesized, 5,053 added by layout, 62 removed). Dispatch routes with no
+marker at +40.45 / +8.72 ps.
+
+The runs after L15 took the causes of the cells that layout adds. Read on
+release 1.1's routed lane (run W25), the hold buffers were 993 on scan hops
+(842 of them on the 2,942 hops between two clock leaves, where only the
+common clock path gets the pessimism credit), 995 on input ports (the port
+budget counted from a reference register's early arrival against a late
+capture), 753 into the SRAMs (their hold uncertainty and late clock) and 8
+others. Most timing repeaters were added by timing-driven global placement
+on nets into the macros across the columns. Of the candidate causes, the
+chain order was fixed; moving each SRAM's clock tap up the tree saved 134
+hold buffers but added 167 cells overall and left router markers with the
+chain order, so it was not taken, and no floorplan cause was found. On
+release 1.1's lane the ordering by leaf took the hold buffers from 2,749 to
+1,986 and the placed cells from 37,143 to 36,370, with setup and hold met
+(+39.50 / +17.53 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - result
+     - cause and fix
+   * - L16
+     - 0b65a29
+     - ``ilu_lane``, ``ilu_dispatch``
+     - lane placed 22,788 cells (23,268 in L15), 1,951 hold buffers (2,413),
+       4,612 added by layout (5,053); +47.56 / +18.44 ps, no marker, 452 cells
+       cleared from the two register files' pin sides. Dispatch +34.27 /
+       +8.27 ps
+     - scan chains ordered by clock leaf after the tree; the ECO clears the
+       pin side of each register file (register file 0 faces west)
+   * - L17
+     - a12a601 + L16's partitions
+     - ``ilu_top`` without regions
+     - 573.264 x 150.66 um; +151.58 / +4.16 ps in the flow; the flat timing
+       of func at SS missed by 153.3 ps from the ring's core reset control
+       to lane 3's reset synchronizer
+     - the control register's output carried about 450 ps of hold buffers,
+       added for removal checks in shift and capture that the case
+       analysis could not cut; cut by a false path in those modes (b18ce8f)
+   * - L18
+     - f961a77 with a 10 ps hold margin
+     - ``ilu_top`` with regions
+     - +85.96 / +11.08 ps in the flow; flat func at SS +49.1 ps, but hold at
+       FF -3.7 ps from ``s_axis_tdata`` into dispatch's input registers, which
+       the views gave about 15 ps more
+     - the top's hold margin raised from 10 to 20 ps
+   * - L19
+     - f961a77
+     - ``ilu_top`` with regions
+     - +133.53 / +20.43 ps in the flow, no marker; flat timing passes in
+       func, shift and capture at SS and FF (func +49.1 / +2.5 ps); top
+       placed 25,345 cells, block 137,855
+     - \-
