@@ -359,7 +359,7 @@ release 1.1's lane the ordering by leaf took the hold buffers from 2,749 to
      - scan chains ordered by clock leaf after the tree; the ECO clears the
        pin side of each register file (register file 0 faces west)
    * - L17
-     - a12a601 + L16's partitions
+     - a12a601, on L15's partitions
      - ``ilu_top`` without regions
      - 573.264 x 150.66 um; +151.58 / +4.16 ps in the flow; the flat timing
        of func at SS missed by 153.3 ps from the ring's core reset control
