@@ -18,6 +18,33 @@ lassign [insts_of fakeram_256x64] even odd
 set width [um [[$even getMaster] getWidth]]
 set height [um [[$even getMaster] getHeight]]
 set x [snap [expr {$die_width / 2 - $width}] 0.054]
+
+# An M5 strap that crosses an SRAM just inside its pin edge drops its via onto
+# the SRAM's M4 supply bar next to the pins' wires, closer than M4's spacing
+# (9 wires at 0.10 um in the first layout at 62.208 um). The pair moves by
+# whole sites from the middle until both pin edges are at least
+# sram_strap_clearance from every strap of the core grid.
+proc strap_distance {edge} {
+  global core_margin strap_pitch strap_width strap_spacing
+  set best 1e9
+  for {set k -1} {$k < 40} {incr k} {
+    set vdd [expr {$core_margin + $strap_pitch / 2 + $k * $strap_pitch}]
+    set low [expr {$vdd - $strap_width / 2}]
+    set high [expr {$vdd + $strap_width * 1.5 + $strap_spacing}]
+    set distance [expr {$edge < $low ? $low - $edge : ($edge > $high ? $edge - $high : 0.0)}]
+    set best [expr {min($best, $distance)}]
+  }
+  return $best
+}
+set centre $x
+for {set step 0} {$step < 60} {incr step} {
+  set x [expr {$centre + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * 0.054}]
+  if {[strap_distance $x] >= $sram_strap_clearance && [strap_distance [expr {$x + 2 * $width}]] >= $sram_strap_clearance} {
+    break
+  }
+}
+puts [format "SRAM pair at x = %.3f um, pin edges %.3f and %.3f um from the nearest strap" \
+  $x [strap_distance $x] [strap_distance [expr {$x + 2 * $width}]]]
 # The SRAM pins meet the M4 tracks only where y is a multiple of their 0.048 um pitch.
 set y [snap [expr {$die_height - $core_margin - $queue_offset - $height}] 0.048]
 place_macro -macro_name [$even getName] -location [list $x $y] -orientation R0 -exact

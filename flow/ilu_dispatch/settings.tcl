@@ -14,6 +14,7 @@ set queue_offset 10.26        ;# room for the input registers above the queue SR
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.52
+set sram_strap_clearance 1.0  ;# um from an SRAM pin edge to the nearest M5 strap
 
 # PLACEMENT
 set min_layer M2
