@@ -205,7 +205,7 @@ read, fails the script. We saw it fail on these altered copies:
    * - top DEF with the M4 wire of ``net13`` moved 8 um south, over the PLL
      - ``FAIL ilu_top.shapes_over_pll: 1, no metal over the PLL but its own
        pins' wiring: net13 M4``
-   * - release 1.0's top DEF (tag v1.0), 800.496 x 127.44 um
+   * - release 1.0's top DEF (commit dda3341), 800.496 x 127.44 um
      - ``FAIL ilu_top.aspect_ratio: 6.2814``, and
        ``FAIL ilu_top.signal_shapes_in_pll_halo: 16``
    * - top DEF with one point of that wire cut to a single coordinate

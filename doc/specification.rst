@@ -330,15 +330,18 @@ placed, from estimates made before any design: lane 21,000, dispatch 19,000
 and top 11,000. Release 1.1 placed 192,560 cells by the same count, most of
 the excess in the lane's flip-flop copy of each working row's columns and the
 multiplexers that read it (13,583 synthesized cells). Release 1.2 reads the
-columns from the register files instead, and places 137,855 cells, against
-its targets of 24,000 a lane and 140,000 for the block.
+columns from the register files instead and places 142,653 cells. The lane
+meets its target of 24,000 placed, and the block misses its target of 140,000
+by 2,653 (below, Top).
 
 Every figure in this section was counted by ``make cell-counts``
 (``scripts/cell_counts.py``) on the synthesized and final netlists and the
-stage DEFs of the layouts of commit f961a77's flow. Counts leave out taps,
-fillers and decaps, as the design figures do. The checks notes (Cell counts)
-describe how cells are given to units and how the cells that layout added are
-told apart. A unit's placed count is the number of its synthesized cells
+stage DEFs of the release run of release 1.2 (commit 449f3e2, runs W28 to
+W30, whose layouts the runs W31 to W33 rebuilt byte for byte). Counts leave
+out taps, fillers and decaps, as the design figures do, and the placed counts
+equal the design figures of the same runs. The checks notes (Cell counts)
+describe how cells are given to units and how the cells that layout added
+are told apart. A unit's placed count is the number of its synthesized cells
 still in the final netlist.
 
 .. list-table::
@@ -359,21 +362,21 @@ still in the final netlist.
    * - ``ilu_dispatch``
      - 19,000
      - 17,678
-     - 21,358
+     - 21,183
      - 1
-     - 21,358
+     - 21,183
    * - ``ilu_top``
      - 11,000
-     - 9,114
-     - 25,345
+     - 9,102
+     - 30,318
      - 1
-     - 25,345
+     - 30,318
    * - block
      - 114,000
-     - 99,900
+     - 99,888
      - 
      - 
-     - 137,855
+     - 142,653
 
 Lane
 ~~~~
@@ -476,8 +479,7 @@ layout adds 4,612 and removes 101. Against release 1.1's 31,126,
 copies' multiplexers, from 8,874 to 1,363, while ``u_merge`` grew from 1,254
 to 3,669 with the stream queue, the kept entries and a(i,j) in each match
 entry with its forwarding. The Release 1.2 run record gives each structure
-tried. Of the
-cells layout adds, 1,951 are hold buffers, against 2,413 in
+tried. Of the cells layout adds, 1,951 are hold buffers, against 2,413 in
 the first layout at this outline before the scan chains were ordered by clock
 leaf (the floorplan notes, Scan chains).
 
@@ -492,25 +494,25 @@ Dispatch
      - placed
    * - ``u_map``
      - 5,412
-     - 5,409
+     - 5,402
    * - ``u_recip``
      - 3,860
-     - 3,800
+     - 3,747
    * - ``u_output``
      - 3,790
-     - 3,787
+     - 3,789
    * - ``u_sender``
      - 1,748
-     - 1,742
+     - 1,740
    * - ``u_input``
      - 1,438
-     - 1,373
+     - 1,362
    * - ``u_queue``
      - 1,074
-     - 1,071
+     - 1,074
    * - shared logic
      - 159
-     - 145
+     - 153
    * - port logic
      - 153
      - 137
@@ -522,25 +524,25 @@ Dispatch
      - 3
    * - hold buffers (added)
      - 
-     - 1,179
+     - 1,052
    * - port buffers (added)
      - 
-     - 949
+     - 948
    * - timing repeaters (added)
      - 
-     - 767
+     - 800
+   * - restructured logic (added)
+     - 
+     - 333
    * - scan-enable and scan-mode tree (added)
      - 
      - 283
-   * - clock tree (added)
-     - 
-     - 246
    * - limit repeaters (added)
      - 
-     - 217
-   * - restructured logic (added)
-     - 
      - 195
+   * - clock tree (added)
+     - 
+     - 110
    * - tie cells (added)
      - 
      - 12
@@ -549,10 +551,10 @@ Dispatch
      - 2
    * - total
      - 17,678
-     - 21,358
+     - 21,183
 
-Dispatch's RTL is release 1.1's. It synthesizes 1,322 cells under its estimate, while layout takes it
-2,358 over.
+Dispatch's RTL is release 1.1's. It synthesizes 1,322 cells under its estimate,
+and layout takes it 2,183 over.
 
 Top
 ~~~
@@ -564,23 +566,23 @@ Top
      - synthesized
      - placed
    * - ``u_hub``
-     - 4,033
-     - 3,931
+     - 4,036
+     - 4,024
    * - ``u_ring``
-     - 3,162
-     - 3,159
+     - 3,168
+     - 3,168
    * - ``u_core_regs``
-     - 1,623
-     - 1,565
+     - 1,612
+     - 1,612
    * - port logic
      - 174
      - 172
    * - ``u_pll_regs``
-     - 59
-     - 59
+     - 58
+     - 58
    * - shared logic
-     - 37
-     - 37
+     - 28
+     - 28
    * - ``ilu_top`` itself
      - 6
      - 6
@@ -590,59 +592,64 @@ Top
    * - ``u_ref_reset_sync``
      - 3
      - 3
-   * - ``u_ring_pll_reset_sync``
+   * - ``u_ring_reset_sync``
      - 3
      - 3
    * - ``u_core_regs_reset_sync``
      - 3
      - 3
-   * - ``u_ring_reset_sync``
+   * - ``u_ring_pll_reset_sync``
      - 3
      - 3
-   * - ``u_ring_clock_mux``
-     - 2
-     - 2
    * - ``u_ref_clock_mux``
+     - 2
+     - 2
+   * - ``u_ring_clock_mux``
      - 2
      - 2
    * - limit repeaters (added)
      - 
-     - 8,454
+     - 10,835
    * - timing repeaters (added)
      - 
-     - 3,884
+     - 6,724
    * - hold buffers (added)
      - 
-     - 2,885
+     - 2,409
    * - scan-enable and scan-mode tree (added)
      - 
-     - 366
+     - 608
    * - port buffers (added)
      - 
-     - 364
+     - 368
    * - clock tree (added)
      - 
-     - 189
-   * - restructured logic (added)
-     - 
-     - 178
+     - 198
    * - tie cells (added)
      - 
      - 72
+   * - restructured logic (added)
+     - 
+     - 12
    * - scan chain outputs (added)
      - 
      - 4
    * - total
-     - 9,114
-     - 25,345
+     - 9,102
+     - 30,318
 
-The top's own logic comes in 1,886 cells under the estimate. Layout adds
-16,396 cells and removes 165, mostly repeaters on the long buses
-between the hub columns and the lanes: 7,486 of the limit and timing
+The top's own logic comes in 1,898 cells under the estimate. Layout adds
+21,230 cells and removes 14, mostly repeaters on the long buses
+between the hub columns and the lanes: 11,525 of the limit and timing
 repeaters lie on chains between the hub and the partitions' pins (the
 crossbar and the broadcast). The placement regions that hold the hub in its
 columns and the west-end logic beside the PLL (the floorplan notes, Top) add
-to them, since no repeater may stand in a region's boxes.
+to them, since no other cell may stand in a region's boxes. The top's
+repeater count also moves with small changes to its inputs: the same top flow
+on the partitions of run L16, whose dispatch differs only in its SRAMs' x,
+placed 25,345 cells (7,486 crossbar and broadcast repeaters, block 137,855).
+No cause has been found for that spread, and the block's target of 140,000
+is missed by 2,653 cells.
 
 Throughput
 ----------
