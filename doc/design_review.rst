@@ -448,3 +448,28 @@ the workload and worked the cases below.
        causes.
      - ``make cell-counts`` on the release run, and the trial's table per
        structure
+
+The release run W31 to W33 of release 1.2 (``make -j2 handoff
+SIGNOFF_FLAGS=--release`` at commit a1f993d) ran every check named for R18 to
+R21:
+
+- The lane testbench (R18): every case passed at both merge widths, and
+  each of the seven tagged forwards, removed in a copy of the RTL, failed the
+  cases of its table (``make lane-bench lane-bench-forwards``). The one-entry
+  pivot whose column the next pivot shares (``forward_diag``,
+  ``forward_upper``) fails without the first multiplier stage's forward, and
+  the stream read in the write cycle (``stream_fetch``,
+  ``stream_broadcast``) fails without the write-back forward to the landing
+  read.
+- The port budget and the bench (R19): the trial's figures are in the
+  Release 1.2 run record (an interior row reads the port 175.7 times in
+  228.6 cycles), and the locked bench passed with 1.585 updates a cycle and
+  a fetch latency of 8 cycles.
+- The outline (R20): the lane's trial global routes are runs L8 to L14, the
+  design figures passed with 3.805:1 and a starting utilization of 53.4% in
+  the lane and 54.3% in dispatch, and the die areas are 14,153.6, 8,599.6
+  and 86,368.0 um2 against ceilings of 17,640, 8,650 and 102,020.
+- The cell targets (R21): the lane synthesizes 18,277 cells and places
+  22,788 (target 24,000), with 4,612 added by layout. The block places
+  142,653 against its target of 140,000, which stays open (the
+  specification, Planned size).

@@ -381,3 +381,37 @@ release 1.1's lane the ordering by leaf took the hold buffers from 2,749 to
        func, shift and capture at SS and FF (func +49.1 / +2.5 ps); top
        placed 25,345 cells, block 137,855
      - \-
+   * - L20
+     - 449f3e2
+     - ``ilu_dispatch``, ``ilu_top``
+     - the top's sign-off DRC on L19 had found two M4 spacing markers
+       (M4.S.2) inside dispatch, where a VSS strap 0.11 um inside the even
+       queue SRAM's pin edge dropped its via 0.10 um from the ends of nine
+       pin wires; with the SRAMs moved 1.188 um east no pin wire ends near a
+       strap via; dispatch +41.45 / +10.80 ps, top +74.27 / +20.37 ps, flat
+       timing passes (func +49.6 / +10.7 ps); top placed 30,318 cells
+     - the queue SRAMs keep their pin edges 1 um from every strap
+
+Release run
+-----------
+
+The first release run, W28 to W30 (``make -j2 handoff SIGNOFF_FLAGS=--release``
+in a clean clone of commit 449f3e2, from an empty build folder, 40 min to the
+end of the own checks), rebuilt the layouts of L16 and L20 byte for byte. ``ilu_lane`` and
+``ilu_dispatch`` passed with 29 checks each. ``ilu_top`` failed one item,
+its record: the recorded cell area (3,293.1 um2) and wire length
+(516,516 um) were those of L19's top, and the release top came to 3,478.2
+um2 and 598,324 um. Its own checks all passed, and the run stopped before
+the hand-off set. The top's record was renewed by a ``--record`` sign-off on
+the same build (SIGNOFF PASS, 29 passed), and committed as a1f993d.
+
+The top of L20 and W28 to W30 places 30,318 cells against L19's 25,345 on the
+same flow. Only dispatch's SRAM position differs between their inputs, and
+dispatch's pins are the same, yet the top's limit repeaters rose from 8,454
+to 10,835 and its timing repeaters from 3,884 to 6,724. The block comes to
+142,653 cells, over its target of 140,000. No cause was found in the time of
+this release, and the spread is listed as open.
+
+The release run of release 1.2 is W31 to W33: ``make -j2 handoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit a1f993d, from an empty
+build folder.
