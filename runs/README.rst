@@ -113,8 +113,10 @@ SIGNOFF_FLAGS=--release`` at commit dda3341, in ``release.rst``, whose
 excerpts the files beside this table held until release 1.1; W20 to W24
 are the development runs of release 1.1 and W25 to W27 its release run,
 ``make -j2 handoff SIGNOFF_FLAGS=--release`` at commit b1f219b, both in
-``release_1_1.rst`` with the layout runs L1 to L7; the files beside this
-table now hold the excerpts of W25 to W27):
+``release_1_1.rst`` with the layout runs L1 to L7; W28 to W30 and W31 to W33
+are the release runs of release 1.2, at commits 449f3e2 and a1f993d, in
+``release_1_2.rst`` with the trial T1 to T6 and the layout runs L8 to L20;
+the files beside this table now hold the excerpts of W31 to W33):
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +273,24 @@ table now hold the excerpts of W25 to W27):
      - as W22 to W24
      - as W22 to W24
      - none; layouts byte-identical to W22 to W24 (release_1_1)
+   * - W28 to W30
+     - 449f3e2 (release 1.2, first attempt), clean clone
+     - every level
+     - lane and dispatch SIGNOFF PASS with ``--release`` (29 each); top
+       SIGNOFF FAIL on its record alone (cell area and wire length of the
+       previous top)
+     - lane +60.0 / +18.1, dispatch +53.2 / +10.7, top +83.8 / +19.7
+     - 0.25%, 0.41%, 0.62% / 0.70%
+     - 32.3, 13.7, 150.4
+     - the top's record, renewed in a1f993d (release_1_2)
+   * - W31 to W33
+     - a1f993d (release 1.2), clean clone in the project's folder
+     - every level
+     - see release_1_2
+     - as W28 to W30
+     - as W28 to W30
+     - as W28 to W30
+     - block 142,653 cells against 140,000 (release_1_2)
 
 Bench and mutant runs:
 

@@ -196,5 +196,12 @@ read here against the RTL:
 
 Dispatch's RTL did not change. Its draw in the same run left four survivors
 (``ilu_dispatch_input.sv:256``, ``:242`` and ``ilu_dispatch_sender.sv:147``
-twice), all read in the table above. The top's draw is that of the release
-run, in the Release 1.2 run record.
+twice), all read in the table above. The top's draw in the release runs of
+release 1.2 caught 27 of 30 and 17 of 20 and left six survivors, the mutants
+read in the table above for the top: ``ilu_core_regs.sv:136`` (bit 25 of
+CYCLES), ``ilu_dispatch_queue.sv:43``, ``ilu_sram_256x128.sv:11`` (bit 60 of
+a bank's write data), ``ilu_lane_rows.sv:67`` (the load slot taken on
+``load_first`` alone, line 64 before), ``ilu_lane.sv:265`` (buffer 0's
+factored flag in the start test, line 262 before) and
+``ilu_core_regs.sv:53``. The lines moved with the new lane RTL, and the
+readings still hold on it.
