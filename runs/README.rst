@@ -286,7 +286,7 @@ the files beside this table now hold the excerpts of W31 to W33):
    * - W31 to W33
      - a1f993d (release 1.2), clean clone in the project's folder
      - every level
-     - see release_1_2
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed
      - as W28 to W30
      - as W28 to W30
      - as W28 to W30

@@ -415,3 +415,55 @@ this release, and the spread is listed as open.
 The release run of release 1.2 is W31 to W33: ``make -j2 handoff
 SIGNOFF_FLAGS=--release`` in a clean clone of commit a1f993d, from an empty
 build folder.
+
+It took 47 min and exited 0. Its DEFs and netlists are byte-identical to
+those of W28 to W30 and of L16 and L20.
+
+- SIGNOFF PASS ``ilu_lane`` (W31), 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults.
+- SIGNOFF PASS ``ilu_dispatch`` (W32), 29 passed; the same not applicable.
+- SIGNOFF PASS ``ilu_top`` (W33), 30 passed; not applicable: frozen,
+  antenna, rebuilt, faults.
+- Own checks, all passing: bump feed points, scan shift of all 16 chains,
+  flat timing in func, shift and capture at SS and FF (func +49.6 / +10.7 ps,
+  shift and capture +4,829.1 / +10.7 ps), forwarded clocks (north 27.8 ps,
+  south -18.3 ps at SS), design figures (3.805:1, 22 SRAMs, no signal shape
+  in the PLL halo), the floorplan check at every level, the four-state reset
+  simulation, the lane testbench at both merge widths and its forwards check.
+- ``make handoff-sdc``: the nine written files agree with the committed
+  constraints' port slacks at SS and FF within 0.1 ps; the copy with numeric
+  references failed the comparison, off by up to 259.2 ps (``scan_out[14]``
+  hold at FF). The hand-off set holds 82 files with a manifest, and the
+  views check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ilu_lane``
+     - ``ilu_dispatch``
+     - ``ilu_top``
+   * - setup at SS / hold at FF (ps)
+     - +60.0 / +18.1
+     - +53.2 / +10.7
+     - +83.8 / +19.7 (est.)
+   * - IR drop, VDD / VSS
+     - 0.25% / 0.25%
+     - 0.41% / 0.19%
+     - 0.62% / 0.70%, PLL pair 0.86% (est.)
+   * - power at TT on the workload (mW)
+     - 32.3
+     - 13.7
+     - 150.4 (est.)
+   * - wire length (um)
+     - 187,302
+     - 125,998
+     - 598,324
+   * - mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
+     - 27 of 30 / 17 of 20
+   * - placed cells (synthesized)
+     - 22,788 (18,277)
+     - 21,183 (17,678)
+     - 30,318 (9,102)
