@@ -303,11 +303,16 @@ fan-in comes only from them, and to the merge's or the scheduler's
 multiplexers when its fan-in holds the column registers and nothing but
 them, the buffer selects and the read pointer.
 
+At the top, a limit or timing repeater is also counted as a crossbar and
+broadcast repeater when its chain, followed forward through the cells that
+layout added, joins the hub and a partition's pin in either direction. A
+chain that ends at an SRAM pin counts the SRAM as a macro end.
+
 The method has these weak points:
 
 - A cone that reaches several units says nothing about which one the logic
-  was written in. In the lane that leaves 8,874 cells shared, most of them
-  the column read logic.
+  was written in. In release 1.1's lane that left 8,874 cells shared, most of
+  them the column read logic, and 1,363 in release 1.2's.
 - The multiplexer counts leave out any cell that synthesis merged with the
   compare logic behind them, so they are lower bounds.
 - A repeater's root is traced from its first input, which suits buffers and
@@ -331,6 +336,38 @@ We saw the script fail on three bad inputs:
        their own)``
    * - a final netlist that does not exist
      - ``CELL COUNTS FAIL: /tmp/bad/missing.v is missing``
+
+Lane testbench
+--------------
+
+``make lane-bench`` runs ``tb/ilu_lane_tb.sv`` on ``ilu_lane`` alone at
+MERGE_WIDTH 1 and 2. The testbench models dispatch, the hub, the pivot owners
+and the other lanes from the specification's protocols, chooses every value
+so that each product and difference is exact in binary32, and checks every
+finished row by column and value, the diagonal sent for its reciprocal, the
+update count and the protocol rules (one check outstanding, no check of a
+hinted pivot, no fetch before a pivot is finished, no word without a credit,
+at most two fetches). Its ten cases sweep pivot and word gaps, so that some
+variants put a stream read in the cycle of a write to the same slot and a
+pivot's update in the multiply-subtract's early stages when the pivot before
+it writes the same slot (the design review, R18). Each width's log must end
+with ``LANE BENCH PASS``.
+
+``make lane-bench-forwards`` is its bad input. Every forward of the lane's
+RTL is one ``assign`` line tagged ``// forward: <tag>``, and
+``scripts/lane_forwards.py`` rewrites each in turn to zero in a copy of
+``rtl/``, runs the testbench and requires the cases of its table to fail at
+both widths, while the unchanged RTL must pass. A tag missing from the RTL or
+from the table, a crash, a time-out or a log that does not parse fails the
+check. In the release run all seven forwards were caught. The testbench's
+own credit check was seen to fail on a copy whose owner model sends a word
+without a credit (``word 7 of the fetch of 145 with 7 credits paid``).
+
+Its weak points: the owner model serves fetches in order from one queue,
+and some forwards are caught by few variants (the write-back forward to the
+landing read by 2 of 26 variants of ``stream_broadcast`` at width 1, beside
+18 of 169 of ``stream_fetch``), so a change of the lane's timing could let a
+case pass without a real loss of the forward.
 
 Hand-off SDC
 ------------
