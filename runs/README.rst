@@ -378,3 +378,6 @@ CI: one whole ``.ci/run`` in a clean clone of commit 5688d5c passed 15 of
 15 steps in 837 s, with the time of each step in ``ci.rst``.
 For release 1.1, ``.ci/run`` in a clean clone of commit 7c83b5b passed 15
 of 15 steps in 637 s.
+For release 1.2, ``.ci/run`` with an empty environment in a clean clone of
+commit 848c05f passed 16 of 16 steps in 635 s, the lane testbench's step
+among them (10 s).
