@@ -29,7 +29,7 @@ FF, which every timing figure that touches an SRAM rests on, and the top's
 own timing, drop and power figures rest on the partitions' abstracts and
 Liberty views.
 
-| target (requirements, issue) | measured in run W31 to W33 | check |
+| target (requirements and plan) | measured in run W31 to W33 | check |
 |---|---|---|
 | every level and the flat run pass sign-off | `ilu_lane`, `ilu_dispatch` and `ilu_top` SIGNOFF PASS with `--release` | `signoff run`, each level |
 | 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +60.0 ps, dispatch +53.2 ps, top +83.8 ps (est.) | sign-off, each level |
