@@ -68,7 +68,7 @@ Liberty views.
 - Missed: the block places 142,653 cells against its target of 140,000. The
   lane, whose target binds, places 22,788 against 24,000. The top's
   repeaters between the hub and the lanes vary with small changes to its
-  inputs: the same top flow on the partitions of run L16, which differ only
+  inputs: the same top flow in run L19, on partitions that differ only
   in dispatch's SRAM position, placed 25,345 cells (block 137,855). No cause
   for that spread has been found (the specification, Planned size).
 - Weaknesses: the survivors of the mutant draws rest on reading
