@@ -9,3 +9,9 @@ proc build_clock_tree {buffers root_buffer max_skew max_slew} {
 proc extract_for_timing {rules corners} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Buffering against coupling from neighbouring wires, which the repairs do
+# for nets into or over hardened blocks unless told otherwise.
+proc set_noise_repair {on} {
+  set_signoff_parts -noise_cures $on
+}
