@@ -98,7 +98,7 @@ stage_inputs_7_eco = build/$(1)/6_final.odb flow/eco.tcl flow/$(1)/routing.tcl $
 # not their dates. The hash beside each database says what it was made from.
 define layout_level
 $(foreach stage,$(LAYOUT_STAGES),
-build/$(1)/$(stage).sha256: $(call stage_inputs_$(stage),$(1)) $(SDC_$(1)) flow/setup.tcl flow/$(1)/settings.tcl \
+build/$(1)/$(stage).sha256: $(call stage_inputs_$(stage),$(1)) $(SDC_$(1)) flow/setup.tcl $(LAYOUT_HOOKS) flow/$(1)/settings.tcl \
     $(if $(filter $(stage),$(TREE_STAGES)),$(SHIFT_SDC_$(1)) $(CAPTURE_SDC_$(1))) FORCE
 	@mkdir -p build/$(1)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR) $(if $(filter $(stage),$(TREE_STAGES)),$(LAYOUT_CORNERS))'; } \

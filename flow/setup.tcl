@@ -107,8 +107,11 @@ proc read_constraints {} {
 }
 
 proc load_stage {name} {
-  global build
+  global build noise_repair
   read_db $build/$name.odb
+  if {[info exists noise_repair]} {
+    set_noise_repair $noise_repair
+  }
   read_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
@@ -150,6 +153,14 @@ proc extract_for_timing {rules corners} {
   foreach corner $corners {
     read_spef -corner $corner $build/extracted.spef
   }
+}
+
+# Repairs buffer a net for the limits that the constraints and the libraries
+# set: slew, load, fanout and timing. Where a router also buffers nets against
+# coupling from their neighbours, which no limit here asks for, a level's
+# settings can turn that off (noise_repair 0). OpenROAD's repairs do no such
+# buffering, so its plain version does nothing.
+proc set_noise_repair {on} {
 }
 
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
