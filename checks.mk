@@ -1,6 +1,7 @@
 CHECKS_DIR := build/checks
 include tools/sim_scan.mk
 include tools/lane_bench.mk
+include tools/coupling.mk
 
 .PHONY: scan-shift scan-shift-ilu_lane scan-shift-ilu_dispatch scan-shift-ilu_top flat-timing design-figures
 
