@@ -34,16 +34,16 @@ ilu_lane,wire_length_um,187302
 ilu_top,bench_cycles,23763
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.585
-ilu_top,cell_area_um2,3478.16
+ilu_top,cell_area_um2,2238.32
 ilu_top,core_area_um2,84808.9
 ilu_top,die_area_um2,86368
 ilu_top,excepted_endpoints,2494
 ilu_top,exceptions,32
-ilu_top,hold_slack_ns,0.019718
+ilu_top,hold_slack_ns,0.019593
 ilu_top,max_delays_ns,13.75
 ilu_top,period_ns,10
-ilu_top,power_mw,150.409
-ilu_top,setup_slack_ns,0.083848
+ilu_top,power_mw,149.684
+ilu_top,setup_slack_ns,0.124495
 ilu_top,synth_cells,9102
 ilu_top,timed_endpoints,18869
-ilu_top,wire_length_um,598324
+ilu_top,wire_length_um,495927
