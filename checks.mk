@@ -145,3 +145,22 @@ cell-counts:
 	  $(foreach level,ilu_lane ilu_dispatch ilu_top,--level $(level) build/$(level)/synth.v build/$(level)/final.v \
 	    --stages $(level) $(foreach stage,$(COUNT_STAGES),$(stage)=build/$(level)/$(stage).def) final=build/$(level)/final.def) \
 	  | tee $(CHECKS_DIR)/cell_counts.txt; exit $${PIPESTATUS[0]}
+
+# CORE RESET IN TEST MODES
+# The shift and capture constraints cut the paths from the ring's core-reset
+# control register to the core reset's loads, on the written reason that the
+# core reset is rst_n while scan_mode is 1. scripts/check_core_reset.py proves
+# that on the top's final netlist with Yosys's SAT solver, and then proves it
+# false on a copy with scan_mode's loads tied to 0, which must fail.
+CORE_RESET_DIR := $(CHECKS_DIR)/core_reset
+CORE_RESET_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
+  OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CORE_RESET_INPUTS = --netlist build/ilu_top/final.v \
+  --blocks views/core_pll.v build/ilu_lane/final.v build/ilu_dispatch/final.v \
+  --liberty $(CORE_RESET_LIBS) --out $(CORE_RESET_DIR)
+
+.PHONY: check-core-reset
+check-core-reset:
+	python3 scripts/check_core_reset.py $(CORE_RESET_INPUTS)
+	python3 scripts/check_core_reset.py --bad $(CORE_RESET_INPUTS)

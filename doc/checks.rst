@@ -41,6 +41,12 @@ followed or a run that ends early is a failure, never a pass.
      - ``scripts/handoff_manifest.py``, ``scripts/port_budgets.py``
      - the build's layouts, views, sign-off parasitics and flat timing
        reports, and the written SDC files
+   * - ``make check-core-reset``
+     - ``scripts/check_core_reset.py``
+     - the top's final netlist, the partitions' netlists and the PLL's stub
+   * - ``make coupling-estimate`` (a report, no bar)
+     - ``tools/coupling_estimate.tcl`` (``tools/coupling.mk``)
+     - each level's last routed database
 
 Scan shift
 ----------
@@ -409,3 +415,73 @@ listed file is missing or empty. It then runs the views check on the copied
 set. The failures we saw on a damaged TT view of the top, on that view moved
 away and on an SDC line that the budget script can't read are in the
 hand-off set's run record (``runs/handoff.rst``).
+
+Core reset in test modes
+------------------------
+
+The shift and capture constraints cut the paths from the ring's core-reset
+control register to the core reset's loads, on the reason that the core
+reset is ``rst_n`` while ``scan_mode`` is 1 (the constraints document,
+Capture). ``make check-core-reset`` proves that reason on the gates. The
+script finds the nets on the RESETN pins of ``u_core_reset_sync``'s two
+stages and on the five partitions' ``rst_n`` pins in the top's final
+netlist, reads the netlist into Yosys with the cells' functions from their
+Liberty files and the partitions and the PLL as black boxes, and cuts every
+register, latch and black-box output to a free input. For each net, Yosys's
+SAT solver must then find no assignment with ``scan_mode`` at 1 under which
+the net differs from ``rst_n``. Equality with ``rst_n`` means that the
+control register, whose output is one of the free inputs, cannot reach the
+pin in these modes. A netlist without the register or without exactly these
+seven pins, a Yosys error or a missing verdict fails.
+
+The same target then ties every load of ``scan_mode`` to 0 in a copy of the
+netlist, and each proof must find a counterexample there, which it does on
+the release layout (one load, the port buffer's input). It also failed on a
+netlist path that does not exist. The proof covers the gates as routed, not
+the timing of the pins, and it takes the partitions' ``rst_n`` nets as the
+top's; inside the partitions the reset reaches their own synchronizers,
+which the partitions' constraints treat.
+
+Coupling estimate
+-----------------
+
+Sign-off times every level without coupling between neighbouring wires, and
+no check of the project judges it. ``make coupling-estimate`` is a report
+for integration: it loads each level's last routed database in the layout
+tool, extracts it as the stages do, and prints the worst setup and hold
+slack over every scene three times, plain, with the tool's sign-off
+estimate but no coupling, and with that estimate's coupling model, whose
+difference from the second reading is the coupling estimate. It fails when
+a session fails or a reading is missing, and failed so when given a stage
+that does not exist for the lane. The tool and its settings are named in
+``tools/README.rst``.
+
+On the layouts of release 1.2's release commit (8a7447b, the layouts that
+run W34 to W36 rebuilt), it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plain, setup / hold (ps)
+     - estimate without coupling
+     - estimate with coupling
+   * - ``ilu_lane``
+     - +47.54 / +18.45
+     - +73.73 / +18.45
+     - -196.38 / -44.51
+   * - ``ilu_dispatch``
+     - +41.45 / +10.80
+     - +57.73 / +10.80
+     - -148.72 / -2.03
+   * - ``ilu_top``
+     - +137.47 / +20.05
+     - +143.66 / +20.05
+     - -487.19 / -146.62
+
+The top of run W33, whose repairs still buffered nets over the partitions
+against coupling (the floorplan notes, Routing), read -385.46 / -6.41 ps with
+coupling on the same model (run L22). So that buffering did not clear the
+model's misses either, and no level is built against coupling. The readings
+are the tool's model, not a sign-off: the chip's crosstalk analysis must
+judge the hand-off layouts.

@@ -201,7 +201,11 @@ the gate's arc from that register, because the gate's other term still
 depends on ``rst_n``. Shift and capture therefore cut the paths from the
 control register to the core reset's loads (the core reset synchronizer's
 flops and the partitions' ``rst_n`` pins), a false path within scan_clk whose
-proof is the identity above. In the first release 1.2 top, their removal
+proof is the identity above. ``make check-core-reset`` proves it on the top's
+final netlist: with ``scan_mode`` at 1, the net on each of those seven pins
+equals ``rst_n`` for every value of every register output and of every
+output of the partitions and the PLL (the checks notes, Core reset in test
+modes). In the first release 1.2 top, their removal
 checks padded the register's output with about 450 ps of hold buffers, and
 the functional path from the register to lane 3's reset synchronizer, which
 carries them, missed its one-period bound by 153 ps in the flat timing.
