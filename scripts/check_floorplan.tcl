@@ -348,7 +348,8 @@ proc clock_root {net} {
   return loop
 }
 
-# Loads of a net, looking through buffers and inverters.
+# Loads of a net, looking through buffers and inverters, the clock inverters
+# (CKINV) included, which timing repair also puts on data nets.
 proc sinks {net} {
   set found {}
   set queue [list $net]
@@ -359,7 +360,7 @@ proc sinks {net} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         lappend queue [[[$iterm getInst] findITerm Y] getNet]
       } else {
         lappend found $iterm
