@@ -456,8 +456,8 @@ a session fails or a reading is missing, and failed so when given a stage
 that does not exist for the lane. The tool and its settings are named in
 ``tools/README.rst``.
 
-On the layouts of release 1.2's release commit (8a7447b, the layouts that
-run W34 to W36 rebuilt), it read:
+On the layouts of release 1.2's release run W37 to W39 (commit 208dc23), it
+read:
 
 .. list-table::
    :header-rows: 1

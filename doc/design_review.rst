@@ -449,9 +449,9 @@ the workload and worked the cases below.
      - ``make cell-counts`` on the release run, and the trial's table per
        structure
 
-The release run W31 to W33 of release 1.2 (``make -j2 handoff
-SIGNOFF_FLAGS=--release`` at commit a1f993d) ran every check named for R18 to
-R21:
+The release run W37 to W39 of release 1.2 (``make -j2 handoff
+SIGNOFF_FLAGS=--release`` at commit 208dc23) ran every check named for R18 to
+R21, as the earlier run W31 to W33 at commit a1f993d had done:
 
 - The lane testbench (R18): every case passed at both merge widths, and
   each of the seven tagged forwards, removed in a copy of the RTL, failed the
@@ -471,5 +471,7 @@ R21:
   and 86,368.0 um2 against ceilings of 17,640, 8,650 and 102,020.
 - The cell targets (R21): the lane synthesizes 18,277 cells and places
   22,788 (target 24,000), with 4,612 added by layout. The block places
-  142,653 against its target of 140,000, which stays open (the
-  specification, Planned size).
+  130,570 against its target of 140,000 (the specification, Planned size).
+  In W31 to W33 it placed 142,653, and the target was missed, until the top's
+  repairs stopped buffering nets over the partitions against coupling
+  noise, which no limit asks for (the floorplan notes, Routing).

@@ -475,7 +475,10 @@ regions raised the top from 21,427 to 26,153 placed cells, mostly repeaters
 between the hub columns and the lanes, and took the top's setup slack at SS
 from +165.31 to +52.95 ps (``7_eco``); the regions on the lane side of the
 hub columns did better than whole columns (-512 ps placed) or the dispatch
-side (-278 ps placed).
+side (-278 ps placed). These costs were measured while the router's repairs
+still buffered nets over the partitions against coupling noise (Routing,
+below), which took most of the top's repeaters; they have not been measured
+again without it.
 
 Top-level signal wires must stay out of the halo, as the top's abstract
 tells the chip. Routing obstructions on M1 to M7 cover the halo, except a
@@ -912,6 +915,22 @@ Partitions route on M2 to M5 and the top on M2 to M7. Global routing reserves
 limits, setup and hold are repaired again on the global routes, before the
 changed nets are rerouted. The margins are 15 ps for setup and 10 ps for
 hold, and in the lane 15 ps for hold and 20% on the slew and load limits.
+
+The repairs buffer a net for the slew, load and fanout limits and for
+timing alone. The router's repairs would also buffer nets into or over
+hardened blocks against coupling from their neighbours, which no limit of
+the requirements or of sign-off asks for. At the partitions that buffering
+added almost nothing (one buffer in each global-route repair), but at the
+top, where the buses between the hub and the lanes run over the partitions,
+it took 9,075 buffers in 8,276 nets in the global-route repair alone, and
+the top placed 30,318 cells (release 1.2's run W33). The top therefore sets
+``noise_repair 0`` in ``flow/ilu_top/settings.tcl``, and on the same
+partitions it places 18,235 cells (run L21 and the release run W37 to W39),
+with setup at SS +124.5 ps in place of +83.8 ps. Sign-off times every level
+without coupling, and the router's own coupling estimate (``make
+coupling-estimate``, the checks notes) puts every level's worst paths below
+zero, with or without that buffering: the project has no crosstalk
+analysis, which the chip's must supply.
 
 The fakeram and fakeregfile pins are on M4 and lie on a 0.048 um grid from
 the macro's origin, which is the M4 track pitch. The first detailed route

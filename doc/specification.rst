@@ -330,14 +330,16 @@ placed, from estimates made before any design: lane 21,000, dispatch 19,000
 and top 11,000. Release 1.1 placed 192,560 cells by the same count, most of
 the excess in the lane's flip-flop copy of each working row's columns and the
 multiplexers that read it (13,583 synthesized cells). Release 1.2 reads the
-columns from the register files instead and places 142,653 cells. The lane
-meets its target of 24,000 placed, and the block misses its target of 140,000
-by 2,653 (below, Top).
+columns from the register files instead, and its top no longer buffers nets
+over the partitions against coupling noise; it places 130,570 cells. The lane
+meets its target of 24,000 placed, and the block its target of 140,000
+(below, Top).
 
 Every figure in this section was counted by ``make cell-counts``
 (``scripts/cell_counts.py``) on the synthesized and final netlists and the
-stage DEFs of the release run of release 1.2 (commit 449f3e2, runs W28 to
-W30, whose layouts the runs W31 to W33 rebuilt byte for byte). Counts leave
+stage DEFs of release 1.2's release run W37 to W39 (commit 208dc23). The
+lane's and dispatch's layouts are those of the earlier runs W28 to W33 byte
+for byte. Counts leave
 out taps, fillers and decaps, as the design figures do, and the placed counts
 equal the design figures of the same runs. The checks notes (Cell counts)
 describe how cells are given to units and how the cells that layout added
@@ -368,15 +370,15 @@ still in the final netlist.
    * - ``ilu_top``
      - 11,000
      - 9,102
-     - 30,318
+     - 18,235
      - 1
-     - 30,318
+     - 18,235
    * - block
      - 114,000
      - 99,888
      - 
      - 
-     - 142,653
+     - 130,570
 
 Lane
 ~~~~
@@ -567,22 +569,22 @@ Top
      - placed
    * - ``u_hub``
      - 4,036
-     - 4,024
+     - 3,863
    * - ``u_ring``
      - 3,168
-     - 3,168
+     - 3,141
    * - ``u_core_regs``
      - 1,612
-     - 1,612
+     - 1,538
    * - port logic
      - 174
-     - 172
+     - 160
    * - ``u_pll_regs``
      - 58
      - 58
    * - shared logic
      - 28
-     - 28
+     - 26
    * - ``ilu_top`` itself
      - 6
      - 6
@@ -607,49 +609,57 @@ Top
    * - ``u_ring_clock_mux``
      - 2
      - 2
-   * - limit repeaters (added)
-     - 
-     - 10,835
    * - timing repeaters (added)
      - 
-     - 6,724
+     - 4,741
    * - hold buffers (added)
      - 
-     - 2,409
-   * - scan-enable and scan-mode tree (added)
+     - 2,794
+   * - limit repeaters (added)
      - 
-     - 608
+     - 844
    * - port buffers (added)
      - 
-     - 368
+     - 360
+   * - restructured logic (added)
+     - 
+     - 242
    * - clock tree (added)
      - 
-     - 198
+     - 184
+   * - scan-enable and scan-mode tree (added)
+     - 
+     - 182
    * - tie cells (added)
      - 
      - 72
-   * - restructured logic (added)
-     - 
-     - 12
    * - scan chain outputs (added)
      - 
      - 4
    * - total
      - 9,102
-     - 30,318
+     - 18,235
 
 The top's own logic comes in 1,898 cells under the estimate. Layout adds
-21,230 cells and removes 14, mostly repeaters on the long buses
-between the hub columns and the lanes: 11,525 of the limit and timing
+9,423 cells and removes 290, mostly repeaters and hold buffers on the long
+buses between the hub columns and the lanes: 3,554 of the limit and timing
 repeaters lie on chains between the hub and the partitions' pins (the
 crossbar and the broadcast). The placement regions that hold the hub in its
 columns and the west-end logic beside the PLL (the floorplan notes, Top) add
-to them, since no other cell may stand in a region's boxes. The top's
-repeater count also moves with small changes to its inputs: the same top flow
-on the partitions of run L16, whose dispatch differs only in its SRAMs' x,
-placed 25,345 cells (7,486 crossbar and broadcast repeaters, block 137,855).
-No cause has been found for that spread, and the block's target of 140,000
-is missed by 2,653 cells.
+to them, since no other cell may stand in a region's boxes.
+
+The top's repairs buffer for the slew, load, fanout and timing limits alone
+(the floorplan notes, Routing). Until commit 435d9b1 they also
+buffered nets over the partitions against coupling noise, which no limit
+asks for. That buffering placed 30,318 cells in run W33 (11,525 crossbar and
+broadcast repeaters, block 142,653), and its count moved with small changes
+to the inputs: on the partitions of run L16, whose dispatch differed only in
+its SRAMs' x, the same flow placed 25,345 (run L19). Without it the top
+places 18,235 on W33's partitions, and the block 130,570 against its target
+of 140,000. The count still moves with small input changes, though less: on
+a dispatch whose SRAMs stand at L16's x the top places 16,757 cells, its
+repeaters within 200 of the release's and its hold buffers 1,473 against
+2,794 (run L23).
 
 Throughput
 ----------

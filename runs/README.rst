@@ -100,6 +100,17 @@ they were committed after the run.
      - see record
      - see record
      - closure
+   * - L21, L22, L23
+     - 435d9b1; a1f993d; 435d9b1
+     - ilu_top
+     - GDS
+     - +137.5; +74.3; +104.4 (flow, 7_eco)
+     - 0
+     - +20.1; +20.4; +20.3
+     - 0
+     - 0
+     - 2,238.3; 3,478.2; see record
+     - release_1_2 (top without noise buffering: 18,235 cells against 30,318; 16,757 on L16's dispatch)
 
 Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
 W5 to W7 are the runs of ``make signoff`` at commit 9158a83, and W8 to W10
@@ -114,9 +125,11 @@ excerpts the files beside this table held until release 1.1; W20 to W24
 are the development runs of release 1.1 and W25 to W27 its release run,
 ``make -j2 handoff SIGNOFF_FLAGS=--release`` at commit b1f219b, both in
 ``release_1_1.rst`` with the layout runs L1 to L7; W28 to W30 and W31 to W33
-are the release runs of release 1.2, at commits 449f3e2 and a1f993d, in
-``release_1_2.rst`` with the trial T1 to T6 and the layout runs L8 to L20;
-the files beside this table now hold the excerpts of W31 to W33):
+are release runs of release 1.2, at commits 449f3e2 and a1f993d, and W34
+to W36 and W37 to W39 those at commits 8a7447b and 208dc23, after the top's
+noise buffering was turned off, all in ``release_1_2.rst`` with the trial T1
+to T6 and the layout runs L8 to L23; the files beside this table now hold
+the excerpts of W37 to W39):
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +304,24 @@ the files beside this table now hold the excerpts of W31 to W33):
      - as W28 to W30
      - as W28 to W30
      - block 142,653 cells against 140,000 (release_1_2)
+   * - W34 to W36
+     - 8a7447b (release 1.2, top without noise buffering), clean clone
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed;
+       the top's floorplan check failed chains 8 to 11 (its trace did not look
+       through clock inverters)
+     - lane +60.0 / +18.1, dispatch +53.2 / +10.7, top +124.5 / +19.6
+     - 0.25%, 0.41%, 0.65% / 0.69%
+     - 32.3, 13.7, 149.7
+     - the floorplan check, mended in 208dc23 (release_1_2)
+   * - W37 to W39
+     - 208dc23 (release 1.2), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed
+     - as W34 to W36
+     - as W34 to W36
+     - as W34 to W36
+     - none; block 130,570 cells (release_1_2)
 
 Bench and mutant runs:
 

@@ -467,3 +467,173 @@ those of W28 to W30 and of L16 and L20.
      - 22,788 (18,277)
      - 21,183 (17,678)
      - 30,318 (9,102)
+
+Top without noise buffering
+---------------------------
+
+W31 to W33 left the block at 142,653 placed cells, over its target of
+140,000, and the top's repeaters as the cause. The top's global-route
+repair of W33 logged 7,255 nets "into or over blocks that need sharper
+edges" and inserted 9,075 buffers in 8,276 nets; the same stage of the lane
+and dispatch inserted one buffer each. That is the router's buffering of
+nets into or over hardened blocks against coupling from their neighbours,
+which no limit of the requirements or of sign-off asks for. Commit 435d9b1
+turns it off at the top (``noise_repair 0`` in ``flow/ilu_top/settings.tcl``;
+the hook is in ``tools/``), and keeps the slew, load, fanout and timing
+repairs as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - levels
+     - result
+     - what it decided
+   * - L21
+     - 435d9b1, in a scratch copy on W31 to W33's partitions
+     - ``ilu_top`` from the floorplan
+     - partitions rebuilt byte for byte (DEF); top placed 18,235 cells
+       (timing repeaters 4,741, hold buffers 2,794, limit repeaters 844,
+       crossbar and broadcast repeaters 3,554 of them); flow 7_eco +137.47 /
+       +20.05 ps; sign-off of the top passed every check but levels (the
+       copied partition runs had judged other files) and record (cell area
+       3,478.2 to 2,238.3 um2, wire length 598,324 to 495,927 um); flat
+       timing passed in every mode (func +49.6 / +10.7 ps; forwarded clocks
+       22.1 and 3.7 ps at SS)
+     - the top's noise buffering stays off; the block comes to 130,570
+   * - L22
+     - a1f993d's flow in a scratch copy
+     - ``ilu_top``
+     - W33's top rebuilt byte for byte (DEF), for the coupling estimate
+       below; a copy with the setting explicitly 1 inserted 6,980 buffers in
+       the global-route repair in place of 9,075, so an explicit 1 is not the
+       tool's default
+     - \-
+   * - L23
+     - 435d9b1, in a scratch copy, dispatch's SRAMs at L16's x
+       (``sram_strap_clearance 0``)
+     - ``ilu_dispatch``, ``ilu_top``
+     - dispatch placed 21,358 cells; top placed 16,757 (timing repeaters
+       4,660, limit repeaters 730, hold buffers 1,473, crossbar and broadcast
+       repeaters 3,512), flow 7_eco +104.40 / +20.34 ps
+     - the top's count still moves with its inputs, by 1,478 cells here, most
+       of them hold buffers, against 4,973 between L19 and L20 with the
+       noise buffering on
+
+The top's record was renewed by a ``--record`` sign-off on the rebuilt
+top in ``build/`` (SIGNOFF PASS, 29 passed, commit b049c10).
+
+Coupling estimate
+~~~~~~~~~~~~~~~~~
+
+Sign-off times without coupling, so the layout tool's own estimate was read
+on the layouts (``make coupling-estimate``; the checks notes, Coupling
+estimate). The three readings are the worst setup and hold over all scenes,
+in ps: plain, with the tool's sign-off estimate but no coupling, and with its
+coupling model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - plain
+     - without coupling
+     - with coupling
+   * - ``ilu_lane``, W37
+     - +47.54 / +18.45
+     - +73.73 / +18.45
+     - -196.38 / -44.51
+   * - ``ilu_dispatch``, W38
+     - +41.45 / +10.80
+     - +57.73 / +10.80
+     - -148.72 / -2.03
+   * - ``ilu_top``, W39 (no noise buffering)
+     - +137.47 / +20.05
+     - +143.66 / +20.05
+     - -487.19 / -146.62
+   * - ``ilu_top``, W33 (noise buffering, L22)
+     - +74.27 / +20.37
+     - +112.19 / +20.37
+     - -385.46 / -6.41
+
+With coupling the top's worst setup paths end at ``u_core_regs.rdata`` (a
+``set_max_delay`` path) and in the hub, and its worst hold ones at the
+``ring_out_data`` outputs on ``scan_clk``. W33's buffering did not clear the
+model's misses, and the partitions, which had next to none of it, miss on it
+too. The estimate is listed as not analysed in the README; the chip's
+crosstalk analysis must judge the hand-off layouts.
+
+Release runs
+~~~~~~~~~~~~
+
+W34 to W36: ``make -j2 handoff SIGNOFF_FLAGS=--release`` in a clean clone of
+commit 8a7447b, from an empty build folder. SIGNOFF PASS ``ilu_lane`` (29
+passed), ``ilu_dispatch`` (29) and ``ilu_top`` (30). Of the own checks the
+bump feed points, design figures, four-state reset simulation, lane
+testbench and its forwards check, scan shift of all 16 chains, flat timing
+and the floorplan checks of the partitions passed, and the top's floorplan
+check failed chains 8 to 11: their ``scan_out`` paths from lanes 2 and 3 to
+the top's ports now pass a ``CKINVDCx20`` that setup repair put in, and the
+check's trace looked through BUF, HB and INV cells only. The run stopped
+there, before the hand-off set. Commit 208dc23 lets the trace look through
+clock inverters too; on the same layout the check then passed.
+
+W37 to W39, the release run of release 1.2: ``make -j2 handoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 208dc23 in the project's
+folder, from an empty build folder. It took 44.6 min and exited 0. Its DEFs
+and netlists are byte-identical to those of W34 to W36 and of the build on
+which the top's record was renewed, and its lane and dispatch to those of
+W31 to W33; the top's picture rebuilt from it equals the committed one.
+
+- SIGNOFF PASS ``ilu_lane`` (W37), 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults.
+- SIGNOFF PASS ``ilu_dispatch`` (W38), 29 passed; the same not applicable.
+- SIGNOFF PASS ``ilu_top`` (W39), 30 passed; not applicable: frozen,
+  antenna, rebuilt, faults.
+- Own checks, all passing: bump feed points, design figures (3.805:1, 22
+  SRAMs, 130,570 standard cells, SLVT 2.1 / 1.7 / 0.4%), the four-state reset
+  simulation, the lane testbench at both merge widths and its forwards
+  check, scan shift of all 16 chains (160 and 160 core clock edges after test
+  mode), flat timing in func, shift and capture at SS and FF (func +49.6 /
+  +10.7 ps, shift and capture +4,842.5 / +10.7 ps; forwarded clocks north
+  22.1 ps, south 3.7 ps at SS), the floorplan check at every level, and the
+  core reset proof at its seven loads, whose bad input failed as it must.
+- ``make handoff-sdc``: the nine written files agree with the committed
+  constraints' port slacks at SS and FF within 0.1 ps; the copy with numeric
+  references failed the comparison, off by up to 269.8 ps (``scan_out[14]``
+  hold at FF). The hand-off set holds 82 files with a manifest, and the views
+  check passed.
+- ``make coupling-estimate`` on the run's layouts read as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ilu_lane``
+     - ``ilu_dispatch``
+     - ``ilu_top``
+   * - setup at SS / hold at FF (ps)
+     - +60.0 / +18.1
+     - +53.2 / +10.7
+     - +124.5 / +19.6 (est.)
+   * - IR drop, VDD / VSS
+     - 0.25% / 0.25%
+     - 0.41% / 0.19%
+     - 0.65% / 0.69%, PLL pair 0.86% (est.)
+   * - power at TT on the workload (mW)
+     - 32.3
+     - 13.7
+     - 149.7 (est.)
+   * - wire length (um)
+     - 187,302
+     - 125,998
+     - 495,927
+   * - mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
+     - 27 of 30 / 17 of 20
+   * - placed cells (synthesized)
+     - 22,788 (18,277)
+     - 21,183 (17,678)
+     - 18,235 (9,102)
