@@ -412,3 +412,6 @@ of 15 steps in 637 s.
 For release 1.2, ``.ci/run`` with an empty environment in a clean clone of
 commit 848c05f passed 16 of 16 steps in 635 s, the lane testbench's step
 among them (10 s).
+After the top's noise buffering was turned off, ``.ci/run`` with an empty
+environment in a clean clone of commit 71cca15 passed 16 of 16 steps in
+452 s (the top's bench and mutant draw 440 s, the longest step).
