@@ -70,13 +70,13 @@ Liberty views.
 - Not analysed: coupling between neighbouring wires. Sign-off times every
   level without it, and the top's repairs no longer buffer nets over the
   partitions against it, which no limit asks for and which raised the top from
-  18,235 to 30,318 placed cells (the floorplan notes, Routing). The layout
-  tool's own coupling estimate (`make coupling-estimate`, a report with no
-  bar) puts the worst setup and hold of every level below zero, with or
+  18,235 placed cells (W39, commit 208dc23) to 30,318 (W33, commit a1f993d;
+  the floorplan notes, Routing). The layout tool's own coupling estimate
+  (`make coupling-estimate`, a report with no bar, run on the layouts of W37
+  to W39) puts the worst setup and hold of every level below zero, with or
   without that buffering (top -487.2 / -146.6 ps, lane -196.4 / -44.5 ps,
-  dispatch -148.7 / -2.0 ps; W33's top with the buffering, rebuilt as run L22,
-  -385.5 / -6.4 ps;
-  the checks notes, Coupling estimate). The chip's crosstalk analysis must
+  dispatch -148.7 / -2.0 ps; W33's top with the buffering, rebuilt byte for
+  byte as run L22, -385.5 / -6.4 ps; the checks notes, Coupling estimate). The chip's crosstalk analysis must
   judge the hand-off layouts.
 - Weaknesses: the survivors of the mutant draws rest on reading
   (`runs/survivors.rst`), and a survivor of the new lane gets no new test
@@ -93,8 +93,9 @@ Liberty views.
   forwards are caught by few of its variants; the top's cell count still
   moves with small changes to its inputs, though less than with the noise
   buffering on (runs L19 and L20, 5,000 cells): on a dispatch whose SRAMs
-  stand 1.188 um further west it places 16,757 cells against 18,235, the
-  repeaters within 200 and the hold buffers 1,473 against 2,794 (run L23); the
+  stand 1.188 um further west it places 16,757 cells against W39's 18,235,
+  the repeaters within 200 and the hold buffers 1,473 against 2,794 (run L23,
+  flow of commit 435d9b1); the
   bump positions are a model (the integration notes, section Supplies),
   which the chip's bumps must match or the drop analysis must be run again.
 
