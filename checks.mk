@@ -96,6 +96,29 @@ flat-timing:
 	  cat $(FLAT_DIR)/summary_func.txt $(FLAT_DIR)/summary_shift.txt $(FLAT_DIR)/summary_capture.txt 2>/dev/null; } > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; exit $$status
 
+# The same under the router's coupling model (make coupling-check), in a
+# folder of its own, on the inputs that flat-timing linked.
+FLAT_MODEL_DIR := $(CHECKS_DIR)/flat_model
+.PHONY: flat-timing-model
+flat-timing-model:
+	@rm -rf $(FLAT_MODEL_DIR); mkdir -p $(FLAT_MODEL_DIR)
+	@$(foreach level,ilu_lane ilu_dispatch ilu_top,$(foreach file,$(FLAT_FILES), \
+	  mkdir -p $(dir $(FLAT_MODEL_DIR)/inputs/$(level)/$(file)); \
+	  if [ -f $(FLAT_SIGNOFF_$(level))/$(file) ]; then \
+	    ln -f $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_MODEL_DIR)/inputs/$(level)/$(file) \
+	      || cp $(FLAT_SIGNOFF_$(level))/$(file) $(FLAT_MODEL_DIR)/inputs/$(level)/$(file); \
+	  else echo "$(level): $(FLAT_SIGNOFF_$(level))/$(file) is missing"; fi;))
+	@status=0; for mode in func shift capture; do \
+	  echo "flat timing under the coupling model, $$mode mode"; \
+	  OUT=$(FLAT_MODEL_DIR) MODE=$$mode THREADS=$(THREADS) SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_MODEL=1 \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    FLAT_DIRS="$(foreach level,ilu_lane ilu_dispatch ilu_top,$(level) $(FLAT_MODEL_DIR)/inputs/$(level))" \
+	    $(PNR) -exit -no_splash -threads $(THREADS) -log $(FLAT_MODEL_DIR)/$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	  grep -qx 'FLAT TIMING PASS' $(FLAT_MODEL_DIR)/$$mode.log || { status=1; grep 'FLAT TIMING FAIL\|^Error' $(FLAT_MODEL_DIR)/$$mode.log; }; \
+	  [ -f $(FLAT_MODEL_DIR)/summary_$$mode.txt ] || { status=1; echo "FAIL flat $$mode: no summary"; }; \
+	done; \
+	cat $(FLAT_MODEL_DIR)/summary_*.txt 2>/dev/null | sed 's/^/flat /'; exit $$status
+
 # DESIGN FIGURES
 # Counts come from each level's final DEF, or its placement where it has not
 # been routed, and utilization from the first placement, where its target

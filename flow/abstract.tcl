@@ -5,6 +5,7 @@ source flow/setup.tcl
 # that corner alone, because with several loaded every view takes the slow
 # corner's clock to output.
 set ::env(SDC_NO_DRIVERS) 1
+set ::plain_timing 1
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 if {$stage ne "2_place"} {
   set ::clock_tree_built 1

@@ -4,6 +4,7 @@ source flow/setup.tcl
 read_verilog $::env(NETLIST)
 link_design $design_top
 read_sdc $::env(SDC)
+set_coupling_aim
 
 # AREA
 # Cell area counts the scan flops that replace plain ones, so that the

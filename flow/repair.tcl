@@ -6,6 +6,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_layer
 add_sram_hold_margin $sram_hold_uncertainty
+add_arithmetic_setup_margin $arithmetic_cells $arithmetic_setup_uncertainty
 
 # LIMITS
 estimate_parasitics -placement

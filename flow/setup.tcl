@@ -109,10 +109,17 @@ proc read_constraints {} {
 proc load_stage {name} {
   global build noise_repair
   read_db $build/$name.odb
+  read_constraints
+  # The database keeps the aim; the partitions' views are written without it,
+  # as sign-off reads them.
+  if {[info exists ::plain_timing] && $::plain_timing} {
+    clear_coupling_aim
+  } else {
+    set_coupling_aim
+  }
   if {[info exists noise_repair]} {
     set_noise_repair $noise_repair
   }
-  read_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
 
@@ -163,6 +170,16 @@ proc extract_for_timing {rules corners} {
 proc set_noise_repair {on} {
 }
 
+# Where the router has a model of a sign-off with coupling between
+# neighbouring wires, every stage sets it after the constraints, so that
+# placement, the clock tree, the repairs and routing see coupling. OpenROAD
+# has no such model, so its plain version does nothing.
+proc set_coupling_aim {} {
+}
+
+proc clear_coupling_aim {} {
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -179,6 +196,24 @@ proc report_stage {} {
   report_tns -max
   report_tns -min
   report_design_area
+}
+
+# The arithmetic's paths (the lane's multiply-subtract and merge, dispatch's
+# reciprocal) are repaired to a larger setup margin than the rest, since the
+# coupling model is less exact on multipliers: their registers' clock pins get
+# the SDC's setup uncertainty and the extra margin. The constraints that
+# sign-off reads are unchanged.
+proc add_arithmetic_setup_margin {cells uncertainty} {
+  set pins {}
+  foreach pattern $cells {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == CLK"] {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -setup $uncertainty $pins
+  }
+  puts "Arithmetic setup margin on [llength $pins] register clock pins"
 }
 
 # The SRAM and register file views are typical only, so their clock pins get

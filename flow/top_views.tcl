@@ -4,6 +4,7 @@ source flow/setup.tcl
 # clock ports' driver into every arc. Each corner comes from a session of its
 # own, since with several loaded the fast view takes the slow clock to output.
 set ::env(SDC_NO_DRIVERS) 1
+set ::plain_timing 1
 set ::clock_tree_built 1
 load_stage $::env(VIEW_STAGE)
 set corner [lindex $corners 0]

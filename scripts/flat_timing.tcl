@@ -116,6 +116,27 @@ set macros [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfi
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
+# UNDER THE COUPLING MODEL
+# With FLAT_MODEL=1 the run times under the router's model of a sign-off with
+# coupling between neighbouring wires, which the layout hooks set
+# (set_coupling_aim), and stops after the slack. The parasitics are
+# sign-off's, one file a level, so coupling between a partition's own wires
+# and the top's wires over it is not in them and not seen here. A router
+# without the model fails the run.
+set model [expr {[info exists ::env(FLAT_MODEL)] && $::env(FLAT_MODEL)}]
+if {$model} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    puts "FLAT TIMING FAIL: FLAT_MODEL needs the layout hooks' coupling model"
+    exit 1
+  }
+  source $::env(LAYOUT_HOOKS)
+  if {[info procs set_coupling_aim] eq ""} {
+    puts "FLAT TIMING FAIL: the layout hooks have no coupling model"
+    exit 1
+  }
+  set_coupling_aim
+}
+
 # SLACK
 proc path_ends {file} {
   set start ""
@@ -204,7 +225,7 @@ proc stream_clock_pins {inputs outputs} {
 }
 
 # Each forwarded clock leaves beside its own stream.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$model} {
   set streams {
     core_clk_north {s_axis_tdata s_axis_tkeep s_axis_tvalid s_axis_tlast} s_axis_tready
     core_clk_south m_axis_tready {m_axis_tdata m_axis_tkeep m_axis_tvalid m_axis_tlast m_axis_tuser}

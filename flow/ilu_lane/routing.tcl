@@ -7,8 +7,15 @@ set clock_max_slew 45         ;# ps at SS, so that typical stays under 60
 set held_clock_cells {}
 
 # REPAIR
-set setup_margin 15           ;# ps, for the loss from estimates to extraction
-set hold_margin 15            ;# ps, the lane came out 4 to 5 ps under its margin once extracted
+# Under the router's model with coupling: 12.5 ps of setup margin, about 1% of
+# the period, the model's error on plain logic; on the arithmetic, whose error
+# is about 3%, 37.5 ps (the SDC's 40 ps of setup uncertainty and 25 more at its
+# registers' clock pins). Hold: the model times the early edges that
+# neighbours hasten, so the margin held for crosstalk before goes.
+set setup_margin 12.5         ;# ps under the model
+set hold_margin 5             ;# ps, for the loss from estimates to extraction
+set arithmetic_cells {u_mulsub.* u_merge.*}
+set arithmetic_setup_uncertainty 65
 set sram_hold_uncertainty 23  ;# ps at the SRAM clock pins, 15 over the SDC's 8
 
 # GLOBAL ROUTE

@@ -13,8 +13,12 @@ set clock_max_slew 45         ;# ps at SS
 set held_clock_cells {u_ring_clock_mux.u_clock_ao u_ref_clock_mux.u_clock_ao}
 
 # REPAIR
-set setup_margin 15           ;# ps
-set hold_margin 20            ;# ps, flat timing put the stream inputs into dispatch about 15 ps under the views
+# Under the router's model with coupling: 12.5 ps of setup margin, about 1% of
+# the period, the model's error on plain logic. The top has no arithmetic.
+set setup_margin 12.5         ;# ps under the model
+set arithmetic_cells {}
+set arithmetic_setup_uncertainty 65
+set hold_margin 5             ;# ps, as the partitions'; under the model a margin held for crosstalk is paid twice
 set sram_hold_uncertainty 23  ;# no SRAMs at the top, kept for the common stages
 
 # GLOBAL ROUTE

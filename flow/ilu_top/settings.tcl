@@ -39,11 +39,6 @@ set min_layer M2
 set max_layer M7
 set place_density 0.60
 set max_fanout 24
-# The repairs buffer for the slew, load, fanout and timing limits. The router
-# would also buffer nets into or over the partitions against coupling from
-# their neighbours, which no limit asks for: in release 1.2's run W33 that
-# took 9,075 buffers in the global-route repair alone.
-set noise_repair 0
 
 # SCAN
 set scan_chain_count 2
