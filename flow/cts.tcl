@@ -351,9 +351,34 @@ while {[llength $scan_dropped] > 0} {
 }
 puts "Scan order by leaf: [llength $scan_parts] chain parts, $leaf_hops hops between leaves, $cleared repeaters removed"
 
+# TEST-MODE CLOCK DELAY
+# In shift and capture, scan_clk reaches the registers of some domains
+# through their clock muxes and short trees, and the core's through the PLL's
+# bypass and the core tree, far later. Where the settings give
+# test_clock_delay {pins buffer count}, a chain of count clock buffers is put
+# on scan_clk ahead of those mux pins, which the functional mode does not
+# select, so that their registers are clocked nearer the core's in the test
+# modes alone.
+if {[info exists test_clock_delay]} {
+  lassign $test_clock_delay pins buffer count
+  set mux [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $pins 0]]]]]
+  set location [list [um [[$mux getBBox] xMin]] [um [[$mux getBBox] yMin]]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+      -location $location -buffer_name test_clock_delay -net_name test_clock_delay
+  }
+  foreach inst [$block getInsts] {
+    if {[string match test_clock_delay* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  puts "Test-mode clock delay: $count $buffer ahead of [join $pins {, }]"
+}
+
 # BUDGETS FROM THE TREE
 set ::clock_tree_built 1
 read_constraints
+set_coupling_aim
 
 detailed_placement
 check_placement -verbose

@@ -214,9 +214,10 @@ def main():
             sys.exit(f'no noise section for cures {cures}')
         text = section.group(1)
         messages = re.findall(r'^\[(?:WARNING|INFO) (RSZ-\d+)\] (.*(?:neighbours|noise).*)$', text, re.M)
-        new = re.findall(rf'^NOISE cures {cures} new (\S+) (\S+) on (\S+)$', log, re.M)
-        by_class = collections.Counter(net_class(level, net) for _, _, net in new)
-        print(f'noise cures {"on" if cures == "1" else "off"}: {len(new)} cells the cures would add'
+        new = re.findall(rf'^NOISE cures {cures} new (\S+) (\S+) on (\S+) (\S+)$', log, re.M)
+        nets = {net: cls for _, _, net, cls in new}
+        by_class = collections.Counter(nets.values())
+        print(f'noise cures {"on" if cures == "1" else "off"}: {len(new)} cells the cures would add on {len(nets)} nets'
               + (f' ({", ".join(f"{k} {v}" for k, v in by_class.most_common())})' if new else ''))
         for code, message in messages:
             print(f'  {code} {message}')

@@ -31,3 +31,15 @@ set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 # core_clk_north 50.1 ps after the mean of their stream registers at SS, and
 # a level of the top's tree is some 20 to 30 ps there.
 set forwarded_clock_taps {core_clk_south 2 core_clk_north 1}
+
+# TEST-MODE CLOCK DELAY
+# In shift and capture, scan_clk reached the ring's and the reference
+# domain's registers about 125 and 65 ps after the port at FF, and the core's
+# about 420 ps after it, through the PLL's bypass and the core tree. Under the
+# coupling model the ring's reads of the core registers then missed hold by
+# up to 84 ps (run A2), while their functional max_delay left no room for
+# hold buffers; the core's paths back into the ring had 255 ps of hold to
+# spare. Ten clock buffers ahead of both muxes' scan_clk pins take both
+# domains about 150 ps later at FF, in the test modes alone; the ring and the
+# reference domain keep their skew to each other.
+set test_clock_delay {{u_ring_clock_mux.u_clock_ao/B1 u_ref_clock_mux.u_clock_ao/B1} BUFx4_ASAP7_75t_L 10}
