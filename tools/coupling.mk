@@ -40,9 +40,8 @@ coupling-check-levels:
 	    line=$$(grep "^NOISE $(level) $$class [0-9]*$$" $(COUPLING_DIR)/$(level).log); \
 	    if [ -z "$$line" ]; then echo "FAIL $(level) thrown $$class: no count"; status=1; continue; fi; \
 	    set -- $$line; \
-	    case $$class in clock|reset|pll|handshake) \
-	      if [ $$4 -eq 0 ]; then echo "ok   $$line"; else echo "FAIL $$line"; status=1; fi;; \
-	      *) echo "list $$line";; esac; \
+	    if [ $$class = partition_input ] || [ $$class = other ]; then echo "list $$line"; \
+	    elif [ $$4 -eq 0 ]; then echo "ok   $$line"; else echo "FAIL $$line"; status=1; fi; \
 	  done; \
 	  if sed -n '/^NOISE TRIAL BEGIN/,/^NOISE TRIAL END/p' $(COUPLING_DIR)/$(level).log | grep -q 'RSZ-9971'; then \
 	    echo "FAIL $(level): the router finds reset nets that neighbours could flip (RSZ-9971)"; status=1; fi;) \

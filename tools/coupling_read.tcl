@@ -126,6 +126,7 @@ puts "READ ends [dict size $ends]"
 # THROWN NETS: the repairs' own messages, with the cures on and off, each in
 # a trial that is taken back. A net that the cures buffer is listed by name.
 aim 1
+source scripts/net_classes.tcl
 foreach cures {1 0} {
   set_signoff_parts -noise_cures $cures
   set before {}
@@ -139,7 +140,8 @@ foreach cures {1 0} {
     if {![dict exists $before [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          puts "NOISE cures $cures new [$inst getName] [[$inst getMaster] getName] on [[$iterm getNet] getName]"
+          set net [[$iterm getNet] getName]
+          puts "NOISE cures $cures new [$inst getName] [[$inst getMaster] getName] on $net [net_class $net]"
         }
       }
     }
