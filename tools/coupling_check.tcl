@@ -10,6 +10,9 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $::env(STAGE)
+# A database keeps the parts that its layout set; release 1.2's top had the
+# noise cures off. The check reads with them on, as the aim has them.
+set_signoff_parts -noise_cures 1
 extract_for_timing $platform/rcx_patterns.rules $corners
 puts "AIM [get_signoff_aim] PARTS [get_signoff_parts]"
 
