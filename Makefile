@@ -97,7 +97,8 @@ include checks.mk
 # and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
 # levels check reads the partitions' runs. The own checks are the scan shift, flat timing, design
 # figures, the floorplan check of every level, the four-state reset simulation and the lane
-# testbench with its forwards check, and the proof of the core reset in the test modes. A release run
+# testbench with its forwards check, the proof of the core reset in the test modes, and the
+# coupling check (every level and the flat run under the router's coupling model). A release run
 # passes SIGNOFF_FLAGS=--release.
 .PHONY: signoff handoff
 SIGNOFF_THREADS ?= 6
@@ -114,6 +115,7 @@ signoff: gds views
 	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
 	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilu_top || status=1; \
 	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x lane-bench lane-bench-forwards check-core-reset || status=1; \
+	$(MAKE) coupling-check || status=1; \
 	exit $$status
 
 # The hand-off set of every level in build/handoff, with the parasitics that sign-off extracted:
