@@ -1,0 +1,376 @@
+Release 1.3
+===========
+
+Release 1.3 closes every level under the router's model of a sign-off with
+coupling between neighbouring wires, with its noise cures on, and keeps
+everything that release 1.2 met. The function, the bench, the outline and
+the constraints are release 1.2's. These are the runs that decided it,
+failed ones included. Run names start with K.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - result
+   * - K1
+     - layouts of 208dc23, reading script of 1057b30
+     - the reading below, on release 1.2's routed levels
+     - lane -196.4 / -44.5, dispatch -148.7 / -2.0, top -487.2 / -146.6 ps
+       (setup / hold, worst over all scenes, under the model)
+   * - K2
+     - layouts of 208dc23, check of 6f9b20f
+     - ``make coupling-check-levels COUPLING_BUILD=`` release 1.2's layouts
+     - fails, as it must (below)
+   * - K3
+     - 119026d and 255e95a, top hold margin 20 ps
+     - every level built under the aim
+     - lane +50.1 / +6.8, dispatch +48.1 / +6.0 ps; top -12.4 / -61.8 ps
+   * - K4
+     - K3 with the top's hold margin at 5 ps
+     - top from the tree on
+     - top -2.1 / -83.9 ps
+   * - K5
+     - 81a94d3
+     - top with the test-mode clock delay
+     - top +24.4 / +6.6 ps; every scene of every level at 0 or more
+   * - K6
+     - K5's repaired top placement
+     - global-route probe: spacing rule on long nets
+     - rejected: -134.5 / -47.9 ps against -72.6 / -66.3 without it, and
+       6,980 cells from the repairs' first pass against 5,991
+   * - K7
+     - 6f9b20f, K5's layouts
+     - ``make coupling-check-levels``
+     - every scene of every level passes; no thrown net in any class
+
+Reading
+-------
+
+``tools/coupling_read.tcl`` loads a level's last routed database, extracts it
+as the stages do, and times it under the aim with the parts that the layout
+sets (the layout hooks, section Coupling aim of the tools' notes). For every
+end that fails setup or hold it writes the slack under the model and under
+the model without its crosstalk terms; the difference is the coupling push.
+For the worst late path of up to 300 failing ends it writes, stage by stage,
+the net, its coupling capacitance and its three largest neighbours with their
+drivers' early and late arrivals. It then runs the repairs' noise cures in a
+trial that is taken back, with the cures on and off, and lists the nets they
+would buffer. ``scripts/coupling_read.py`` sorts this by class and reads the
+metal of the paths' nets from the routed DEF. A neighbour's window meets the
+victim's where the neighbour switches within 150 ps of the victim's stage.
+The sorted files are committed beside this record, in the folder
+coupling_1_2, with their generator's name.
+
+Run K1, on release 1.2's routed layouts (the release's own run W37 to W39
+rebuilt them byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and class
+     - failing ends (setup / hold)
+     - worst under the model (ps)
+     - without crosstalk terms (ps)
+     - median push (ps, share of the path's delay)
+     - metal of the paths' nets (um)
+     - neighbours (share of coupling, share whose windows meet)
+   * - lane, pin channel (paths to and from the SRAM and register-file pins)
+     - 39 / 282
+     - -196.4 / -44.5
+     - +28.2 / +44.7
+     - 260.8 (24.2%)
+     - M2 538, M3 1,462, M4 1,276, M5 2,683
+     - logic 99% (70%), clock 1%
+   * - lane, arithmetic (multiply-subtract and merge)
+     - 228 / 0
+     - -99.5
+     - -35.7
+     - 66.5 (6.1%)
+     - M2 549, M3 955, M4 377, M5 254
+     - logic 98% (86%), clock 2%
+   * - lane, other local logic
+     - 96 / 0
+     - -158.7
+     - -42.5
+     - 80.0 (7.7%)
+     - M2 178, M3 313, M4 137, M5 312
+     - logic 98% (75%), clock 2%
+   * - lane, ports
+     - 2 / 0
+     - -5.4
+     - +80.3
+     - 85.7
+     - \-
+     - \-
+   * - dispatch, arithmetic (reciprocal)
+     - 46 / 1
+     - -119.9 / -0.8
+     - -60.7 / +16.0
+     - 144.7 (13.9%)
+     - M2 332, M3 612, M4 218, M5 97
+     - logic 99% (90%), clock 1%
+   * - dispatch, other local logic
+     - 40 / 0
+     - -148.7
+     - +44.4
+     - 226.2 (20.9%)
+     - M2 297, M3 496, M4 563, M5 326
+     - logic 100% (84%)
+   * - dispatch, SRAM pins
+     - 0 / 4
+     - -2.0
+     - +38.5
+     - 49.0
+     - \-
+     - \-
+   * - dispatch, ports
+     - 1 / 0
+     - -17.6
+     - +71.7
+     - 89.3
+     - M4 59, M5 39
+     - logic 100% (95%)
+   * - top, buses over the partitions (paths with an end at the hub or a
+       partition pin)
+     - 341 / 4
+     - -197.3 / -47.6
+     - +101.7 / +48.7
+     - 246.5 (25.2%)
+     - M2 1,502, M3 3,099, M4 1,697, M5 2,838, M6 8,032, M7 3,055
+     - top logic 100% (75%)
+   * - top, other local logic
+     - 52 / 150
+     - -252.4 / -146.6
+     - +66.9 / +23.0
+     - 315.3 (28.6%)
+     - M2 186, M3 586, M4 238, M5 703, M6 2,988, M7 1,054
+     - top logic 99% (81%), clock 1%
+
+What it says:
+
+- No clock net is a failing end at any level, and clock nets are 0 to 2% of
+  the coupling on the failing paths; the push reaches the clocks through the
+  skew alone. Clock nets and resets had no net that neighbours throw at the
+  partitions; at the top the cures' trial buffers one handshake net and 35
+  partition inputs, and the router names one reset net that neighbours could
+  flip (RSZ-9971, 0.69 of the supply). Release 1.2's top, built with the cures
+  off, leaves 2,528 nets that the cures would buffer (2,546 cells); with them
+  off the trial buffers none, so the cures, not the layout, decide that list.
+- The push is largest on long wires: the lane's pin channel and the top's
+  buses lose a quarter of the path's delay, the arithmetic 6 to 14%. The
+  model's other terms (its share on late data, its early factor and stacked
+  inputs) leave the arithmetic and some local logic below 0 even without
+  crosstalk, so they are not a wiring problem: release 1.2 was repaired to
+  the plain timer, and the repairs had never seen the model.
+- Most neighbours' windows meet the victim's (70 to 95%), as the plan
+  expected: every bus bit leaves a core_clk register on the same edge, so
+  ordering wires by window would gain little.
+
+Hence the order of the fixes: first build every stage under the aim
+(item below), and judge spacing, shields and register stages only on what
+that leaves.
+
+The coupling check
+------------------
+
+``make coupling-check`` is an own check with a bar (the tools' notes, section
+Coupling check): every scene's setup and hold at least 0 ps under the model at
+every level and on the flat run, and no clock, reset, PLL or handshake net
+that neighbours throw. It is part of ``make signoff``. Run K2 reads release
+1.2's layouts with it and fails, as it must: lane SS setup -196.38 ps and FF
+hold -44.51 ps, dispatch -148.72 and -2.03 ps, top SS setup -487.19 ps and
+shift hold -146.62 ps, the top's thrown handshake net, and the reset net that
+the router says neighbours could flip there (its output is committed beside
+the reading). A first version of the check counted
+no thrown net at release 1.2's top, because a database keeps the parts that
+its layout set and that top had kept the cures off; the check now reads with
+the cures on whatever the database kept.
+
+Building under the aim
+----------------------
+
+Every stage sets the aim after its constraints (``set_coupling_aim``, a layout
+hook; the tree stage sets it again after it reads the constraints anew). Its
+parts, read one by one:
+
+- ``-bare_ports`` off: sign-off asks for a buffer at every switching port.
+- ``-follow_tree`` and ``-port_growth`` off: the committed constraints count
+  each port budget from the registers' mean clock arrival with a fixed delay,
+  so virtual clocks that follow the tree, or delays that grow with a missed
+  clock, would time budgets that sign-off does not read.
+- ``-tight_blocks`` off: cells keep the floorplan's macro halos.
+- The rest go by the aim: even trees, narrow misses, block copies, clock
+  power, timecheck fences, the noise cures, and the crosstalk and fitted
+  terms.
+
+The partitions' views are written without the aim, as sign-off and the top
+read them (``clear_coupling_aim``).
+
+Margins: the repairs aim at 12.5 ps of setup under the model (about 1% of the
+period, the model's error on plain logic) and at 37.5 ps on the lane's
+multiply-subtract and merge and on dispatch's reciprocal (about 3%, its
+error on multipliers), by a setup uncertainty of 65 ps (the SDC's 40 and 25
+more) on those registers' clock pins in the flow alone. Hold margins are 5 ps
+at every level, for the loss from estimates to extraction: under the aim the
+early edges that neighbours hasten are in the slack, so the lane's 15 ps, the
+dispatch's 10 and the top's 20 ps are no longer held. The SRAM pins keep their
+15 ps over the SDC's 8, which is for their typical-only views.
+
+Run K3 built every level so. The lane and dispatch closed at the first
+attempt: lane +50.1 ps setup and +6.8 ps hold, dispatch +48.1 and +6.0 ps,
+worst over all scenes under the model, with nothing thrown. The lane's pin
+channel needed no room: its paths met with column B unchanged, so the trial
+of a shorter column (the design review's case R24) was not built, and the
+lane starts at its 52% utilization as before. The top missed: -12.4 ps on the
+functional max_delay from the ring's core address to the core registers' read
+data, and -61.8 ps of hold on the same read data in shift and capture at FF.
+
+Run K4 took the top's hold margin to 5 ps. The max_delay came to -2.1 ps and
+the test-mode hold to -83.9 ps: the hold repair and the max_delay pulled one
+path both ways. The path reports gave the cause. In shift and capture,
+scan_clk reached the ring's registers through their clock mux and short tree
+at about 125 ps at FF, the reference domain's at about 65 ps, and the core's
+at about 420 ps through the PLL's bypass and the 18 levels of the core tree.
+The ring's reads of the core registers then need some 310 ps of early data
+delay at FF, while the functional max_delay allows 1,221 ps late at SS, a
+ratio that the hold buffers, slow at SS and quick at FF, and the model's
+early factor did not fit. The core's paths back into the ring had 255 ps of
+hold to spare, and the ring and the reference domain 36.5 ps between them.
+
+Run K5 puts ten clock buffers on scan_clk ahead of both test-mode muxes'
+scan_clk pins (the tree stage's test-mode clock delay, set in the top's
+routing settings), so that in shift and capture the ring and the reference
+domain are clocked about 150 ps later at FF, together; the functional mode
+does not select that input. The top then met every scene under the model:
++24.4 ps setup and +6.6 ps hold. No register stage was needed (the design
+review's case R22), and no RTL changed.
+
+The top's buses (the design review's case R26)
+-----------------------------------------------
+
+``scripts/bus_cut.py`` counts the top's signal nets whose M6 wires cross the
+vertical line through the middle of dispatch, lane 1 and lane 2, within the
+partition's height, against the 2,160 M6 tracks over it (0.064 um pitch over
+138.24 um; no grid wire runs on M6, and the count does not subtract the grid's
+via stacks where a strap stands on the line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - release 1.2 (208dc23)
+     - release 1.3 (run K5)
+     - with a free track beside each bit, release 1.3
+   * - over dispatch
+     - 1,036 (48%)
+     - 898 (42%)
+     - 1,796 (83%)
+   * - over lane 1
+     - 796 (37%)
+     - 483 (22%)
+     - 966 (45%)
+   * - over lane 2
+     - 685 (32%)
+     - 378 (18%)
+     - 756 (35%)
+
+The plan's estimate over dispatch was about 850 bits. With a free track
+beside every crossing bit the cut fits at every partition, so no traffic had
+to move. Run K6 tried it on K5's repaired placement: a rule of double spacing
+on M6 and M7 for the 3,197 nets whose pins span more than 50 um, then global
+routing and the repairs' first pass in a trial. The routes went round, slack
+after global routing fell from -72.6 to -134.5 ps, and the trial added 6,980
+cells against 5,991 without the rule. The spacing was not adopted: under the
+model the top closes without it (K5), and the noise cures, not spacing,
+decide the cells over the partitions (below). Shields of quiet nets were not
+tried.
+
+Cells
+-----
+
+``make cell-counts`` on run K5's layouts against release 1.2's (run W37 to
+W39), cells that layout added, by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and kind
+     - release 1.2
+     - release 1.3
+   * - lane, hold buffers
+     - 1,951
+     - 3,583
+   * - lane, timing repeaters
+     - 1,045
+     - 1,417
+   * - lane, limit repeaters
+     - 278
+     - 839
+   * - lane, restructured logic
+     - 32
+     - 280
+   * - lane, placed
+     - 22,788
+     - 25,382
+   * - dispatch, hold buffers
+     - 1,052
+     - 1,600
+   * - dispatch, limit repeaters
+     - 195
+     - 491
+   * - dispatch, placed
+     - 21,183
+     - 21,914
+   * - top, limit repeaters
+     - 844
+     - 8,430
+   * - top, timing repeaters
+     - 4,741
+     - 4,598
+   * - top, hold buffers
+     - 2,794
+     - 3,541
+   * - top, crossbar and broadcast repeaters (by root, overlapping the kinds)
+     - 3,554
+     - 8,252
+   * - top, placed
+     - 18,235
+     - 26,662
+   * - block, placed
+     - 130,570
+     - 150,104
+
+By cause:
+
+- The top's noise cures. In the global-route stage's repair the router found
+  6,354 nets into or over the partitions that need sharper edges and
+  inserted 6,328 buffers in 6,055 of them; in the placement repair, 1,016 nets
+  and 3,095 buffers. These are most of the top's new limit repeaters and of
+  its crossbar and broadcast repeaters. Spacing (run K6) did not lower them,
+  and the layers are fixed by the requirements (M6 and M7 over the
+  partitions), so they stand.
+- Hold under the model. The model hastens early edges, so the hold buffers
+  rose at every level (lane +1,632, dispatch +548, top +747), although the
+  margins fell to 5 ps.
+- The partitions' limit repeaters: the repairs under the aim also sharpen
+  slow late edges and cut very long nets.
+
+The lane places 25,382 cells against its aim of 24,000, and the block
+150,104 against 140,000. The specification's planned size is corrected by
+this cost (its section Planned size), and no function was cut. The top's
+synthesized count stays 9,122, under the sign-off size bar.
+
+Open
+----
+
+- The top's hold margin is the partitions' 5 ps again, but the views' cause
+  of the 15 ps difference on dispatch's stream inputs against flat timing was
+  not found; the flat run's hold, plain and under the model, is what covers
+  those inputs.
+- The lane's count is above its aim; a hold margin under 0 (which stops the
+  padding of ends that meet hold narrowly) was not tried.
+- The coupling check reads the router's model, not a sign-off with coupling;
+  the router's guide puts the model within about 1% of the period and 3% on
+  multipliers, which the margins cover.
