@@ -61,15 +61,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CORE RESET
 # core_rst_n is rst_n && (scan_mode || (lock && !control_core_reset)), which is rst_n while scan_mode
-# is 1, so the ring's control register cannot reach the core reset in this mode. The case analysis
-# does not turn off the gate's arc from it, so the paths from that register to the core reset's
-# loads are cut here: the top's synchronizer, and through the partitions' rst_n pins, which are
-# endpoints of the partitions' views and hierarchy pins in flat timing. Left timed, their removal
-# checks padded the register's output with hold buffers that the functional path to the far
-# lanes then carries.
-set_false_path -from [get_cells {u_ring.control_core_reset*}] -to [get_pins {u_core_reset_sync.stage*/RESETN}]
-set_false_path -from [get_cells {u_ring.control_core_reset*}] \
-  -through [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_dispatch/rst_n}]
+# is 1, so the ring's control register cannot reach the core reset in this mode. The top's netlist
+# maps the gate so that the case analysis on scan_mode turns off its arc from that register, and no
+# exception is needed; make check-core-reset proves the identity on the final netlist. Where a
+# netlist keeps that arc, the paths from u_ring.control_core_reset* to u_core_reset_sync.stage*/RESETN
+# and through the partitions' rst_n pins are false in this mode for the same reason.
 
 # PLL LOCK
 # lock is asynchronous and reaches the ring's synchronizers, while the bypass keeps it off the core

@@ -196,19 +196,23 @@ ref_clk is held low, since it drives only the bypassed PLL.
 
 The core reset is ``rst_n && (scan_mode || (lock && !control_core_reset))``,
 which equals ``rst_n`` while ``scan_mode`` is 1, so in shift and capture the
-ring's control register cannot change it. The case analysis does not turn off
-the gate's arc from that register, because the gate's other term still
-depends on ``rst_n``. Shift and capture therefore cut the paths from the
-control register to the core reset's loads (the core reset synchronizer's
-flops and the partitions' ``rst_n`` pins), a false path within scan_clk whose
-proof is the identity above. ``make check-core-reset`` proves it on the top's
-final netlist: with ``scan_mode`` at 1, the net on each of those seven pins
-equals ``rst_n`` for every value of every register output and of every
-output of the partitions and the PLL (the checks notes, Core reset in test
-modes). In the first release 1.2 top, their removal
-checks padded the register's output with about 450 ps of hold buffers, and
-the functional path from the register to lane 3's reset synchronizer, which
-carries them, missed its one-period bound by 153 ps in the flat timing.
+ring's control register cannot change it. ``make check-core-reset`` proves
+that on the top's final netlist: with ``scan_mode`` at 1, the net on each of
+the core reset's seven loads (the core reset synchronizer's flops and the
+partitions' ``rst_n`` pins) equals ``rst_n`` for every value of every register
+output and of every output of the partitions and the PLL (the checks notes,
+Core reset in test modes).
+
+Whether the timer sees it depends on how synthesis maps the gate. Through
+release 1.2 the case analysis did not turn off the gate's arc from the control
+register, so shift and capture cut the paths from that register to the seven
+loads, a false path within scan_clk whose proof is the identity above. Left
+timed, their removal checks had padded the register's output with about
+450 ps of hold buffers in the first release 1.2 top. Release 1.3's top
+netlist maps the gate so that ``scan_mode`` at 1 forces its output, the
+timer finds no path from the register in either mode, and sign-off refuses
+an exception that matches no path, so the constraints no longer carry it.
+A netlist that keeps the arc needs it back.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

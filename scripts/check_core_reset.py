@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Proves on the top's final netlist that the core reset is rst_n while scan_mode is 1.
 
-The shift and capture constraints cut the paths from the ring's core-reset
-control register (u_ring.control_core_reset) to the core reset's loads: the
-RESETN pins of u_core_reset_sync's stages and the partitions' rst_n pins. The
-reason given there is that core_rst_n = rst_n && (scan_mode || (lock &&
-!control)), which is rst_n while scan_mode = 1. This script proves that claim
+In shift and capture the ring's core-reset control register
+(u_ring.control_core_reset) must not reach the core reset's loads: the RESETN
+pins of u_core_reset_sync's stages and the partitions' rst_n pins. The reason
+given in the constraints is that core_rst_n = rst_n && (scan_mode || (lock
+&& !control)), which is rst_n while scan_mode = 1. This script proves that claim
 on the gates, with Yosys's SAT solver: each net that drives one of those pins
 equals the rst_n port whenever scan_mode is 1, for every value of every
 register output and every output of the partitions and the PLL, which are all
