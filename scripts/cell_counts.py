@@ -23,6 +23,7 @@ LAYOUT_KINDS = [
     ("port buffers", r"\w+port_buffer\d*"),               # ports without a buffer, 3_cts
     ("scan", r"scan_out_buffer_\d+|scan_lockup_\d+"),     # 2_scan_stitch
     ("clock tree", r"clkbuf_\w+"),                        # 3_cts, SRAM leaves included
+    ("test-mode clock delay", r"test_clock_delay\d+"),    # 3_cts, ahead of the top's test-mode clock muxes
     ("hold buffers", r"hold\d+"),                         # hold repair, 3_repair onwards
     ("timing repeaters", r"rebuffer\d+"),                 # timing-driven placement and setup repair
     ("restructured logic", r"remap\d+"),                  # setup repair
