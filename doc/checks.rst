@@ -44,9 +44,11 @@ followed or a run that ends early is a failure, never a pass.
    * - ``make check-core-reset``
      - ``scripts/check_core_reset.py``
      - the top's final netlist, the partitions' netlists and the PLL's stub
-   * - ``make coupling-estimate`` (a report, no bar)
-     - ``tools/coupling_estimate.tcl`` (``tools/coupling.mk``)
-     - each level's last routed database
+   * - ``make coupling-check``
+     - ``tools/coupling_check.tcl``, ``scripts/net_classes.tcl``,
+       ``scripts/flat_timing.tcl`` (``tools/coupling.mk``)
+     - each level's last routed database, and sign-off's netlists and
+       parasitics for the flat run
 
 Scan shift
 ----------
@@ -442,46 +444,47 @@ the timing of the pins, and it takes the partitions' ``rst_n`` nets as the
 top's; inside the partitions the reset reaches their own synchronizers,
 which the partitions' constraints treat.
 
-Coupling estimate
------------------
+Coupling check
+--------------
 
-Sign-off times every level without coupling between neighbouring wires, and
-no check of the project judges it. ``make coupling-estimate`` is a report
-for integration: it loads each level's last routed database in the layout
-tool, extracts it as the stages do, and prints the worst setup and hold
-slack over every scene three times, plain, with the tool's sign-off
-estimate but no coupling, and with that estimate's coupling model, whose
-difference from the second reading is the coupling estimate. It fails when
-a session fails or a reading is missing, and failed so when given a stage
-that does not exist for the lane. The tool and its settings are named in
-``tools/README.rst``.
+Sign-off times every level without coupling between neighbouring wires. The
+layout tool has a model of a sign-off with coupling, its sign-off aim, and
+every stage of the layout is built under it (the floorplan notes, Routing).
+``make coupling-check`` loads each level's last routed database, extracts it
+as the stages do, and times every scene under that model (func and shift at
+every level, capture at the top, each at SS and FF). It then runs the
+repairs' noise cures on the routed database in a trial that is taken back,
+and counts the nets that they would buffer, which are the nets that
+neighbours throw, by class (``scripts/net_classes.tcl``). Last, it runs the
+flat timing of the whole block under the same model (``make
+flat-timing-model``, the flat timing script with ``FLAT_MODEL=1``).
 
-On the layouts of release 1.2's release run W37 to W39 (commit 208dc23), it
-read:
+The bar:
 
-.. list-table::
-   :header-rows: 1
+- every scene's worst setup and hold slack at least 0 ps, at every level and
+  on the flat run
+- no clock, reset, PLL or handshake net among the thrown nets, and no reset
+  net that the router says neighbours could flip
 
-   * - level
-     - plain, setup / hold (ps)
-     - estimate without coupling
-     - estimate with coupling
-   * - ``ilu_lane``
-     - +47.54 / +18.45
-     - +73.73 / +18.45
-     - -196.38 / -44.51
-   * - ``ilu_dispatch``
-     - +41.45 / +10.80
-     - +57.73 / +10.80
-     - -148.72 / -2.03
-   * - ``ilu_top``
-     - +137.47 / +20.05
-     - +143.66 / +20.05
-     - -487.19 / -146.62
+Partition inputs and other thrown nets are listed. A failed session, or a
+missing reading or count, fails the check. ``make signoff`` runs it after the
+flat timing. The tool's commands are named in the tools' notes, section
+Coupling check.
 
-The top of run W33, whose repairs still buffered nets over the partitions
-against coupling (the floorplan notes, Routing), read -385.46 / -6.41 ps with
-coupling on the same model (run L22). So that buffering did not clear the
-model's misses either, and no level is built against coupling. The readings
-are the tool's model, not a sign-off: the chip's crosstalk analysis must
-judge the hand-off layouts.
+It is seen to fail on release 1.2's layouts (run K2, the run record Release
+1.3): lane SS setup -196.38 ps and FF hold -44.51 ps, dispatch -148.72 and
+-2.03 ps, top SS setup -487.19 ps and shift hold -146.62 ps, one thrown
+handshake net at the top, and a reset net there that neighbours could flip.
+
+What it does not see:
+
+- The model is the layout tool's estimate of a sign-off with coupling, within
+  about 1% of the period on plain logic and 3% on multipliers by the tool's
+  guide. The repairs keep 12.5 ps and 37.5 ps on the arithmetic for that.
+- The flat run reads sign-off's parasitics, one file a level, so coupling
+  between a partition's own wires and the top's wires over it is in neither
+  file and not seen.
+- The thrown nets are those the cures would buffer on the routed database;
+  a net whose glitch the cures judge harmless is not listed.
+
+The chip's own crosstalk analysis must still judge the hand-off layouts.

@@ -448,6 +448,72 @@ the workload and worked the cases below.
        causes.
      - ``make cell-counts`` on the release run, and the trial's table per
        structure
+   * - R22
+     - A register stage on the broadcast ahead of dispatch's tap sets row k's
+       bit in the finished-row map a cycle after a lane on the other side
+       sees the first beat. A pivot-ready check from that lane in the extra
+       cycle reads "not finished" after the beat has passed, and the lane
+       waits for a row that never comes. Each broadcast stage also costs up
+       to a cycle a row.
+     - serious
+     - A broadcast stage stands only after dispatch's tap, with the
+       pivot-ready protocol model run again, a test of the cycle between the
+       map bit and the broadcast, and the workload measured again; one stage
+       at most on the fetch path.
+     - not needed in release 1.3: the top met every scene under the coupling
+       model without a register stage (run K5, the run record Release 1.3),
+       so the RTL is release 1.2's and the locked bench's workload and fetch
+       figures stand
+   * - R23
+     - The reset crosses about 480 um over lanes 0 to 2 and dispatch on M6 to
+       reach lane 3's synchronizer, beside crossbar and broadcast bits that
+       switch near each core_clk edge. With the noise cures off, a glitch
+       resets lane 3 alone, and dispatch never starts the core-reset
+       recovery.
+     - serious
+     - The noise cures are on at every level, and no thrown net is allowed
+       on resets, the PLL's lock and control nets, the handshakes or any
+       clock net.
+     - the coupling check's thrown-net counts at every level (``make
+       coupling-check``), which fail on release 1.2's top (one handshake
+       net, and a reset net that neighbours could flip, run K2) and are 0 in
+       every class on release 1.3's layouts (run K7)
+   * - R24
+     - The lane's 616 channel signals leave round the ends of column B on M2
+       and M4, and each end gap is half the partition height less column
+       B's, whatever the lane's width. Widening only lowers the starting
+       utilization and uses up the aspect band.
+     - serious
+     - If the channel needs room, column B is made shorter, with the lane's
+       starting utilization stated against 52% before the trial.
+     - not needed in release 1.3: built under the model, the lane's pin
+       channel paths met with column B unchanged (run K3, +50.1 ps worst
+       setup under the model), so no shorter column was tried
+   * - R25
+     - The model is within about 1% of the period on plain logic and 3% on
+       multipliers, so a lane repaired to +12.5 ps on its multiply-subtract
+       can read about -25 ps in a sign-off with coupling; dispatch's
+       reciprocal is of the same class.
+     - serious
+     - The repairs aim at 37.5 ps under the model on the lane's
+       multiply-subtract and merge and on dispatch's reciprocal, and at
+       12.5 ps elsewhere.
+     - the routing settings of the lane and dispatch (a 65 ps setup
+       uncertainty on those registers' clock pins in the flow alone), and
+       the coupling check, whose worst setup at those levels (lane +50.1,
+       dispatch +48.1 ps, run K7) lies above 37.5 ps on every path
+   * - R26
+     - About 850 bits cross dispatch on M6, the one horizontal layer there,
+       with about 2,320 tracks. Their windows overlap and no repeater can
+       stand over a partition, so only spacing reaches the cut.
+     - serious
+     - The cut is counted over dispatch and lanes 1 and 2 with every bit
+       spaced, quiet nets serve as shields, and traffic is moved by a
+       decision before the build if the cut does not fit.
+     - ``scripts/bus_cut.py`` on the routed top: 898 nets over dispatch
+       against 2,160 tracks (1,796 with a free track beside each), 483 over
+       lane 1 and 378 over lane 2 (run K5); a spacing rule was tried at
+       global route and rejected (run K6); the coupling check at the top
 
 The release run W37 to W39 of release 1.2 (``make -j2 handoff
 SIGNOFF_FLAGS=--release`` at commit 208dc23) ran every check named for R18 to
