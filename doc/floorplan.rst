@@ -490,12 +490,14 @@ wiring at its east edge. The design figures fail on any other top-level
 signal shape in the halo and on an aspect ratio outside 3.8 to 4.2. Both
 failed on the release 1.0 layout (6.28:1 and 16 stray shapes).
 
-The window was first open on every layer. The router then took ``net7437``,
-which joins a slew buffer south of the halo to one north of it, through the
-window on M5 at x = 41.244 um with M6 stubs at both ends, and the design
-figures failed with two shapes. With the window on M4 alone, the rebuilt top
-(commit 1bd269d) has no signal shape in the halo, an aspect ratio of 4.0108
-and no route marker after the ECO stage.
+The window was first open on every layer. In release 1.1 the router then
+took ``net7437``, which joins a slew buffer south of the halo to one north of
+it, through the window on M5 at x = 41.244 um with M6 stubs at both ends, and
+the design figures failed with two shapes (run L7 of the Release 1.1 record).
+With the window on M4 alone, release 1.1's rebuilt top (commit 1bd269d) had
+no signal shape in the halo, an aspect ratio of 4.0108 and no route marker
+after the ECO stage. In release 1.2's release run W37 to W39 the design
+figures give 3.805:1 and no signal shape in the halo.
 
 The port strips carry a partial placement blockage of 10%, from the halo's
 east edge to the core's east edge. In the first run of the 1.1 outline
@@ -503,9 +505,10 @@ east edge to the core's east edge. In the first run of the 1.1 outline
 packed 2,513 top cells (the output stream's AO332 multiplexers and slew
 buffers, 263 um2) into the 5.13 um south strip under dispatch, and the global
 route overflowed there. The blockage sends that logic to the hub columns, and like
-the lane's corridors it is removed before legalization. The runs recorded
-with these commits, each at the global route after its repair
-(``4_global_route``):
+the lane's corridors it is removed before legalization. Release 1.1's top
+gave these figures at the global route after its repair
+(``4_global_route``), recorded with the commits below (runs L3 to L7 of the
+Release 1.1 record):
 
 .. list-table::
    :header-rows: 1
@@ -536,13 +539,13 @@ with these commits, each at the global route after its repair
      - +70.10
      - +10.84
    * - 10%, halo window on M4 alone
-     - 1bd269d (``build/``)
+     - 1bd269d
      - 41
      - +158.51
      - +12.45
 
-In ``2_place`` of the layout of commit 997a0c8 the south strip under dispatch holds
-232 cells (18.8 um2), nearly all of them buffers.
+In ``2_place`` of release 1.1's top of commit 997a0c8 the south strip under
+dispatch held 232 cells (18.8 um2), nearly all of them buffers.
 
 The top's pins are placed by side:
 
@@ -567,22 +570,26 @@ The top's pins are placed by side:
      - M4
 
 The west pins keep 0.5 um clear of the halo's obstruction, which reaches the
-west edge. In the run before commit 997a0c8 the pins ran up to its ends, and
-``ref_clk`` and ``ring_in_data[11]`` broke spacing against it, which left
-four route markers. In ``final.def`` the southern group ends at y = 57.132 um
-and the northern group starts at y = 102.252 um. Every top port gets a BUFx4
-port buffer, which the placer puts into the strip under the pin.
+west edge. In release 1.1's run L6, before commit 997a0c8, the pins ran up
+to its ends, and ``ref_clk`` and ``ring_in_data[11]`` broke spacing against
+it, which left four route markers. In release 1.1's ``final.def`` of commit
+997a0c8 the southern group ended at y = 57.132 um and the northern group
+started at y = 102.252 um. Every top port gets a BUFx4 port buffer, which
+the placer puts into the strip under the pin.
 
-Placement keeps most of the hub in the hub columns (819 of its 846 cells,
-299 um2), but 15 hub cells stand in the plain channels, among them
-``u_hub.fin_gnt[0]`` between lanes 0 and 1 and ``u_hub.bank_crd[3]`` between
-lanes 2 and 3. Measured in ``final.def`` from each partition pin through the
-top's logic to the first register, the longest run is therefore 393.8 um
+In release 1.1's top of commit 997a0c8, without regions, placement kept most
+of the hub in the hub columns (819 of its 846 cells, 299 um2), but 15 hub
+cells stood in the plain channels, among them ``u_hub.fin_gnt[0]`` between
+lanes 0 and 1 and ``u_hub.bank_crd[3]`` between lanes 2 and 3. Measured in
+that layout's ``final.def`` from each partition pin through the top's logic
+to the first register, the longest run was therefore 393.8 um
 (``u_lane3/fin_req`` to ``u_hub.fin_gnt[0]``), not the 207.8 um of the hub
 column.
 
-The top routes with no marker and meets +90.18 ps setup and +14.06 ps hold
-after the ECO stage (``7_eco``), which added 146 hold buffers.
+Release 1.2's top routes with no marker and has +137.47 ps of setup
+slack and +20.05 ps of hold slack after the ECO stage (``7_eco``, run L21 of
+the Release 1.2 record). In release 1.1's top of commit 997a0c8 that stage
+added 146 hold buffers.
 
 Rows, taps and halos
 ~~~~~~~~~~~~~~~~~~~~
@@ -907,30 +914,64 @@ up to 694 ps on the paths from ``ring_rst_n``, which the shift SDC bounds to
 one core period. During repair the SRAM clock pins get 23 ps of hold
 uncertainty instead of 8 ps, because their views are typical only.
 
+In shift and capture, ``scan_clk`` reaches the ring's registers through their
+clock mux and a short tree, about 125 ps after the port at FF, and the
+reference domain's at about 65 ps, but the core's at about 420 ps, through
+the PLL's bypass and the 18 levels of the core tree. Under the coupling model
+the ring's reads of the core registers (the ring's core address into
+``u_core_regs.rdata``) then missed hold by up to 84 ps in those modes, while
+the functional max_delay on the same paths left no room for hold buffers (run
+K4, the run record Release 1.3). The core's paths back into the ring had
+255 ps of hold to spare. The tree stage therefore puts a chain of ten BUFx4
+clock buffers on ``scan_clk`` ahead of the scan inputs of both the ring's and
+the reference domain's clock muxes (``test_clock_delay`` in the top's routing
+settings). The two domains are then clocked about 150 ps later at FF in the
+test modes, together, so their paths to each other keep their skew. The
+functional mode never selects that input.
+
 Routing
 ~~~~~~~
 
 Partitions route on M2 to M5 and the top on M2 to M7. Global routing reserves
 30% of M2 and 25% of M3 to M5 (20% of M6 and M7 at the top). Slew and load
 limits, setup and hold are repaired again on the global routes, before the
-changed nets are rerouted. The margins are 15 ps for setup and 10 ps for
-hold, and in the lane 15 ps for hold and 20% on the slew and load limits.
+changed nets are rerouted, and the lane keeps 20% on the slew and load
+limits there.
 
-The repairs buffer a net for the slew, load and fanout limits and for
-timing alone. The router's repairs would also buffer nets into or over
-hardened blocks against coupling from their neighbours, which no limit of
-the requirements or of sign-off asks for. At the partitions that buffering
-added almost nothing (one buffer in each global-route repair), but at the
-top, where the buses between the hub and the lanes run over the partitions,
-it took 9,075 buffers in 8,276 nets in the global-route repair alone, and
-the top placed 30,318 cells (release 1.2's run W33). The top therefore sets
-``noise_repair 0`` in ``flow/ilu_top/settings.tcl``, and on the same
-partitions it places 18,235 cells (run L21 and the release run W37 to W39),
-with setup at SS +124.5 ps in place of +83.8 ps. Sign-off times every level
-without coupling, and the router's own coupling estimate (``make
-coupling-estimate``, the checks notes) puts every level's worst paths below
-zero, with or without that buffering: the project has no crosstalk
-analysis, which the chip's must supply.
+Since release 1.3 every stage of every level is built under the layout
+tool's model of a sign-off with coupling between neighbouring wires, its
+sign-off aim, which each stage sets after reading the constraints. Placement,
+the clock tree, the repairs and routing then time late edges pushed and early
+edges hastened by the neighbours whose timing windows meet them. Of the aim's
+parts we turn off four: the ports keep their buffers, because sign-off asks
+for one at every switching port; virtual clocks do not follow the tree and
+port delays do not grow, because the committed constraints fix each budget
+from the registers' mean clock arrival; and cells keep the macro halos. The
+partitions' views are written without the aim, as sign-off and the top read
+them. The tools' notes name the commands.
+
+The repairs aim at 12.5 ps of setup under the model, about 1% of the period,
+which is the model's error on plain logic by the tool's guide. On the lane's
+multiply-subtract and merge and on dispatch's reciprocal, where its error is
+about 3%, they aim at 37.5 ps, through a setup uncertainty of 65 ps on those
+registers' clock pins in the flow alone (the SDC's 40 ps and 25 more). The
+hold margin is 5 ps at every level, for the loss from estimates to
+extraction. Under the aim the hold slack already holds what switching
+neighbours take, so release 1.2's 15 ps in the lane, 10 ps in dispatch and
+20 ps at the top are no longer kept. The SRAM clock pins keep 15 ps over the
+SDC's 8 ps, for their typical-only views.
+
+The noise cures are on at every level, as the tool has them under the aim:
+the repairs buffer or strengthen nets that neighbours could throw. At the top
+they are most of the cells that layout adds. In run K5 the global-route
+repair found 6,354 nets into or over the partitions that need sharper edges
+and inserted 6,328 buffers, and the top placed 26,662 cells against release
+1.2's 18,235, where the cures were off (the specification, Planned size). A
+double spacing rule on M6 and M7 for the long nets was tried at global route
+and made both the slack and the count worse (run K6, the run record Release
+1.3). The coupling check (the checks notes) finds no clock, reset, PLL or
+handshake net that neighbours throw at any level, and every scene at 0 ps or
+more under the model.
 
 The fakeram and fakeregfile pins are on M4 and lie on a 0.048 um grid from
 the macro's origin, which is the M4 track pitch. The first detailed route
@@ -961,12 +1002,16 @@ routed.
 Results
 ~~~~~~~
 
-The figures below are the flow's own on the release 1.1 layouts in
-``build/``. Setup is the worst slack at SS and hold at FF, over every mode
-that the level times. Up to ``4_global_route`` the wires are estimated, and
-``6_final`` and ``7_eco`` are timed on extracted wires. The top is timed on
-the partitions' views, so paths inside the partitions are not in its
-figures.
+The figures below are the flow's own on release 1.1's layouts (lane and
+dispatch of commit 997a0c8, top of commit 1bd269d), which its release run
+W25 to W27 signed off. The run records hold no such table for release 1.2.
+After its last stage, release 1.2's lane meets +47.56 / +18.44 ps (run L16),
+dispatch +41.45 / +10.80 ps (run L20) and the top +137.47 / +20.05 ps
+(run L21, all in the Release 1.2 record). Setup is the worst slack at SS
+and hold at FF, over every mode that the level times. Up to
+``4_global_route`` the wires are estimated, and ``6_final`` and ``7_eco``
+are timed on extracted wires. The top is timed on the partitions' views, so
+paths inside the partitions are not in its figures.
 
 .. list-table::
    :header-rows: 1
@@ -1028,13 +1073,13 @@ figures.
      - +165.31
      - +12.27
 
-Setup TNS is 0 at every level from ``3_repair`` on, except the lane's
--46.64 ps at the global route before its repair. No level overflows in global
-routing. The gcell edges over the reserved capacity all still have free
-tracks (23 in the lane, 2 in dispatch and 41 at the top), and every level
-ends with no route marker. Cell area after routing, with the SRAMs, is
-9,612 um2 in the lane (55%), 4,727 um2 in dispatch (56%) and 83,183 um2 at
-the top with the partitions and the PLL (83%).
+In release 1.1, setup TNS was 0 at every level from ``3_repair`` on, except
+the lane's -46.64 ps at the global route before its repair. No level
+overflowed in global routing. The gcell edges over the reserved capacity all
+still had free tracks (23 in the lane, 2 in dispatch and 41 at the top), and
+every level ended with no route marker. Cell area after routing, with the
+SRAMs, was 9,612 um2 in the lane (55%), 4,727 um2 in dispatch (56%) and
+83,183 um2 at the top with the partitions and the PLL (83%).
 
 In release 1.0 the lane's setup swung between -83 and +31 ps over routed
 runs that changed only the flow, on the multiplier's first stage
