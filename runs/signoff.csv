@@ -2,48 +2,48 @@ name,figure,value
 ilu_dispatch,bench_cycles,23763
 ilu_dispatch,bench_fetch_latency_cycles,8
 ilu_dispatch,bench_updates_per_cycle,1.585
-ilu_dispatch,cell_area_um2,3288.74
+ilu_dispatch,cell_area_um2,3367.83
 ilu_dispatch,core_area_um2,8384.32
 ilu_dispatch,die_area_um2,8599.63
 ilu_dispatch,excepted_endpoints,4866
 ilu_dispatch,exceptions,12
-ilu_dispatch,hold_slack_ns,0.00797
+ilu_dispatch,hold_slack_ns,0.011428
 ilu_dispatch,max_delays_ns,11.25
 ilu_dispatch,period_ns,1.25
-ilu_dispatch,power_mw,13.7005
-ilu_dispatch,setup_slack_ns,0.036214
+ilu_dispatch,power_mw,13.7336
+ilu_dispatch,setup_slack_ns,0.068339
 ilu_dispatch,synth_cells,17678
 ilu_dispatch,timed_endpoints,26821
-ilu_dispatch,wire_length_um,125953
+ilu_dispatch,wire_length_um,130235
 ilu_lane,bench_cycles,23763
 ilu_lane,bench_fetch_latency_cycles,8
 ilu_lane,bench_updates_per_cycle,1.585
-ilu_lane,cell_area_um2,3542.52
+ilu_lane,cell_area_um2,3785.97
 ilu_lane,core_area_um2,13894.9
 ilu_lane,die_area_um2,14153.6
 ilu_lane,excepted_endpoints,676
 ilu_lane,exceptions,12
-ilu_lane,hold_slack_ns,0.018134
+ilu_lane,hold_slack_ns,0.011349
 ilu_lane,max_delays_ns,11.25
 ilu_lane,period_ns,1.25
-ilu_lane,power_mw,32.3206
-ilu_lane,setup_slack_ns,0.059985
+ilu_lane,power_mw,32.494
+ilu_lane,setup_slack_ns,0.07437
 ilu_lane,synth_cells,18277
 ilu_lane,timed_endpoints,29819
-ilu_lane,wire_length_um,187302
+ilu_lane,wire_length_um,192381
 ilu_top,bench_cycles,23763
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.585
-ilu_top,cell_area_um2,2238.32
+ilu_top,cell_area_um2,3166.81
 ilu_top,core_area_um2,84808.9
 ilu_top,die_area_um2,86368
-ilu_top,excepted_endpoints,2494
-ilu_top,exceptions,32
-ilu_top,hold_slack_ns,0.019593
+ilu_top,excepted_endpoints,2464
+ilu_top,exceptions,28
+ilu_top,hold_slack_ns,0.01194
 ilu_top,max_delays_ns,13.75
 ilu_top,period_ns,10
-ilu_top,power_mw,149.684
-ilu_top,setup_slack_ns,0.124495
-ilu_top,synth_cells,9102
-ilu_top,timed_endpoints,18869
-ilu_top,wire_length_um,495927
+ilu_top,power_mw,151.01
+ilu_top,setup_slack_ns,0.106731
+ilu_top,synth_cells,9122
+ilu_top,timed_endpoints,18868
+ilu_top,wire_length_um,519085
