@@ -6,6 +6,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_dont_use $dont_use_cells
 add_sram_hold_margin $sram_hold_uncertainty
 add_arithmetic_setup_margin $arithmetic_cells $arithmetic_setup_uncertainty
+add_register_hold_margin $hold_margin_cells $hold_margin_uncertainty
 
 # ROUTE
 foreach {layer adjustment} $layer_adjustments {

@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_layer
 add_sram_hold_margin $sram_hold_uncertainty
 add_arithmetic_setup_margin $arithmetic_cells $arithmetic_setup_uncertainty
+add_register_hold_margin $hold_margin_cells $hold_margin_uncertainty
 
 # LIMITS
 estimate_parasitics -placement

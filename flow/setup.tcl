@@ -216,6 +216,23 @@ proc add_arithmetic_setup_margin {cells uncertainty} {
   puts "Arithmetic setup margin on [llength $pins] register clock pins"
 }
 
+# Registers whose hold the flat run reads tighter than the level's own
+# timing get more hold uncertainty at their clock pins while the flow
+# repairs, from the level's settings (hold_margin_cells). The constraints
+# that sign-off reads are unchanged.
+proc add_register_hold_margin {cells uncertainty} {
+  set pins {}
+  foreach pattern $cells {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == CLK"] {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+  puts "Register hold margin on [llength $pins] register clock pins"
+}
+
 # The SRAM and register file views are typical only, so their clock pins get
 # more hold uncertainty than the flops while the flow repairs hold.
 proc add_sram_hold_margin {uncertainty} {

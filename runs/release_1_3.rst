@@ -44,6 +44,24 @@ failed ones included. Run names start with K.
      - 6f9b20f, K5's layouts
      - ``make coupling-check-levels``
      - every scene of every level passes; no thrown net in any class
+   * - K8
+     - 6f9b20f, K5's layouts
+     - ``signoff run --record`` at every level
+     - lane and dispatch SIGNOFF PASS (28 passed each); top SIGNOFF FAIL on
+       exceptions alone (below)
+   * - K9
+     - 76a7b04, the top rebuilt byte for byte
+     - ``signoff run --record`` at the top
+     - SIGNOFF PASS, 29 passed
+   * - K10
+     - 30eb140, K5's layouts
+     - ``make flat-timing`` and ``make coupling-check``
+     - flat timing passes (func +128.6 / +11.4 ps); under the model the
+       levels pass and the flat run misses FF hold by 1.2 ps (below)
+   * - K11
+     - the commit after 30eb140
+     - every level rebuilt with the ring's hold margin
+     - see the release run
 
 Reading
 -------
@@ -246,6 +264,35 @@ domain are clocked about 150 ps later at FF, together; the functional mode
 does not select that input. The top then met every scene under the model:
 +24.4 ps setup and +6.6 ps hold. No register stage was needed (the design
 review's case R22), and no RTL changed.
+
+Sign-off and the flat run
+-------------------------
+
+Run K8 signed off the lane and dispatch of K5 with their records renewed.
+The top failed one check: ``4 of 32 exceptions match no path in any mode``,
+the shift and capture false paths from the ring's core-reset control
+register to the core reset's loads. The top's netlist, synthesized on the
+new partitions' views, maps the core-reset gate so that ``scan_mode`` at 1
+turns off the arc from that register, so no path is left to cut (the
+constraints notes, Capture). The two false paths went, the top was
+rebuilt byte for byte, and run K9 passed with its record renewed.
+
+Run K10 ran the own checks that read sign-off's files. The flat timing
+passed in every mode (func setup +128.6 ps at SS, hold +11.4 ps at FF). The
+coupling check passed every level, and its flat run under the model missed
+one end:
+
+.. code-block:: text
+
+   flat FAIL func   ff     hold         -1.2         -1.2  u_ring.core_address[5]$_DFFE_PP_ -> u_ring.core_address[5]$_DFFE_PP_
+
+It is the ring's enable loop, QN back to D through two gates. The flat
+session read its library hold time at 21.7 ps, where the top's own timing of
+the same layout under the model read 4.8 ps with the same delays and slews,
+and +15.5 ps of slack. We did not find the cause of the difference. The
+ring's registers now repair hold against 20 ps more uncertainty than the
+SDC's 8 ps, in the flow alone (the top's routing settings), and every level
+was built again (run K11), since the procedure that sets it is common.
 
 The top's buses (the design review's case R26)
 -----------------------------------------------

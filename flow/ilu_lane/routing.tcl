@@ -16,6 +16,8 @@ set setup_margin 12.5         ;# ps under the model
 set hold_margin 5             ;# ps, for the loss from estimates to extraction
 set arithmetic_cells {u_mulsub.* u_merge.*}
 set arithmetic_setup_uncertainty 65
+set hold_margin_cells {}
+set hold_margin_uncertainty 8
 set sram_hold_uncertainty 23  ;# ps at the SRAM clock pins, 15 over the SDC's 8
 
 # GLOBAL ROUTE

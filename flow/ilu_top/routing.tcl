@@ -18,6 +18,14 @@ set held_clock_cells {u_ring_clock_mux.u_clock_ao u_ref_clock_mux.u_clock_ao}
 set setup_margin 12.5         ;# ps under the model
 set arithmetic_cells {}
 set arithmetic_setup_uncertainty 65
+# The flat run under the coupling model read the hold of the ring's
+# enable loop at u_ring.core_address[5] (SDFHx4, QN back to D through two
+# gates) at -1.2 ps at FF, with a library hold time of 21.7 ps where the top's
+# own timing of the same layout read 4.8 ps and +15.5 ps of slack (run K10).
+# The ring's registers therefore repair hold against 20 ps more uncertainty
+# than the SDC's 8 ps.
+set hold_margin_cells {u_ring.*}
+set hold_margin_uncertainty 28
 set hold_margin 5             ;# ps, as the partitions'; under the model a margin held for crosstalk is paid twice
 set sram_hold_uncertainty 23  ;# no SRAMs at the top, kept for the common stages
 
