@@ -961,11 +961,18 @@ neighbours take, so release 1.2's 15 ps in the lane, 10 ps in dispatch and
 20 ps at the top are no longer kept. The SRAM clock pins keep 15 ps over the
 SDC's 8 ps, for their typical-only views.
 
+At the top the ring's registers repair hold against 28 ps of uncertainty, 20
+ps over the SDC's. The flat run under the coupling model read the ring's
+enable loop at ``u_ring.core_address[5]`` (QN back to D through two gates) at
+-1.2 ps of hold at FF, with a library hold time of 21.7 ps where the top's
+own timing of the same layout read 4.8 ps (run K10, the run record Release
+1.3). We did not find the cause. The margin cost about 1,355 hold buffers.
+
 The noise cures are on at every level, as the tool has them under the aim:
 the repairs buffer or strengthen nets that neighbours could throw. At the top
-they are most of the cells that layout adds. In run K5 the global-route
-repair found 6,354 nets into or over the partitions that need sharper edges
-and inserted 6,328 buffers, and the top placed 26,662 cells against release
+they are most of the cells that layout adds. In run K11 the global-route
+repair found 6,417 nets into or over the partitions that need sharper edges
+and inserted 6,406 buffers, and the top placed 28,606 cells against release
 1.2's 18,235, where the cures were off (the specification, Planned size). A
 double spacing rule on M6 and M7 for the long nets was tried at global route
 and made both the slack and the count worse (run K6, the run record Release

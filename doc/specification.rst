@@ -332,15 +332,15 @@ the excess in the lane's flip-flop copy of each working row's columns. Release
 1.2 read the columns from the register files and placed 130,570, with its
 top's cures of nets that neighbours throw turned off. Release 1.3 builds every
 level under the layout tool's model of a sign-off with coupling, with those
-cures on (the floorplan notes, Routing), and places 150,104. That cost is
+cures on (the floorplan notes, Routing), and places 152,048. That cost is
 the planned size's correction: the lane's target of 24,000 placed stays its
 aim and is missed by 1,382, and the block's target moves from 140,000 to
-150,104 as placed by release 1.3. No function was cut to pay for it.
+152,048 as placed by release 1.3. No function was cut to pay for it.
 
 Every figure in this section was counted by ``make cell-counts``
 (``scripts/cell_counts.py``) on the synthesized and final netlists and the
-stage DEFs of run K5 (the run record Release 1.3), whose layouts the release
-run rebuilds. Counts leave out taps, fillers and decaps, as the design
+stage DEFs of run K11 (the run record Release 1.3), whose layouts the release
+run W40 to W42 rebuilt byte for byte. Counts leave out taps, fillers and decaps, as the design
 figures do, and the placed counts equal the design figures of the same run.
 The checks notes (Cell counts) describe how cells are given to units and how
 the cells that layout added are told apart. A unit's placed count is the
@@ -374,16 +374,16 @@ column is release 1.2's release run W37 to W39 (commit 208dc23).
    * - ``ilu_top``
      - 11,000
      - 9,122
-     - 26,662
+     - 28,606
      - 1
-     - 26,662
+     - 28,606
      - 18,235
    * - block
      - 114,000
      - 99,908
      - 
      - 
-     - 150,104
+     - 152,048
      - 130,570
 
 Lane
@@ -597,15 +597,15 @@ Top
      - release 1.2, placed
    * - ``u_hub``
      - 4,052
-     - 4,007
+     - 4,052
      - 
    * - ``u_ring``
      - 3,153
-     - 3,151
+     - 3,153
      - 
    * - ``u_core_regs``
      - 1,613
-     - 1,604
+     - 1,613
      - 
    * - port logic
      - 174
@@ -623,15 +623,15 @@ Top
      - 6
      - 6
      - 
-   * - ``u_core_regs_reset_sync``
-     - 3
-     - 3
-     - 
    * - ``u_ring_reset_sync``
      - 3
      - 3
      - 
-   * - ``u_ref_reset_sync``
+   * - ``u_core_reset_sync``
+     - 3
+     - 3
+     - 
+   * - ``u_core_regs_reset_sync``
      - 3
      - 3
      - 
@@ -639,7 +639,7 @@ Top
      - 3
      - 3
      - 
-   * - ``u_core_reset_sync``
+   * - ``u_ref_reset_sync``
      - 3
      - 3
      - 
@@ -653,27 +653,27 @@ Top
      - 
    * - hold buffers (added)
      - 
-     - 3,541
+     - 4,896
      - 2,794
    * - timing repeaters (added)
      - 
-     - 4,598
+     - 4,991
      - 4,741
    * - limit repeaters (added)
      - 
-     - 8,430
+     - 8,610
      - 844
    * - port buffers (added)
      - 
-     - 344
+     - 356
      - 360
    * - restructured logic (added)
      - 
-     - 61
+     - 0
      - 242
    * - scan-enable and scan-mode tree (added)
      - 
-     - 354
+     - 363
      - 182
    * - clock tree (added)
      - 
@@ -693,21 +693,23 @@ Top
      - 4
    * - total
      - 9,122
-     - 26,662
+     - 28,606
      - 18,235
 
 The top's own logic comes in 1,878 cells under the estimate. Layout adds
-17,598 cells and removes 58, mostly on the long buses between the hub
-columns and the lanes: 8,252 of the limit and timing repeaters lie on chains
+19,486 cells and removes 2, mostly on the long buses between the hub
+columns and the lanes: 8,578 of the limit and timing repeaters lie on chains
 between the hub and the partitions' pins (the crossbar and the broadcast),
 against 3,554 in release 1.2. The cause is the noise cures. In the
-global-route stage's repair of run K5 the layout tool found 6,354 nets into
-or over the partitions that need sharper edges and inserted 6,328 buffers in
-6,055 of them, and 3,095 more in the placement repair; the limit repeaters
-rose from 844 to 8,430. A double spacing rule on M6 and M7 for the long nets
+global-route stage's repair of run K11 the layout tool found 6,417 nets into
+or over the partitions that need sharper edges and inserted 6,406 buffers in
+6,064 of them, and 3,095 more in the placement repair; the limit repeaters
+rose from 844 to 8,610. The hold buffers rose from 2,794 to 4,896, about
+1,355 of them for the ring registers' extra 20 ps of hold margin (4,896
+against 3,541 in run K5, the floorplan notes, Routing). A double spacing rule on M6 and M7 for the long nets
 made the repairs' first pass add more, not fewer (run K6), and the layers
 over the partitions are fixed, so the buffers stand. The ten test-mode clock
-delay buffers are the fix of the floorplan notes (Clock tree) for the shift and capture
+delay buffers are the floorplan notes' (Clocks) fix for the shift and capture
 hold between the ring and the core registers. The placement regions that
 hold the hub in its columns and the west-end logic beside the PLL add to the
 repeaters, since no other cell may stand in a region's boxes.

@@ -337,7 +337,7 @@ tried.
 Cells
 -----
 
-``make cell-counts`` on run K5's layouts against release 1.2's (run W37 to
+``make cell-counts`` on run K11's layouts against release 1.2's (run W37 to
 W39), cells that layout added, by kind:
 
 .. list-table::
@@ -372,40 +372,42 @@ W39), cells that layout added, by kind:
      - 21,914
    * - top, limit repeaters
      - 844
-     - 8,430
+     - 8,610
    * - top, timing repeaters
      - 4,741
-     - 4,598
+     - 4,991
    * - top, hold buffers
      - 2,794
-     - 3,541
+     - 4,896
    * - top, crossbar and broadcast repeaters (by root, overlapping the kinds)
      - 3,554
-     - 8,252
+     - 8,578
    * - top, placed
      - 18,235
-     - 26,662
+     - 28,606
    * - block, placed
      - 130,570
-     - 150,104
+     - 152,048
 
 By cause:
 
-- The top's noise cures. In the global-route stage's repair the router found
-  6,354 nets into or over the partitions that need sharper edges and
-  inserted 6,328 buffers in 6,055 of them; in the placement repair, 1,016 nets
-  and 3,095 buffers. These are most of the top's new limit repeaters and of
+- The top's noise cures. In the global-route stage's repair of run K11 the
+  router found 6,417 nets into or over the partitions that need sharper
+  edges and inserted 6,406 buffers in 6,064 of them; in the placement repair,
+  1,016 nets and 3,095 buffers. These are most of the top's new limit repeaters and of
   its crossbar and broadcast repeaters. Spacing (run K6) did not lower them,
   and the layers are fixed by the requirements (M6 and M7 over the
   partitions), so they stand.
 - Hold under the model. The model hastens early edges, so the hold buffers
-  rose at every level (lane +1,632, dispatch +548, top +747), although the
-  margins fell to 5 ps.
+  rose at every level (lane +1,632, dispatch +548, top +747 in run K5),
+  although the margins fell to 5 ps.
+- The ring registers' hold margin at the top (run K10 and K11): 1,355 more
+  hold buffers than run K5.
 - The partitions' limit repeaters: the repairs under the aim also sharpen
   slow late edges and cut very long nets.
 
 The lane places 25,382 cells against its aim of 24,000, and the block
-150,104 against 140,000. The specification's planned size is corrected by
+152,048 against 140,000. The specification's planned size is corrected by
 this cost (its section Planned size), and no function was cut. The top's
 synthesized count stays 9,122, under the sign-off size bar.
 
