@@ -34,16 +34,16 @@ ilu_lane,wire_length_um,192381
 ilu_top,bench_cycles,23763
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.585
-ilu_top,cell_area_um2,3166.81
+ilu_top,cell_area_um2,3424.75
 ilu_top,core_area_um2,84808.9
 ilu_top,die_area_um2,86368
 ilu_top,excepted_endpoints,2464
 ilu_top,exceptions,28
-ilu_top,hold_slack_ns,0.01194
+ilu_top,hold_slack_ns,0.011835
 ilu_top,max_delays_ns,13.75
 ilu_top,period_ns,10
-ilu_top,power_mw,151.01
-ilu_top,setup_slack_ns,0.106731
+ilu_top,power_mw,151.166
+ilu_top,setup_slack_ns,0.11546
 ilu_top,synth_cells,9122
 ilu_top,timed_endpoints,18868
-ilu_top,wire_length_um,519085
+ilu_top,wire_length_um,525272
