@@ -421,10 +421,12 @@ hand-off set's run record (``runs/handoff.rst``).
 Core reset in test modes
 ------------------------
 
-The shift and capture constraints cut the paths from the ring's core-reset
-control register to the core reset's loads, on the reason that the core
-reset is ``rst_n`` while ``scan_mode`` is 1 (the constraints document,
-Capture). ``make check-core-reset`` proves that reason on the gates. The
+In shift and capture the ring's core-reset control register must not reach
+the core reset's loads, because the core reset is ``rst_n`` while
+``scan_mode`` is 1 (the constraints document, Capture). Through release 1.2
+the constraints cut those paths on that reason; release 1.3's netlist has no
+such arc under the case analysis, and the constraints no longer carry the
+exception. ``make check-core-reset`` proves the identity on the gates. The
 script finds the nets on the RESETN pins of ``u_core_reset_sync``'s two
 stages and on the five partitions' ``rst_n`` pins in the top's final
 netlist, reads the netlist into Yosys with the cells' functions from their

@@ -322,6 +322,43 @@ the excerpts of W37 to W39):
      - as W34 to W36
      - as W34 to W36
      - none; block 130,570 cells (release_1_2)
+   * - K8
+     - 6f9b20f (release 1.3 layouts of run K5)
+     - every level
+     - lane and dispatch SIGNOFF PASS (28 passed each, records renewed); top
+       SIGNOFF FAIL on exceptions alone
+     - lane +74.4 / +11.3, dispatch +68.3 / +11.4, top +106.7 / +11.9
+     - 0.25%, 0.35%, 0.92% / 1.16%
+     - 32.5, 13.7, 151.0
+     - two test-mode false paths that matched no path, removed in 76a7b04
+       (release_1_3)
+   * - K9
+     - 76a7b04
+     - ilu_top
+     - SIGNOFF PASS, 29 passed, record renewed
+     - as K8
+     - as K8
+     - as K8
+     - flat run under the coupling model -1.2 ps of FF hold (run K10,
+       release_1_3)
+   * - K11
+     - f387829, lane and dispatch byte-identical to K5
+     - ilu_top, then the partitions again and the top's power
+     - top SIGNOFF FAIL on levels alone (the partitions' GDS were streamed
+       again); after the partitions' runs (SIGNOFF PASS, 29 each) the top's
+       power and levels passed and its record was renewed
+     - top +115.5 / +11.8
+     - \-
+     - 151.2
+     - none (release_1_3)
+   * - W40 to W42
+     - RELEASE_COMMIT (release 1.3), clean clone in the project's folder
+     - every level
+     - RELEASE_VERDICT
+     - RELEASE_SLACK
+     - RELEASE_IR
+     - RELEASE_POWER
+     - RELEASE_NOTE
 
 Bench and mutant runs:
 
