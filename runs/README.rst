@@ -352,13 +352,13 @@ the excerpts of W37 to W39):
      - 151.2
      - none (release_1_3)
    * - W40 to W42
-     - RELEASE_COMMIT (release 1.3), clean clone in the project's folder
+     - 79d3250 (release 1.3), clean clone in the project's folder
      - every level
-     - RELEASE_VERDICT
-     - RELEASE_SLACK
-     - RELEASE_IR
-     - RELEASE_POWER
-     - RELEASE_NOTE
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed; every own check but the dispatch floorplan check (starting utilization 55.3% against 52% within 3); make stopped before the hand-off set
+     - lane +74.4 / +11.3, dispatch +68.3 / +11.4, top +115.5 / +11.8
+     - 0.25%, 0.35%, 0.92% / 1.16%
+     - 32.5, 13.7, 151.2
+     - the dispatch floorplan check; release not made (release_1_3)
 
 Bench and mutant runs:
 
@@ -452,3 +452,6 @@ among them (10 s).
 After the top's noise buffering was turned off, ``.ci/run`` with an empty
 environment in a clean clone of commit 71cca15 passed 16 of 16 steps in
 452 s (the top's bench and mutant draw 440 s, the longest step).
+For release 1.3, ``.ci/run`` with an empty environment in a clean clone of
+commit f68999b passed 16 of 16 steps in 553 s (the top's sign-off step
+522 s, the longest); it ran beside the release run's sign-off.

@@ -59,9 +59,17 @@ failed ones included. Run names start with K.
      - flat timing passes (func +128.6 / +11.4 ps); under the model the
        levels pass and the flat run misses FF hold by 1.2 ps (below)
    * - K11
-     - the commit after 30eb140
+     - f387829
      - every level rebuilt with the ring's hold margin
-     - see the release run
+     - lane and dispatch byte for byte as K5; top +14.7 / +6.3 ps under the
+       model, flat under the model +52.0 / +0.1 ps; sign-off PASS at every
+       level after the partitions' runs judged their new GDS
+   * - W40 to W42
+     - 79d3250, clean clone, empty build folder
+     - ``make -j2 handoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS with ``--release`` at every level (29, 29, 30 passed);
+       every own check passes but dispatch's floorplan check; make stopped
+       before the hand-off set (below)
 
 Reading
 -------
@@ -411,8 +419,41 @@ The lane places 25,382 cells against its aim of 24,000, and the block
 this cost (its section Planned size), and no function was cut. The top's
 synthesized count stays 9,122, under the sign-off size bar.
 
+Release run
+-----------
+
+Run W40 to W42 ran ``make -j2 handoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 79d3250 from an empty build folder, in 49.7 minutes. Every
+level signed off at the release bars (lane 29, dispatch 29 and top 30
+passed), and the layouts equal run K11's. The coupling check passed, with
+the readings of K11: lane +50.08 / +6.76 ps, dispatch +48.08 / +6.04 ps, top
++14.65 / +6.33 ps, the flat run +52.0 / +0.1 ps (worst setup at SS / hold at
+FF), and no thrown net of any class at any level. The flat timing, the scan
+shift, the four-state reset simulation, the lane testbench and its forwards,
+the design figures and the core-reset proof passed.
+
+One own check failed:
+
+.. code-block:: text
+
+   FAIL utilization: cells 3234 um2 and macros 1404 um2 over a core of 8384 um2: 55.3% (target 52% within 3)
+   FLOORPLAN CHECK FAIL: 1
+
+The floorplan check reads dispatch's starting utilization at its first
+placement, after the placement repairs, which under the coupling model add
+cells for the noise cures (dispatch's floorplan itself starts at 52.1%).
+Release 1.2 read 54.3% there. Make stopped at the failure, so the run exited
+1 and built neither the hand-off SDC files nor the hand-off set; the top's
+floorplan check, run afterwards on the same build, passed. Release 1.3 is not
+released until that check passes in a release run.
+
 Open
 ----
+
+- Dispatch's floorplan check (above), and with it the release run and the
+  hand-off set.
+- The flat run under the model keeps 0.1 ps of FF hold at dispatch's stream
+  input ``s_axis_tvalid``.
 
 - The top's hold margin is the partitions' 5 ps again, but the views' cause
   of the 15 ps difference on dispatch's stream inputs against flat timing was

@@ -11,141 +11,167 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 
 ![Top-level layout](doc/layout_ilu_top.png)
 
-The picture is the top's final layout of release 1.2, written by `make
-picture-final-ilu_top` (commit 8a7447b) on the layout that the release run
-W37 to W39 rebuilt byte for byte.
+The picture is the top's final layout of release 1.3, written by `make
+picture-final-ilu_top` on the layout that the release run W40 to W42 rebuilt
+byte for byte.
 
 ## Targets and results
 
-Every figure below comes from the release run W37 to W39 of release 1.2:
+Every figure below comes from the release run W40 to W42 of release 1.3:
 `make -j2 handoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-208dc23 in the project's folder, from an empty build folder, which runs
-`make signoff` (the `signoff` command at every level, then the own checks)
-and builds the hand-off set with its SDC files. Its excerpts are in
-`runs/signoff_<level>.txt`, `runs/flat_timing.txt` and `runs/scan_shift.txt`,
-and its record in `runs/release_1_2.rst`. Figures marked (est.) are
-estimates: the SRAMs have typical views only, derated 10% each way for SS and
-FF, which every timing figure that touches an SRAM rests on, and the top's
-own timing, drop and power figures rest on the partitions' abstracts and
-Liberty views.
+79d3250 in the project's folder, from an empty build folder, which runs
+`make signoff` (the `signoff` command at every level, then the own checks,
+the coupling check among them) and would then build the hand-off set with
+its SDC files; this run stopped before them, on the one failed own check. Its excerpts are in `runs/signoff_<level>.txt`, `runs/flat_timing.txt`,
+`runs/coupling_check.txt` and `runs/scan_shift.txt`, and its record in
+`runs/release_1_3.rst`. Figures marked (est.) are estimates: the SRAMs have
+typical views only, derated 10% each way for SS and FF, which every timing
+figure that touches an SRAM rests on, and the top's own timing, drop and
+power figures rest on the partitions' abstracts and Liberty views. "Under
+the model" is the layout tool's model of a sign-off with coupling between
+neighbouring wires (the checks notes, Coupling check).
 
-| target (requirements and plan) | measured in run W37 to W39 | check |
+| target (requirements and plan) | measured in run W40 to W42 | check |
 |---|---|---|
 | every level and the flat run pass sign-off | `ilu_lane`, `ilu_dispatch` and `ilu_top` SIGNOFF PASS with `--release` | `signoff run`, each level |
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +60.0 ps, dispatch +53.2 ps, top +124.5 ps (est.) | sign-off, each level |
-| hold with 8 ps uncertainty, also at FF, in every mode | lane +18.1 ps, dispatch +10.7 ps, top +19.6 ps at FF (est.), the same in capture | sign-off, each level |
-| flat timing across the levels, func, shift and capture, SS and FF | func setup +49.6 ps, hold +10.7 ps at FF; shift and capture setup +4,842.5 ps, hold +10.7 ps (est.) | `make flat-timing` |
-| forwarded clocks within 62 ps of their stream registers | north 22.1 ps, south 3.7 ps at SS (est.) | `make flat-timing` |
+| every own check passes | all but one: the floorplan check of `ilu_dispatch` failed (below), so the run stopped before the hand-off set | `make signoff` |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +74.4 ps, dispatch +68.3 ps, top +115.5 ps (est.) | sign-off, each level |
+| hold with 8 ps uncertainty, also at FF, in every mode | lane +11.3 ps, dispatch +11.4 ps, top +11.8 ps at FF (est.), the same in capture | sign-off, each level |
+| flat timing across the levels, func, shift and capture, SS and FF | func setup +137.2 ps at SS, hold +11.4 ps at FF; shift and capture setup +4,804.5 ps, hold +11.4 ps (est.) | `make flat-timing` |
+| every level and the flat run at 0 ps or more under the coupling model, every scene | worst setup / hold: lane +50.1 / +6.8 ps, dispatch +48.1 / +6.0 ps, top +14.7 / +6.3 ps, flat +52.0 / +0.1 ps | `make coupling-check` |
+| no clock, reset, PLL or handshake net that neighbours throw | none at any level; no other thrown net either | `make coupling-check` |
+| forwarded clocks within 62 ps of their stream registers | north 47.0 ps, south 17.6 ps at SS (est.) | `make flat-timing` |
 | scan shift at 100 MHz, 16 chains | all 16 chains shift on the final netlists; core clock runs after test mode | `make scan-shift` |
 | sustained workload, 1.5 updates a cycle with MERGE_WIDTH 1 | 1.585 | sign-off goal, bench `+test=workload` |
 | pivot fetch, first entry within 9 cycles, any lane to any bank | 8 cycles | sign-off goal, bench `+test=fetch_latency` |
 | the carried a(i,j) forwarded to every holder | every case of the lane testbench passes at both merge widths, and each of the seven forwards, removed, fails its cases | `make lane-bench lane-bench-forwards` |
-| static IR drop 0.5% in a partition | lane 0.25%, dispatch 0.41% | sign-off, each partition |
-| static IR drop 1.5% at the top, PLL rail too | VDD 0.65%, VSS 0.69%, PLL pair 0.86% (est.) | sign-off, top |
-| clock pin slew 60 ps at TT | lane 30.3 ps, dispatch 31.5 ps, top 30.2 ps (est.) | sign-off, each level |
+| static IR drop 0.5% in a partition | lane 0.25%, dispatch 0.35% | sign-off, each partition |
+| static IR drop 1.5% at the top, PLL rail too | VDD 0.92%, VSS 1.16%, PLL pair 0.86% (est.) | sign-off, top |
+| clock pin slew 60 ps at TT | lane 31.0 ps, dispatch 34.9 ps, top 30.9 ps (est.) | sign-off, each level |
 | DRC and LVS | clean at every level | sign-off, each level |
 | bench, coverage 90%, mutants 85% of 30 and 70% of 20 in control logic | pass; mutants caught 27, 28 and 27 of 30 and 19, 18 and 17 of 20 (lane, dispatch, top) | sign-off, each level |
-| SLVT at most 25% of cells per level | lane 2.1%, dispatch 1.7%, top 0.4% | `make design-figures` |
+| SLVT at most 25% of cells per level | lane 7.0%, dispatch 5.6%, top 11.6% | `make design-figures` |
 | 22 SRAMs | 22 | `make design-figures` |
 | plain channels at most 12 um | 10.8 um | `make design-figures` |
-| 52% starting utilization | lane 53.4%, dispatch 54.3% at first placement | `make design-figures` |
+| 52% starting utilization | 52.1% dispatch and 51.9% lane at the floorplan; at first placement the design figures read lane 54.2%, dispatch 54.7%, and the floorplan check reads dispatch 55.3% against 52% within 3 points, a FAIL | `make design-figures`, `make check-floorplan` |
 | die area of the RTL-freeze ceilings (um2) | lane 14,153.6 (17,640), dispatch 8,599.6 (8,650), top 86,368.0 (102,020) | sign-off goals |
 | about 4:1, held to 3.8:1 to 4.2:1 | 573.264 x 150.66 um, 3.805:1 | `make design-figures` |
 | no metal over the PLL, no top-level signal wire in its halo but its own | none | `make design-figures` |
-| lane at most 24,000 cells placed | 22,788 (18,277 synthesized) | `make cell-counts` |
-| block at most 140,000 cells placed (about 114,000 planned) | 130,570 (lane 22,788 each, dispatch 21,183, top 18,235) | `make cell-counts`, `make design-figures` |
-| the shift and capture false path from the ring's core-reset control: the core reset is `rst_n` while `scan_mode` is 1 | proved on the top's final netlist at its seven loads; the copy with `scan_mode` tied to 0 fails as it must | `make check-core-reset` |
-| hand-off SDC files that stand alone | every level and mode written with reference pins, port slacks equal to the committed constraints' at SS and FF | `make handoff-sdc` |
+| lane at most 24,000 cells placed (the aim) | 25,382 (18,277 synthesized): missed by 1,382, the cost of closing under the coupling model | `make cell-counts` |
+| block cells placed, about 114,000 first planned | 152,048 (lane 25,382 each, dispatch 21,914, top 28,606); the planned size is corrected to it | `make cell-counts`, `make design-figures` |
+| the core reset is `rst_n` while `scan_mode` is 1 | proved on the top's final netlist at its seven loads; the copy with `scan_mode` tied to 0 fails as it must | `make check-core-reset` |
+| hand-off SDC files that stand alone | not run in W40 to W42, which stopped before the hand-off; last passed in release 1.2's W37 to W39 | `make handoff-sdc` |
 
 ## Closed and open
 
 - Closed: every level passes sign-off at the release bars, and every own
-  check passes (flat timing in the functional, shift and capture modes at SS
-  and FF, scan shift through all 16 chains, the four-state reset simulation,
-  the lane testbench and its forwards check, the proof of the core reset in
-  the test modes, the design figures with the aspect ratio and the PLL halo,
-  the floorplan check of every level, the bump feed points, and the hand-off
-  SDC files with their port-slack comparison). The block places 130,570
-  cells against its target of 140,000. `signoff/pending` is empty.
-- Not analysed: coupling between neighbouring wires. Sign-off times every
-  level without it, and the top's repairs no longer buffer nets over the
-  partitions against it, which no limit asks for and which raised the top from
-  18,235 placed cells (W39, commit 208dc23) to 30,318 (W33, commit a1f993d;
-  the floorplan notes, Routing). The layout tool's own coupling estimate
-  (`make coupling-estimate`, a report with no bar, run on the layouts of W37
-  to W39) puts the worst setup and hold of every level below zero, with or
-  without that buffering (top -487.2 / -146.6 ps, lane -196.4 / -44.5 ps,
-  dispatch -148.7 / -2.0 ps; W33's top with the buffering, rebuilt byte for
-  byte as run L22, -385.5 / -6.4 ps; the checks notes, Coupling estimate). The chip's crosstalk analysis must
-  judge the hand-off layouts.
-- Weaknesses: the survivors of the mutant draws rest on reading
-  (`runs/survivors.rst`), and a survivor of the new lane gets no new test
-  while the bench is locked; ASAP7 has one set of extraction rules, so the
-  SPEF files of the three corners are one extraction; the flat timing's
-  worst paths in shift and capture are the same checks, since the
-  flip-flops' scan pins are timed whatever `scan_en` holds; flat hold at FF
-  is +10.7 ps inside dispatch, and the top repairs to a 20 ps hold margin
-  because the partitions' views gave the stream inputs into dispatch about
-  15 ps more than the flat timing; the aspect ratio is 3.805:1, 0.005 above
-  the floor of its band, because at 4:1 the lane's pin channel round its
-  second macro column did not clear global routing with room; the lane
-  testbench's owner model serves fetches in order from one queue, and some
-  forwards are caught by few of its variants; the top's cell count still
-  moves with small changes to its inputs, though less than with the noise
-  buffering on (runs L19 and L20, 5,000 cells): on a dispatch whose SRAMs
-  stand 1.188 um further west it places 16,757 cells against W39's 18,235,
-  the repeaters within 200 and the hold buffers 1,473 against 2,794 (run L23,
-  flow of commit 435d9b1); the
-  bump positions are a model (the integration notes, section Supplies),
-  which the chip's bumps must match or the drop analysis must be run again.
+  check but one passes (flat timing in the functional, shift and capture
+  modes at SS and FF, the coupling check at every level and flat with no
+  thrown clock, reset, PLL or handshake net, scan shift through all 16
+  chains, the four-state reset simulation, the lane testbench and its
+  forwards check, the proof of the core reset in the test modes, the design
+  figures with the aspect ratio and the PLL halo, the floorplan check of the
+  lane and the top, the bump feed points). `signoff/pending` is empty.
+- Open: the floorplan check of `ilu_dispatch` fails in the release run. It
+  reads the starting utilization at the first placement, and under the
+  coupling model the placement repairs add cells (the noise cures' sharper
+  edges), which took dispatch from 54.3% in release 1.2 to 55.3%, over the
+  52% target's 3 points. Make stopped there, so the release run exited 1 and
+  did not build the hand-off set or its SDC files (`runs/floorplan_check.txt`;
+  the top's floorplan check passed when run afterwards on the same build).
+  Release 1.3 is therefore not released; the next step is to judge the
+  starting utilization before the placement repairs or give dispatch room
+  for them, and run the release again.
+- Over its aim: the lane places 25,382 cells against 24,000, and the block
+  152,048 against release 1.2's 140,000. The specification's planned size is
+  corrected to this (its section Planned size). Most of the cost is the
+  top's noise cures on the nets over the partitions, then hold buffers under
+  the model, and 1,355 hold buffers for the ring registers' extra hold margin.
+- Coupling: the coupling check reads the layout tool's model, not a sign-off
+  with coupling. The tool's guide puts the model within about 1% of the
+  period on plain logic and 3% on multipliers, which the repairs' 12.5 ps
+  and 37.5 ps margins cover. The flat run reads one parasitics file a level,
+  so coupling between a partition's wires and the top's wires over it is not
+  seen. The chip's crosstalk analysis must judge the hand-off layouts (the
+  integration notes, Known limits).
+- Weaknesses: the flat run under the model holds FF hold by 0.1 ps
+  at dispatch's stream input `s_axis_tvalid`, and the views' cause of the
+  15 ps difference on dispatch's stream inputs was not found (the top
+  repairs hold to the partitions' 5 ps again); the flat run under the model
+  read 16.9 ps more library hold at a ring register than the top's own
+  session did, which a 20 ps hold margin on the ring covers without a found
+  cause; the survivors of the mutant draws rest on reading
+  (`runs/survivors.rst`), and a survivor of the lane gets no new test while
+  the bench is locked; ASAP7 has one set of extraction rules, so the SPEF
+  files of the three corners are one extraction; the flat timing's worst
+  paths in shift and capture are the same checks, since the flip-flops' scan
+  pins are timed whatever `scan_en` holds; the aspect ratio is 3.805:1,
+  0.005 above the floor of its band; the lane testbench's owner model serves
+  fetches in order from one queue, and some forwards are caught by few of
+  its variants; the top's count moved with small changes to its inputs in
+  release 1.2 (runs L19 to L23), which was not measured again with the cures
+  on; the bump positions are a model (the integration notes, section
+  Supplies), which the chip's bumps must match or the drop analysis must be
+  run again.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 takes the flip-flop copy of each working row's columns out of the
-lane. The merge streams the factoring row from its register file, one entry
-a cycle, through a queue whose first entries are the compare window, and
-keeps the entries after each pivot's own so that the next pivot starts
-without waiting for the port. Every register that carries a(i,j) to the
-subtractor takes the result stage's value of its slot, and the landing read
-also the write-back register. The scheduler reads its lower entries two
-slots ahead through the port, and hints sit in bit 49 of the entry. The
-outline was derived again from the synthesized areas, the scan chains are
-ordered by clock leaf, the lane's ECO clears both register files' pin sides,
-and the top has placement regions for its west-end logic and hub. The top's
-repairs buffer for the slew, load, fanout and timing limits alone, without
-the router's buffering against coupling noise. The design review gives the
-cases R18 to R21, the specification the lane and the planned size, and the
-floorplan notes the outline and the routing.
+Release 1.3 closes every level under the layout tool's model of a sign-off
+with coupling between neighbouring wires, with its noise cures on, and
+changes neither the RTL nor the bench. Every stage of every level sets the
+model after its constraints, so that placement, the clock tree, the repairs
+and routing see coupling; the repairs aim at 12.5 ps of setup under it and
+37.5 ps on the arithmetic, and at 5 ps of hold. At the top, ten clock
+buffers ahead of the ring's and the reference domain's test-mode clock
+muxes bring those registers nearer the core's in shift and capture, and the
+ring's registers repair hold with 20 ps more margin. The shift and capture
+false path from the ring's core-reset control register went, because the
+top's netlist no longer has that arc. `make coupling-check` judges every
+level and the flat run under the model, and is part of `make signoff`; on
+release 1.2's layouts it fails at every level. The run record Release 1.3
+gives the reading by class that chose these fixes, the runs that failed, and
+the cells by cause; the design review adds the cases R22 to R26.
 
-The release commit is 208dc23. An earlier release run, W31 to W33 at commit
-a1f993d, signed off every level with the noise buffering on and placed
-142,653 cells; the runs record (`runs/release_1_2.rst`) keeps it beside
-W34 to W36 (commit 8a7447b), which failed only the top's floorplan check,
-whose chain trace did not look through clock inverters.
+The release commit is 79d3250. Release 1.2 (commit 208dc23, timed
+without coupling, its top's noise cures off) still builds from its commit,
+as do release 1.1 (commit b1f219b, 638.928 x 159.30 um) and release 1.0
+(commit dda3341, 800.496 x 127.44 um), for a chip that holds their outlines
+or their timing. Release 1.2 was signed off in its run W37 to W39, release
+1.1 in W25 to W27 and release 1.0 in W17 to W19 (`runs/release_1_2.rst`,
+`runs/release_1_1.rst`, `runs/release.rst`).
 
-Release 1.1 (commit b1f219b, 638.928 x 159.30 um) and release 1.0 (commit
-dda3341, 800.496 x 127.44 um) still build from those commits, for a chip that
-holds their outlines. Release 1.1 was signed off in its run W25 to W27 and
-release 1.0 in W17 to W19 (`runs/release_1_1.rst`, `runs/release.rst`).
-
-| figure | release 1.1 (W25 to W27, b1f219b) | release 1.2 (W37 to W39, 208dc23) |
+| figure | release 1.2 (W37 to W39, 208dc23) | release 1.3 (W40 to W42, 79d3250) |
 |---|---|---|
-| placed cells, lane / dispatch / top | 37,143 / 21,266 / 21,427 | 22,788 / 21,183 / 18,235 |
-| synthesized cells, lane / dispatch / top | 31,126 / 17,678 / 9,212 | 18,277 / 17,678 / 9,102 |
-| placed cells, block | 191,265 | 130,570 |
-| die area, lane / dispatch / top (um2) | 17,639.7 / 8,629.5 / 101,781 | 14,153.6 / 8,599.6 / 86,368.0 |
-| outline (um) and ratio | 638.928 x 159.30, 4.01:1 | 573.264 x 150.66, 3.81:1 |
-| setup slack at SS, lane / dispatch / top (ps) | +53.6 / +60.1 / +171.0 | +60.0 / +53.2 / +124.5 |
-| hold slack, lane / dispatch / top (ps) | +16.2 / +10.2 / +10.7 | +18.1 / +10.7 / +19.6 |
-| flat timing, func setup at SS / hold at FF (ps) | +52.6 / +10.2 | +49.6 / +10.7 |
-| flat timing, capture setup / hold (ps) | +4,773.7 / +10.2 | +4,842.5 / +10.7 |
-| worst path through a partition's pin, func setup at SS / hold at FF (ps) | +165.5 / +12.6 | +154.8 / +14.7 |
-| workload (updates a cycle) | 1.622 | 1.585 |
+| placed cells, lane / dispatch / top | 22,788 / 21,183 / 18,235 | 25,382 / 21,914 / 28,606 |
+| placed cells, block | 130,570 | 152,048 |
+| hold buffers, lane / dispatch / top | 1,951 / 1,052 / 2,794 | 3,583 / 1,600 / 4,896 |
+| limit repeaters, lane / dispatch / top | 278 / 195 / 844 | 839 / 491 / 8,610 |
+| timing repeaters, lane / dispatch / top | 1,045 / 800 / 4,741 | 1,417 / 818 / 4,991 |
+| synthesized cells, lane / dispatch / top | 18,277 / 17,678 / 9,102 | 18,277 / 17,678 / 9,122 |
+| setup slack at SS, lane / dispatch / top (ps) | +60.0 / +53.2 / +124.5 | +74.4 / +68.3 / +115.5 |
+| hold slack, lane / dispatch / top (ps) | +18.1 / +10.7 / +19.6 | +11.3 / +11.4 / +11.8 |
+| under the coupling model, setup / hold, lane (ps) | -196.4 / -44.5 | +50.1 / +6.8 |
+| under the coupling model, setup / hold, dispatch (ps) | -148.7 / -2.0 | +48.1 / +6.0 |
+| under the coupling model, setup / hold, top (ps) | -487.2 / -146.6 | +14.7 / +6.3 |
+| flat timing, func setup at SS / hold at FF (ps) | +49.6 / +10.7 | +137.2 / +11.4 |
+| flat timing under the model, func setup at SS / hold at FF (ps) | -470.0 / -66.0 (read with release 1.3's check on W37 to W39's files) | +52.0 / +0.1 |
+| flat timing, capture setup / hold (ps) | +4,842.5 / +10.7 | +4,804.5 / +11.4 |
+| thrown nets by class, top: clock / reset / PLL / handshake / partition inputs / other | 0 / 0 (and one reset net that neighbours could flip) / 0 / 1 / 35 / 2,492 | 0 / 0 / 0 / 0 / 0 / 0 |
+| thrown nets, lane and dispatch | none | none |
+| die area, lane / dispatch / top (um2) | 14,153.6 / 8,599.6 / 86,368.0 | the same |
+| outline (um) and ratio | 573.264 x 150.66, 3.81:1 | the same |
+| workload (updates a cycle) | 1.585 | 1.585 |
 | pivot fetch latency (cycles) | 8 | 8 |
-| forwarded clocks' skew at SS, north / south (ps) | 15.4 / -0.8 | 22.1 / 3.7 |
-| IR drop, lane / dispatch / top VDD / PLL pair | 0.25% / 0.16% / 0.78% / 0.86% | 0.25% / 0.41% / 0.65% / 0.86% |
-| power at TT on the workload, lane / dispatch / top (mW) | 35.3 / 13.7 / 162.0 | 32.3 / 13.7 / 149.7 |
-| wire length, lane / dispatch / top (um) | 297,420 / 131,020 / 489,320 | 187,300 / 126,000 / 495,930 |
+| forwarded clocks' skew at SS, north / south (ps) | 22.1 / 3.7 | 47.0 / 17.6 |
+| IR drop, lane / dispatch / top VDD / VSS / PLL pair | 0.25% / 0.41% / 0.65% / 0.69% / 0.86% | 0.25% / 0.35% / 0.92% / 1.16% / 0.86% |
+| power at TT on the workload, lane / dispatch / top (mW) | 32.3 / 13.7 / 149.7 | 32.5 / 13.7 / 151.2 |
+| wire length, lane / dispatch / top (um) | 187,300 / 126,000 / 495,930 | 192,380 / 130,230 / 525,270 |
+
+Release 1.2's figures under the model are run K2 of the run record Release
+1.3 (the levels) and a run of `make flat-timing-model` on W37 to W39's
+sign-off files (the flat run; its shift and capture modes are not comparable,
+since release 1.3's constraints no longer cut the core-reset paths that
+release 1.2's netlist has). Release 1.3's come from the release run.
 
 ## Building and testing
 
@@ -159,13 +185,13 @@ the project's sign-off.
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage at every level, the four-state reset simulation, the lane testbench with its forwards check, the lane through global placement with its stage, floorplan and equivalence checks, and the early sign-off of every level |
 | `make synth`, `make place`, `make route` | synthesis, placement, or layout to GDS of every level |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level and the own checks, the coupling check among them |
 | `make handoff` | `make signoff`, then the hand-off SDC files (`make handoff-sdc`) and the hand-off set in `build/handoff/` |
 | `make lane-bench`, `make lane-bench-forwards` | the lane testbench at both merge widths, and each tagged forward removed in turn |
 | `make port-figures` | the workload with the lane's read-port probe, summed by row class |
 | `make cell-counts` | cells per level, unit and layout-added kind |
 | `make check-core-reset` | the proof that the core reset is `rst_n` while `scan_mode` is 1, on the top's final netlist, and its bad input |
-| `make coupling-estimate` | the layout tool's coupling estimate of every level, a report with no bar (`tools/README.rst`) |
+| `make coupling-check` | every level and the flat run under the layout tool's coupling model, and the nets that neighbours throw, with a bar of 0 (`tools/README.rst`) |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `build/` holds every generated file and is never committed.
