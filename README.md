@@ -132,7 +132,7 @@ release 1.2's layouts it fails at every level. The run record Release 1.3
 gives the reading by class that chose these fixes, the runs that failed, and
 the cells by cause; the design review adds the cases R22 to R26.
 
-The release commit is 79d3250. Release 1.2 (commit 208dc23, timed
+The release run's commit is 79d3250; that run failed one own check, so release 1.3 is not yet made. Release 1.2 (commit 208dc23, timed
 without coupling, its top's noise cures off) still builds from its commit,
 as do release 1.1 (commit b1f219b, 638.928 x 159.30 um) and release 1.0
 (commit dda3341, 800.496 x 127.44 um), for a chip that holds their outlines
