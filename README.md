@@ -12,7 +12,7 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 ![Top-level layout](doc/layout_ilu_top.png)
 
 The picture is the top's final layout of release 1.3, written by `make
-picture-final-ilu_top` on the layout that the release run W40 to W42 rebuilt
+picture-final-ilu_top` (commit 5c354d3) on run K11's layout, which the release run W40 to W42 rebuilt
 byte for byte.
 
 ## Targets and results
