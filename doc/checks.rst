@@ -155,7 +155,11 @@ The script reads the level's DEF with the LEF sizes of the kit, the SRAMs, the
 PLL and the partitions, and prints every figure as ``FIGURE name value``.
 Counts come from the final DEF, or from the placed one where a level is not
 routed yet (``FIGURE_DEF_<level>`` names another). Standard cells exclude
-taps, fillers and decaps.
+taps, fillers and decaps. The utilization counts cells and taps with the
+macros over the core (the rows' outline), as sign-off counts its
+utilisation and as the floorplan check does; up to release 1.3's first
+release run it left the taps out, and read dispatch 54.7% where the
+floorplan check read 55.3%.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +170,8 @@ taps, fillers and decaps.
    * - utilization of a partition at its first placement
      - 52% within 3 points
      - Requirements (Targets). The outline is sized from the synthesized
-       area, and the scan swap and port buffers add to it afterwards.
+       area, and the scan swap, the port buffers and the placement's repairs
+       add to it afterwards.
    * - utilization of the top's own cells at its first placement
      - at most 52% of the core that the partitions, the PLL and its halo
        leave
@@ -213,6 +218,9 @@ read, fails the script. We saw it fail on these altered copies:
    * - top DEF with the M4 wire of ``net13`` moved 8 um south, over the PLL
      - ``FAIL ilu_top.shapes_over_pll: 1, no metal over the PLL but its own
        pins' wiring: net13 M4``
+   * - release 1.3's first release run (W40 to W42), dispatch's
+       ``2_place.def`` with its 0.54 um east and west margins
+     - ``FAIL ilu_dispatch.utilization: 0.5532, 0.52 within 0.03``
    * - release 1.0's top DEF (commit dda3341), 800.496 x 127.44 um
      - ``FAIL ilu_top.aspect_ratio: 6.2814``, and
        ``FAIL ilu_top.signal_shapes_in_pll_halo: 16``

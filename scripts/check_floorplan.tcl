@@ -6,10 +6,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set margin [expr {round($core_margin * $dbu)}]
-set core [odb::Rect]
-$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
-  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+# The core is the rows' outline, which the floorplan draws from its margins.
+set core [$block getCoreArea]
 set failures 0
 
 proc result {name ok detail} {

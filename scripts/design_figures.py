@@ -171,8 +171,10 @@ def level_figures(report, level, layout, placed, sizes, site_height):
     share = slvt / len(logic) if logic else 0.0
     report.figure(f"{level}.slvt_share", share, share <= SLVT_MAX, f"at most {SLVT_MAX}")
 
-    # Utilization of the first placement.
-    placed_logic = [m for _, m, _ in placed.components if re.search(r"_ASAP7_75t_(R|L|SL)$", m) and not PHYSICAL.match(m)]
+    # Utilization of the first placement: cells and taps over the core, as
+    # sign-off counts its utilisation and as the floorplan check does.
+    placed_logic = [m for _, m, _ in placed.components
+                    if re.search(r"_ASAP7_75t_(R|L|SL)$", m) and not re.match(r"^(FILLER|DECAP)", m)]
     blocks = [m for _, m, _ in placed.components if not re.search(r"_ASAP7_75t_(R|L|SL)$", m)]
     missing = sorted({m for m in placed_logic + blocks if m not in sizes})
     if missing:

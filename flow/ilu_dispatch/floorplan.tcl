@@ -2,10 +2,10 @@
 # The height is the top's row of partitions and the width the most that the
 # area ceiling allows on the 0.432 um step.
 set die_height [expr {$core_height + 2 * $core_margin}]
-set core_width [expr {$die_width - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_x $core_margin [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "Die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
@@ -25,10 +25,10 @@ set x [snap [expr {$die_width / 2 - $width}] 0.054]
 # whole sites from the middle until both pin edges are at least
 # sram_strap_clearance from every strap of the core grid.
 proc strap_distance {edge} {
-  global core_margin strap_pitch strap_width strap_spacing
+  global core_margin_x strap_pitch strap_width strap_spacing
   set best 1e9
   for {set k -1} {$k < 40} {incr k} {
-    set vdd [expr {$core_margin + $strap_pitch / 2 + $k * $strap_pitch}]
+    set vdd [expr {$core_margin_x + $strap_pitch / 2 + $k * $strap_pitch}]
     set low [expr {$vdd - $strap_width / 2}]
     set high [expr {$vdd + $strap_width * 1.5 + $strap_spacing}]
     set distance [expr {$edge < $low ? $low - $edge : ($edge > $high ? $edge - $high : 0.0)}]

@@ -5,6 +5,12 @@ set utilization 0.52
 set core_height 137.16        ;# 508 rows, the partition die is 138.24 high
 set die_width 62.208          ;# 144 steps of 0.432 um, 8,599.6 um2 under the 8,650 um2 ceiling
 set core_margin 0.54
+# The die stands at its area ceiling, so the core takes all but two sites of
+# its width: 0.432 um more on each side keeps the sites and the M5 straps on
+# their steps, and gives the placement's repairs room within the band of the
+# starting utilization (55.3% at first placement with 0.54 um, in the release
+# run W40 to W42).
+set core_margin_x 0.108
 set die_step 0.432            ;# common multiple of the site and M5 pitches
 set macro_halo 1.08
 set tap_distance 25
