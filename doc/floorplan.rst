@@ -72,7 +72,8 @@ utilization (the ``1_floorplan`` log's cell and macro areas):
      - 8,408
 
 All partitions are one height, a whole number of 0.27 um rows inside a
-0.54 um margin, and every width is a multiple of 0.432 um, which is a
+0.54 um margin north and south (east and west, the lane keeps 0.54 um and
+dispatch 0.108 um; see Dispatch), and every width is a multiple of 0.432 um, which is a
 multiple of both the site (0.054 um) and the M5 pitch (0.048 um). The top
 places every partition at an x on that step, so dispatch's M5 pins lie on
 the top's M5 tracks. For each height the lane takes the narrowest die on the
@@ -393,9 +394,17 @@ cleared them, so the lane has no route marker.
 Dispatch
 ~~~~~~~~
 
-Dispatch is 58.752 x 146.88 um. The two queue SRAMs stand back to back in the
-middle (x = 12.69 to 46.13 um), the even one in R0 (pins west) and the odd
-one in MY (pins east), so that both pin edges face logic. Their top edge lies
+Dispatch is 62.208 x 138.24 um, the widest die on the step under its
+ceiling, and its core is 61.992 x 137.16 um. Its margins east and west are
+0.108 um (two sites), against 0.54 um in the lane: with 0.54 um the core was
+61.128 um wide, and under the router's coupling model the placement's
+repairs took the first placement to 55.3%, outside the band of 52% within 3
+points (release 1.3's first release run, W40 to W42). The 0.432 um gained on
+each side is a whole number of sites and of M5 pitches, so the rows and the
+straps keep their steps; the first placement then reads 54.6% (floorplan
+check) and the floorplan 51.4%. The two queue SRAMs stand back to back in
+the middle (x = 15.174 to 48.614 um), the even one in R0 (pins west) and the
+odd one in MY (pins east), so that both pin edges face logic. Their top edge lies
 10.26 um below the core's north edge, which leaves room for the input
 registers under the stream pins.
 
@@ -430,16 +439,19 @@ corner and 0.1 um clear of the top's strap pairs in the port strips, which
 cross dispatch's edges at 2.292 um (VSS, with VDD 0.192 um east) modulo the
 5.52 um strap pitch, in dispatch's coordinates at x = 310.608 um in the top.
 A pin under a strap can only leave through M6, and two such pins side by
-side broke the end-of-line spacing at the top. In ``final.def`` the pins run
-from x = 2.028 to 56.748 um, between 0.288 and 0.912 um apart. The lane ports
+side broke the end-of-line spacing at the top. In release 1.3's
+``final.def`` the stream pins run from x = 2.028 to 60.204 um. The lane ports
 on the east and west edges are placed at the floorplan and again after a
 first global placement, as in the lane.
 
 In the first route of the 1.1 outline (recorded with commit 58c0505), the
 stream pins still followed the logic. 34 of them fell into 5 um, and the
 top's south port strip was left with 2,976 route markers. With the spread
-pins the top routes without markers (see Top). Dispatch itself routes with
-no marker and meets +55.03 ps setup and +10.46 ps hold (``6_final``).
+pins the top routes without markers (see Top). Release 1.3's dispatch
+routes with no marker and meets +35.72 ps setup and +6.66 ps hold under the
+router's coupling model (``6_final``, run K13 of the release 1.3 record).
+Its stream inputs repair hold against inputs 30 ps early, for the flat run
+(the release 1.3 record, Dispatch's first placement and stream inputs).
 
 Top
 ~~~

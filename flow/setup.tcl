@@ -220,12 +220,22 @@ proc add_arithmetic_setup_margin {cells uncertainty} {
 # timing get more hold uncertainty at their clock pins while the flow
 # repairs, from the level's settings (hold_margin_cells). The constraints
 # that sign-off reads are unchanged.
+# A level may also name input ports (hold_margin_ports) that the flat run
+# reads arriving earlier than the level's budgets say: while the flow
+# repairs, their minimum input delay is taken hold_margin_port_early ps
+# before the committed budget's reference, so that only the paths from those
+# ports are padded.
 proc add_register_hold_margin {cells uncertainty} {
   set pins {}
   foreach pattern $cells {
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == CLK"] {
       lappend pins $pin
     }
+  }
+  if {[info exists ::hold_margin_ports] && [llength $::hold_margin_ports] > 0} {
+    set ports [get_ports $::hold_margin_ports]
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::hold_margin_port_early}] $ports
+    puts "Port hold margin of $::hold_margin_port_early ps on [llength $ports] input ports"
   }
   if {[llength $pins] > 0} {
     set_clock_uncertainty -hold $uncertainty $pins

@@ -17,6 +17,16 @@ set hold_margin 5             ;# ps
 set arithmetic_cells {u_recip.*}
 set arithmetic_setup_uncertainty 65
 set hold_margin_cells {}
+# The flat run under the coupling model read the stream inputs' hold at FF
+# below zero at dispatch's registers (s_axis_tvalid to u_input.write_slot_q
+# -7.2 ps, m_axis_tready to u_output.stat_out_beat -5.7 ps), where dispatch's
+# own timing of the same layout read +18.6 ps on the first: the top's port
+# buffer reaches dispatch's pin about 24 ps before the reference register's
+# clock that dispatch's budget counts from (run K12 of the release 1.3
+# record). The paths from these ports therefore repair hold against inputs
+# that arrive 30 ps before the budget's 0 ps.
+set hold_margin_ports {s_axis_* m_axis_tready}
+set hold_margin_port_early 30
 set hold_margin_uncertainty 8
 set sram_hold_uncertainty 23  ;# ps at the SRAM clock pins, 15 over the SDC's 8
 
