@@ -70,6 +70,17 @@ failed ones included. Run names start with K.
      - SIGNOFF PASS with ``--release`` at every level (29, 29, 30 passed);
        every own check passes but dispatch's floorplan check; make stopped
        before the hand-off set (below)
+   * - K12
+     - dispatch's core 0.432 um wider on each side
+     - dispatch and the top rebuilt, sign-off at every level, flat runs
+     - dispatch's first placement 54.6%; SIGNOFF PASS at every level; the
+       flat run under the model misses FF hold at dispatch's stream inputs
+       by up to 7.2 ps (below)
+   * - K13
+     - K12 with the port hold margin on dispatch's stream inputs
+     - every level rebuilt (the lane byte for byte), sign-off at every level
+       with the records renewed, flat runs
+     - see below
 
 Reading
 -------
