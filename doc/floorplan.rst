@@ -984,8 +984,8 @@ The noise cures are on at every level, as the tool has them under the aim:
 the repairs buffer or strengthen nets that neighbours could throw. At the top
 they are most of the cells that layout adds. In run K11 the global-route
 repair found 6,417 nets into or over the partitions that need sharper edges
-and inserted 6,406 buffers, and the top placed 28,606 cells against release
-1.2's 18,235, where the cures were off (the specification, Planned size). A
+and inserted 6,406 buffers, and the top placed 28,606 cells (28,186 in run
+K13) against release 1.2's 18,235, where the cures were off (the specification, Planned size). A
 double spacing rule on M6 and M7 for the long nets was tried at global route
 and made both the slack and the count worse (run K6, the run record Release
 1.3). The coupling check (the checks notes) finds no clock, reset, PLL or

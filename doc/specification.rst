@@ -332,16 +332,16 @@ the excess in the lane's flip-flop copy of each working row's columns. Release
 1.2 read the columns from the register files and placed 130,570, with its
 top's cures of nets that neighbours throw turned off. Release 1.3 builds every
 level under the layout tool's model of a sign-off with coupling, with those
-cures on (the floorplan notes, Routing), and places 152,048. That cost is
+cures on (the floorplan notes, Routing), and places 151,981. That cost is
 the planned size's correction: the lane's target of 24,000 placed stays its
 aim and is missed by 1,382, and the block's target moves from 140,000 to
-152,048 as placed by release 1.3. No function was cut to pay for it.
+151,981 as placed by release 1.3. No function was cut to pay for it.
 
-Every figure in this section was counted by ``make cell-counts``
-(``scripts/cell_counts.py``) on the synthesized and final netlists and the
-stage DEFs of run K11 (the run record Release 1.3), whose layouts the release
-run W40 to W42 rebuilt byte for byte. Counts leave out taps, fillers and decaps, as the design
-figures do, and the placed counts equal the design figures of the same run.
+Unless the text names another run, every figure in this section was counted
+by ``make cell-counts`` (``scripts/cell_counts.py``) on the synthesized and
+final netlists and the stage DEFs of run K13 (the run record Release 1.3).
+Counts leave out taps, fillers and decaps, as the design figures do, and the
+placed counts equal the design figures of the same run.
 The checks notes (Cell counts) describe how cells are given to units and how
 the cells that layout added are told apart. A unit's placed count is the
 number of its synthesized cells still in the final netlist. The release 1.2
@@ -367,23 +367,23 @@ column is release 1.2's release run W37 to W39 (commit 208dc23).
    * - ``ilu_dispatch``
      - 19,000
      - 17,678
-     - 21,914
+     - 22,267
      - 1
-     - 21,914
+     - 22,267
      - 21,183
    * - ``ilu_top``
      - 11,000
-     - 9,122
-     - 28,606
+     - 9,134
+     - 28,186
      - 1
-     - 28,606
+     - 28,186
      - 18,235
    * - block
      - 114,000
-     - 99,908
+     - 99,920
      - 
      - 
-     - 152,048
+     - 151,981
      - 130,570
 
 Lane
@@ -505,27 +505,27 @@ Dispatch
      - 
    * - ``u_recip``
      - 3,860
-     - 3,787
+     - 3,764
      - 
    * - ``u_output``
      - 3,790
-     - 3,787
+     - 3,784
      - 
    * - ``u_sender``
      - 1,748
-     - 1,748
+     - 1,745
      - 
    * - ``u_input``
      - 1,438
-     - 1,428
+     - 1,410
      - 
    * - ``u_queue``
      - 1,074
-     - 1,074
+     - 1,073
      - 
    * - shared logic
      - 159
-     - 154
+     - 158
      - 
    * - port logic
      - 153
@@ -541,35 +541,35 @@ Dispatch
      - 
    * - hold buffers (added)
      - 
-     - 1,600
+     - 1,922
      - 1,052
    * - timing repeaters (added)
      - 
-     - 818
+     - 776
      - 800
    * - limit repeaters (added)
      - 
-     - 491
+     - 553
      - 195
    * - port buffers (added)
      - 
-     - 950
+     - 949
      - 948
    * - restructured logic (added)
      - 
-     - 156
+     - 202
      - 333
    * - scan-enable and scan-mode tree (added)
      - 
-     - 217
+     - 227
      - 283
    * - clock tree (added)
      - 
-     - 98
+     - 96
      - 110
    * - tie cells (added)
      - 
-     - 11
+     - 13
      - 12
    * - scan chain outputs (added)
      - 
@@ -577,13 +577,16 @@ Dispatch
      - 2
    * - total
      - 17,678
-     - 21,914
+     - 22,267
      - 21,183
 
 Dispatch's RTL is release 1.1's. It synthesizes 1,322 cells under its
-estimate, and layout takes it 2,914 over. Against release 1.2 its hold buffers
-rose by 548 and its limit repeaters by 296, for the same causes as the
-lane's.
+estimate, and layout takes it 3,267 over. Against release 1.2 its hold buffers
+rose by 870 and its limit repeaters by 358, for the same causes as the
+lane's. The hold buffers rose further, from 1,600 in run K11 to 1,922 in run
+K13, because the flow repairs hold on the stream inputs (``s_axis_*`` and
+``m_axis_tready``) against inputs that arrive 30 ps before their budget, for
+the flat run under the coupling model.
 
 Top
 ~~~
@@ -596,28 +599,28 @@ Top
      - placed
      - release 1.2, placed
    * - ``u_hub``
-     - 4,052
-     - 4,052
+     - 4,056
+     - 3,928
      - 
    * - ``u_ring``
-     - 3,153
-     - 3,153
+     - 3,147
+     - 3,146
      - 
    * - ``u_core_regs``
-     - 1,613
-     - 1,613
+     - 1,621
+     - 1,599
      - 
    * - port logic
      - 174
      - 172
      - 
    * - ``u_pll_regs``
-     - 58
-     - 58
+     - 59
+     - 59
      - 
    * - shared logic
-     - 47
-     - 47
+     - 52
+     - 52
      - 
    * - ``ilu_top`` itself
      - 6
@@ -653,31 +656,31 @@ Top
      - 
    * - hold buffers (added)
      - 
-     - 4,896
+     - 4,887
      - 2,794
    * - timing repeaters (added)
      - 
-     - 4,991
+     - 4,550
      - 4,741
    * - limit repeaters (added)
      - 
-     - 8,610
+     - 8,596
      - 844
    * - port buffers (added)
      - 
-     - 356
+     - 351
      - 360
    * - restructured logic (added)
      - 
-     - 0
+     - 168
      - 242
    * - scan-enable and scan-mode tree (added)
      - 
-     - 363
+     - 350
      - 182
    * - clock tree (added)
      - 
-     - 183
+     - 217
      - 184
    * - test-mode clock delay (added)
      - 
@@ -685,34 +688,36 @@ Top
      - 0
    * - tie cells (added)
      - 
-     - 73
+     - 72
      - 72
    * - scan chain outputs (added)
      - 
      - 4
      - 4
    * - total
-     - 9,122
-     - 28,606
+     - 9,134
+     - 28,186
      - 18,235
 
-The top's own logic comes in 1,878 cells under the estimate. Layout adds
-19,486 cells and removes 2, mostly on the long buses between the hub
-columns and the lanes: 8,578 of the limit and timing repeaters lie on chains
+The top's own logic comes in 1,866 cells under the estimate. Layout adds
+19,205 cells and removes 153, mostly on the long buses between the hub
+columns and the lanes: 8,192 of the limit and timing repeaters lie on chains
 between the hub and the partitions' pins (the crossbar and the broadcast),
-against 3,554 in release 1.2. The cause is the noise cures. In the
-global-route stage's repair of run K11 the layout tool found 6,417 nets into
-or over the partitions that need sharper edges and inserted 6,406 buffers in
-6,064 of them, and 3,095 more in the placement repair; the limit repeaters
-rose from 844 to 8,610. The hold buffers rose from 2,794 to 4,896, about
-1,355 of them for the ring registers' extra 20 ps of hold margin (4,896
-against 3,541 in run K5, the floorplan notes, Routing). A double spacing rule on M6 and M7 for the long nets
-made the repairs' first pass add more, not fewer (run K6), and the layers
-over the partitions are fixed, so the buffers stand. The ten test-mode clock
-delay buffers are the floorplan notes' (Clocks) fix for the shift and capture
-hold between the ring and the core registers. The placement regions that
-hold the hub in its columns and the west-end logic beside the PLL add to the
-repeaters, since no other cell may stand in a region's boxes.
+against 3,554 in release 1.2. The cause is the noise cures. Against release
+1.2 the limit repeaters rose from 844 to 8,596 and the hold buffers from 2,794
+to 4,887. The repair counts that explain this are run K11's and were not
+recounted in run K13. In the global-route stage's repair of run K11 the
+layout tool found 6,417 nets into or over the partitions that need sharper
+edges and inserted 6,406 buffers in 6,064 of them, and 3,095 more in the
+placement repair. In run K11 about 1,355 of the top's hold buffers were for
+the ring registers' extra 20 ps of hold margin (4,896 against 3,541 in run
+K5, the floorplan notes, Routing). A double spacing rule on M6 and M7 for the
+long nets made the repairs' first pass add more, not fewer (run K6), and the
+layers over the partitions are fixed, so the buffers stand. The ten test-mode
+clock delay buffers are the floorplan notes' (Clocks) fix for the shift and
+capture hold between the ring and the core registers. The placement regions
+that hold the hub in its columns and the west-end logic beside the PLL add to
+the repeaters, since no other cell may stand in a region's boxes.
 
 Throughput
 ----------

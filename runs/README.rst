@@ -111,6 +111,28 @@ they were committed after the run.
      - 0
      - 2,238.3; 3,478.2; see record
      - release_1_2 (top without noise buffering: 18,235 cells against 30,318; 16,757 on L16's dispatch)
+   * - K12
+     - 6cf4c4d
+     - ilu_dispatch, ilu_top
+     - GDS
+     - dispatch +56.15, top +62.16 (under the coupling model, 6_final and 7_eco)
+     - 0
+     - +5.06; +8.23
+     - 0
+     - 0
+     - 3,370.2; 3,484.0
+     - release_1_3 (dispatch's core 0.432 um wider each side, first placement 54.6%; flat run under the model -7.2 ps of FF hold)
+   * - K13
+     - 9bbf417
+     - lane, dispatch, top
+     - GDS
+     - lane +50.08, dispatch +35.72, top +53.12 (under the coupling model)
+     - 0
+     - +6.76; +6.66; +8.62
+     - 0
+     - 0
+     - 3,786.0; 3,393.2; 3,425.2
+     - release_1_3 (dispatch's stream inputs repair hold 30 ps early; the lane byte for byte as K11)
 
 Whole sign-off runs (reports in ``signoff_<level>.txt`` beside this table;
 W5 to W7 are the runs of ``make signoff`` at commit 9158a83, and W8 to W10
@@ -129,7 +151,10 @@ are release runs of release 1.2, at commits 449f3e2 and a1f993d, and W34
 to W36 and W37 to W39 those at commits 8a7447b and 208dc23, after the top's
 noise buffering was turned off, all in ``release_1_2.rst`` with the trial T1
 to T6 and the layout runs L8 to L23; the files beside this table now hold
-the excerpts of W37 to W39):
+the excerpts of W37 to W39 until release 1.3; W40 to W42 and W43 to W45
+are release runs of release 1.3, at commits 79d3250 and 2f9d2f3, in
+``release_1_3.rst`` with the runs K1 to K13, and the files beside this table
+now hold the excerpts of W43 to W45):
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +384,22 @@ the excerpts of W37 to W39):
      - 0.25%, 0.35%, 0.92% / 1.16%
      - 32.5, 13.7, 151.2
      - the dispatch floorplan check; release not made (release_1_3)
+   * - K13
+     - 2f9d2f3
+     - every level
+     - SIGNOFF PASS at every level (28, 28 and 29 passed), records renewed
+     - lane +74.4 / +11.3, dispatch +79.1 / +13.5, top +135.1 / +14.6
+     - 0.25%, 0.37%, 0.64% / 0.67%
+     - 32.5, 13.8, 151.0
+     - none (release_1_3)
+   * - W43 to W45
+     - 2f9d2f3 (release 1.3), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed; every own check passes; hand-off set built (exit 0, 54 minutes)
+     - as K13
+     - as K13
+     - as K13
+     - none (release_1_3)
 
 Bench and mutant runs:
 

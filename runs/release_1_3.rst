@@ -80,7 +80,14 @@ failed ones included. Run names start with K.
      - K12 with the port hold margin on dispatch's stream inputs
      - every level rebuilt (the lane byte for byte), sign-off at every level
        with the records renewed, flat runs
-     - see below
+     - SIGNOFF PASS at every level (28, 28, 29); coupling check passes, the
+       flat run under the model at +31.7 / +2.4 ps (below)
+   * - W43 to W45
+     - 2f9d2f3, clean clone, empty build folder
+     - ``make -j2 handoff SIGNOFF_FLAGS=--release``
+     - exit 0 in 54 minutes: SIGNOFF PASS with ``--release`` at every level
+       (29, 29, 30 passed), every own check passes, hand-off set built
+       (below)
 
 Reading
 -------
@@ -428,7 +435,9 @@ By cause:
 The lane places 25,382 cells against its aim of 24,000, and the block
 152,048 against 140,000. The specification's planned size is corrected by
 this cost (its section Planned size), and no function was cut. The top's
-synthesized count stays 9,122, under the sign-off size bar.
+synthesized count stays 9,122, under the sign-off size bar. These are run
+K11's counts; run K13 (below) places 151,981 and synthesizes the top in
+9,134 cells.
 
 Release run
 -----------
@@ -453,19 +462,143 @@ One own check failed:
 The floorplan check reads dispatch's starting utilization at its first
 placement, after the placement repairs, which under the coupling model add
 cells for the noise cures (dispatch's floorplan itself starts at 52.1%).
-Release 1.2 read 54.3% there. Make stopped at the failure, so the run exited
-1 and built neither the hand-off SDC files nor the hand-off set; the top's
-floorplan check, run afterwards on the same build, passed. Release 1.3 is not
-released until that check passes in a release run.
+On release 1.2's layout the floorplan check reads 54.9% (this record had
+54.3%, which is the design figures' reading without taps). Make stopped at
+the failure, so the run exited 1 and built neither the hand-off SDC files nor
+the hand-off set; the top's floorplan check, run afterwards on the same
+build, passed.
+
+Dispatch's first placement and stream inputs
+--------------------------------------------
+
+Dispatch's die is the widest on the 0.432 um step under its 8,650 um2
+ceiling and its height is the lane's, so the die can't grow. Its growth from
+the floorplan to the first placement is real. After the scan swap it reads
+52.7%, the port buffers and the placer's own timing repairs take it to 55.0%,
+and the placement's repair to 55.3%. A trial that kept the placer from
+changing the netlist (on W40 to W42's floorplan, its repairs reverted) read
+-883 ps at global placement, and the placement's repair then inserted 1,206
+buffers and ended at the same 55.3%. It was dropped.
+
+Run K12 widened dispatch's core instead. Its margins east and west went from
+0.54 to 0.108 um, a whole number of sites and of M5 pitches, so the rows, the
+straps and the SRAM pair's strap clearance keep their steps (the pair moved
+from x = 15.606 to 15.174 um). The core is 61.992 x 137.16 um and the
+floorplan reads 51.4%. The floorplan check now takes the core from the rows,
+and the design figures count taps in the utilization, as sign-off's own
+utilisation does (before, they left the taps out and read 54.7% where the
+floorplan check read 55.3%). On run W40 to W42's dispatch both fail as they
+must:
+
+.. code-block:: text
+
+   FAIL utilization: cells 3234 um2 and macros 1404 um2 over a core of 8384 um2: 55.3% (target 52% within 3)
+   FAIL ilu_dispatch.utilization: 0.5532, 0.52 within 0.03
+
+K12's dispatch reads 54.6% at first placement, routes clean, and meets
++56.15 / +5.06 ps under the model. Every level passed sign-off, and the
+levels passed the coupling check, but the flat run under the model missed FF
+hold at dispatch's stream inputs:
+
+.. code-block:: text
+
+   flat FAIL func   ff     hold         -7.2        -20.4  s_axis_tvalid -> u_dispatch/u_input.write_slot_q$_SDFF_PP0_
+
+The same path reads -5.7 ps from ``m_axis_tready`` to
+``u_output.stat_out_beat``, -2.0 ps at ``s_axis_tdata[75]`` and -1.8 ps at
+``u_output.buffer_count_q[2]``. Dispatch's own timing of the first path
+reads +18.6 ps. Its budget counts the input from the reference register's
+clock (0 ps at ``u_queue.head_q[0][26]``, 99.5 ps into dispatch's tree at FF),
+while in the flat run the top's port buffer reaches dispatch's pin about
+24 ps before that register's clock. This is the difference that the design
+review's item on the top's hold margin names, and its cause in the views is
+still not found.
+
+Run K13 repairs dispatch's hold on the paths from ``s_axis_*`` and
+``m_axis_tready`` against inputs 30 ps before the budget's 0 ps, in the
+flow alone (dispatch's routing settings; the committed constraints are
+unchanged). A first try that put 30 ps of hold uncertainty on the 368
+registers that these ports feed inserted 2,510 hold buffers in the repair
+against 1,286, since it pads their other paths as well, and was stopped. The
+port margin inserted 1,689. The procedure is common, so every level was
+built again; the lane came out byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W40 to W42 (K11's layouts)
+     - K13
+   * - dispatch, utilization at first placement (floorplan check)
+     - 55.3%
+     - 54.6%
+   * - dispatch under the model, setup / hold
+     - +48.08 / +6.04 ps
+     - +35.72 / +6.66 ps
+   * - top under the model, setup / hold
+     - +14.65 / +6.33 ps
+     - +53.12 / +8.62 ps
+   * - flat run under the model, func setup at SS / hold at FF
+     - +52.0 / +0.1 ps
+     - +31.7 / +2.4 ps
+   * - flat timing, func setup at SS / hold at FF
+     - +137.2 / +11.4 ps
+     - +162.4 / +11.4 ps
+   * - dispatch sign-off, setup / hold
+     - +68.3 / +11.4 ps
+     - +79.1 / +13.5 ps
+   * - top sign-off, setup / hold
+     - +115.5 / +11.8 ps
+     - +135.1 / +14.6 ps
+   * - dispatch, hold buffers / placed cells
+     - 1,600 / 21,914
+     - 1,922 / 22,267
+   * - top, placed cells (synthesized)
+     - 28,606 (9,122)
+     - 28,186 (9,134)
+   * - block, placed cells
+     - 152,048
+     - 151,981
+
+The flat run's worst hold under the model is now ``s_axis_tdata[29]`` into
+``u_input.beat_data_q[1][29]`` at +2.4 ps, and its worst setup
+``u_ring.core_address[4]`` to ``u_core_regs.rdata[7]`` at +31.7 ps. The top
+was synthesized again on dispatch's new views (9,134 cells). Sign-off passed
+at every level on K13's layouts with the records renewed (lane 28, dispatch 28
+and top 29 passed; the lane's figures did not change).
+
+Second release run
+------------------
+
+Run W43 to W45 ran ``make -j2 handoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 2f9d2f3 from an empty build folder. It exited 0 after 54
+minutes, and its DEF files equal run K13's byte for byte. Its verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ilu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilu_dispatch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed: the floorplan check of every level (lane 54.7%,
+dispatch 54.6%, the top's own cells 16.2% of their free core), the design
+figures, the flat timing, the coupling check (the levels as in K13 and the
+flat run at +31.7 / +2.4 ps), the scan shift through all 16 chains, the
+four-state reset simulation, the lane testbench and its forwards, the
+core-reset proof with its bad input, the bump sources, the hand-off SDC
+files (every port slack of the written files equals the committed
+constraints' within 0.1 ps, and the numeric copy fails as it must) and the
+views of the hand-off set. The excerpts beside this record
+(``signoff_<level>.txt``, ``flat_timing.txt``, ``coupling_check.txt``,
+``scan_shift.txt``, ``floorplan_check.txt`` and ``handoff.txt``) come from
+this run. Release 1.3 is this commit.
 
 Open
 ----
 
-- Dispatch's floorplan check (above), and with it the release run and the
-  hand-off set.
-- The flat run under the model keeps 0.1 ps of FF hold at dispatch's stream
-  input ``s_axis_tvalid``.
-
+- The flat run under the model keeps 2.4 ps of FF hold at dispatch's stream
+  inputs, which repair against inputs 30 ps early (run K13) because the
+  views' cause is not found.
 - The top's hold margin is the partitions' 5 ps again, but the views' cause
   of the 15 ps difference on dispatch's stream inputs against flat timing was
   not found; the flat run's hold, plain and under the model, is what covers

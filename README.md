@@ -12,78 +12,75 @@ four copies of the lane partition `ilu_lane` and one dispatch partition
 ![Top-level layout](doc/layout_ilu_top.png)
 
 The picture is the top's final layout of release 1.3, written by `make
-picture-final-ilu_top` (commit 5c354d3) on run K11's layout, which the release run W40 to W42 rebuilt
-byte for byte.
+picture-final-ilu_top` (commit 2dd89d8) on run K13's layout, which the release run W43 to W45
+rebuilt byte for byte.
 
 ## Targets and results
 
-Every figure below comes from the release run W40 to W42 of release 1.3:
+Every figure below comes from the release run W43 to W45 of release 1.3:
 `make -j2 handoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-79d3250 in the project's folder, from an empty build folder, which runs
+2f9d2f3 in the project's folder, from an empty build folder, which runs
 `make signoff` (the `signoff` command at every level, then the own checks,
-the coupling check among them) and would then build the hand-off set with
-its SDC files; this run stopped before them, on the one failed own check. Its excerpts are in `runs/signoff_<level>.txt`, `runs/flat_timing.txt`,
-`runs/coupling_check.txt` and `runs/scan_shift.txt`, and its record in
-`runs/release_1_3.rst`. Figures marked (est.) are estimates: the SRAMs have
+the coupling check among them) and then builds the hand-off set with its
+SDC files. It exited 0 after 54 minutes. Its excerpts are in
+`runs/signoff_<level>.txt`, `runs/flat_timing.txt`,
+`runs/coupling_check.txt`, `runs/scan_shift.txt`, `runs/floorplan_check.txt`
+and `runs/handoff.txt`, and its record in `runs/release_1_3.rst`. Figures marked (est.) are estimates: the SRAMs have
 typical views only, derated 10% each way for SS and FF, which every timing
 figure that touches an SRAM rests on, and the top's own timing, drop and
 power figures rest on the partitions' abstracts and Liberty views. "Under
 the model" is the layout tool's model of a sign-off with coupling between
 neighbouring wires (the checks notes, Coupling check).
 
-| target (requirements and plan) | measured in run W40 to W42 | check |
+| target (requirements and plan) | measured in run W43 to W45 | check |
 |---|---|---|
 | every level and the flat run pass sign-off | `ilu_lane`, `ilu_dispatch` and `ilu_top` SIGNOFF PASS with `--release` | `signoff run`, each level |
-| every own check passes | all but one: the floorplan check of `ilu_dispatch` failed (below), so the run stopped before the hand-off set | `make signoff` |
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +74.4 ps, dispatch +68.3 ps, top +115.5 ps (est.) | sign-off, each level |
-| hold with 8 ps uncertainty, also at FF, in every mode | lane +11.3 ps, dispatch +11.4 ps, top +11.8 ps at FF (est.), the same in capture | sign-off, each level |
-| flat timing across the levels, func, shift and capture, SS and FF | func setup +137.2 ps at SS, hold +11.4 ps at FF; shift and capture setup +4,804.5 ps, hold +11.4 ps (est.) | `make flat-timing` |
-| every level and the flat run at 0 ps or more under the coupling model, every scene | worst setup / hold: lane +50.1 / +6.8 ps, dispatch +48.1 / +6.0 ps, top +14.7 / +6.3 ps, flat +52.0 / +0.1 ps | `make coupling-check` |
+| every own check passes | every one | `make signoff`, `make handoff` |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | setup slack lane +74.4 ps, dispatch +79.1 ps, top +135.1 ps (est.) | sign-off, each level |
+| hold with 8 ps uncertainty, also at FF, in every mode | lane +11.3 ps, dispatch +13.5 ps, top +14.6 ps at FF (est.), the same in capture | sign-off, each level |
+| flat timing across the levels, func, shift and capture, SS and FF | func setup +162.4 ps at SS, hold +11.4 ps at FF; shift and capture setup +4,860.5 ps, hold +11.4 ps (est.) | `make flat-timing` |
+| every level and the flat run at 0 ps or more under the coupling model, every scene | worst setup / hold: lane +50.1 / +6.8 ps, dispatch +35.7 / +6.7 ps, top +53.1 / +8.6 ps, flat +31.7 / +2.4 ps | `make coupling-check` |
 | no clock, reset, PLL or handshake net that neighbours throw | none at any level; no other thrown net either | `make coupling-check` |
-| forwarded clocks within 62 ps of their stream registers | north 47.0 ps, south 17.6 ps at SS (est.) | `make flat-timing` |
+| forwarded clocks within 62 ps of their stream registers | north 24.3 ps, south 22.7 ps at SS (est.) | `make flat-timing` |
 | scan shift at 100 MHz, 16 chains | all 16 chains shift on the final netlists; core clock runs after test mode | `make scan-shift` |
 | sustained workload, 1.5 updates a cycle with MERGE_WIDTH 1 | 1.585 | sign-off goal, bench `+test=workload` |
 | pivot fetch, first entry within 9 cycles, any lane to any bank | 8 cycles | sign-off goal, bench `+test=fetch_latency` |
 | the carried a(i,j) forwarded to every holder | every case of the lane testbench passes at both merge widths, and each of the seven forwards, removed, fails its cases | `make lane-bench lane-bench-forwards` |
-| static IR drop 0.5% in a partition | lane 0.25%, dispatch 0.35% | sign-off, each partition |
-| static IR drop 1.5% at the top, PLL rail too | VDD 0.92%, VSS 1.16%, PLL pair 0.86% (est.) | sign-off, top |
-| clock pin slew 60 ps at TT | lane 31.0 ps, dispatch 34.9 ps, top 30.9 ps (est.) | sign-off, each level |
+| static IR drop 0.5% in a partition | lane 0.25%, dispatch 0.37% | sign-off, each partition |
+| static IR drop 1.5% at the top, PLL rail too | VDD 0.64%, VSS 0.67%, PLL pair 0.86% (est.) | sign-off, top |
+| clock pin slew 60 ps at TT | lane 31.0 ps, dispatch 37.7 ps, top 29.3 ps (est.) | sign-off, each level |
 | DRC and LVS | clean at every level | sign-off, each level |
 | bench, coverage 90%, mutants 85% of 30 and 70% of 20 in control logic | pass; mutants caught 27, 28 and 27 of 30 and 19, 18 and 17 of 20 (lane, dispatch, top) | sign-off, each level |
-| SLVT at most 25% of cells per level | lane 7.0%, dispatch 5.6%, top 11.6% | `make design-figures` |
+| SLVT at most 25% of cells per level | lane 7.0%, dispatch 4.9%, top 9.7% | `make design-figures` |
 | 22 SRAMs | 22 | `make design-figures` |
 | plain channels at most 12 um | 10.8 um | `make design-figures` |
-| 52% starting utilization | 52.1% dispatch and 51.9% lane at the floorplan; at first placement the design figures read lane 54.2%, dispatch 54.7%, and the floorplan check reads dispatch 55.3% against 52% within 3 points, a FAIL | `make design-figures`, `make check-floorplan` |
+| 52% starting utilization | 51.4% dispatch and 51.9% lane at the floorplan; at first placement lane 54.7% and dispatch 54.6%, within 52% within 3 points (the design figures and the floorplan check agree) | `make design-figures`, `make check-floorplan` |
 | die area of the RTL-freeze ceilings (um2) | lane 14,153.6 (17,640), dispatch 8,599.6 (8,650), top 86,368.0 (102,020) | sign-off goals |
 | about 4:1, held to 3.8:1 to 4.2:1 | 573.264 x 150.66 um, 3.805:1 | `make design-figures` |
 | no metal over the PLL, no top-level signal wire in its halo but its own | none | `make design-figures` |
 | lane at most 24,000 cells placed (the aim) | 25,382 (18,277 synthesized): missed by 1,382, the cost of closing under the coupling model | `make cell-counts` |
-| block cells placed, about 114,000 first planned | 152,048 (lane 25,382 each, dispatch 21,914, top 28,606); the planned size is corrected to it | `make cell-counts`, `make design-figures` |
+| block cells placed, about 114,000 first planned | 151,981 (lane 25,382 each, dispatch 22,267, top 28,186); the planned size is corrected to it | `make cell-counts`, `make design-figures` |
 | the core reset is `rst_n` while `scan_mode` is 1 | proved on the top's final netlist at its seven loads; the copy with `scan_mode` tied to 0 fails as it must | `make check-core-reset` |
-| hand-off SDC files that stand alone | not run in W40 to W42, which stopped before the hand-off; last passed in release 1.2's W37 to W39 | `make handoff-sdc` |
+| hand-off SDC files that stand alone | every port slack of the written files equals the committed constraints' within 0.1 ps at every level and mode (2,690, 3,798 and 1,332 ports); the numeric copy fails as it must | `make handoff-sdc` |
 
 ## Closed and open
 
 - Closed: every level passes sign-off at the release bars, and every own
-  check but one passes (flat timing in the functional, shift and capture
-  modes at SS and FF, the coupling check at every level and flat with no
-  thrown clock, reset, PLL or handshake net, scan shift through all 16
-  chains, the four-state reset simulation, the lane testbench and its
-  forwards check, the proof of the core reset in the test modes, the design
-  figures with the aspect ratio and the PLL halo, the floorplan check of the
-  lane and the top, the bump feed points). `signoff/pending` is empty.
-- Open: the floorplan check of `ilu_dispatch` fails in the release run. It
-  reads the starting utilization at the first placement, and under the
-  coupling model the placement repairs add cells (the noise cures' sharper
-  edges), which took dispatch from 54.3% in release 1.2 to 55.3%, over the
-  52% target's 3 points. Make stopped there, so the release run exited 1 and
-  did not build the hand-off set or its SDC files (`runs/floorplan_check.txt`;
-  the top's floorplan check passed when run afterwards on the same build).
-  Release 1.3 is therefore not released; the next step is to judge the
-  starting utilization before the placement repairs or give dispatch room
-  for them, and run the release again.
+  check passes (flat timing in the functional, shift and capture modes at SS
+  and FF, the coupling check at every level and flat with no thrown net of
+  any class, scan shift through all 16 chains, the four-state reset
+  simulation, the lane testbench and its forwards check, the proof of the
+  core reset in the test modes, the design figures with the aspect ratio and
+  the PLL halo, the floorplan check of every level, the bump feed points,
+  the hand-off SDC files and the views of the hand-off set).
+  `signoff/pending` is empty.
+- The first release run of release 1.3 (W40 to W42, commit 79d3250) failed
+  dispatch's floorplan check at 55.3% against 52% within 3 points. Dispatch's
+  die is at its area ceiling, so its core was widened inside the die (0.108 um
+  margins east and west, against 0.54 um), and the first placement reads
+  54.6% (`runs/release_1_3.rst`, runs K12 and K13).
 - Over its aim: the lane places 25,382 cells against 24,000, and the block
-  152,048 against release 1.2's 140,000. The specification's planned size is
+  151,981 against release 1.2's 140,000. The specification's planned size is
   corrected to this (its section Planned size). Most of the cost is the
   top's noise cures on the nets over the partitions, then hold buffers under
   the model, and 1,355 hold buffers for the ring registers' extra hold margin.
@@ -94,10 +91,11 @@ neighbouring wires (the checks notes, Coupling check).
   so coupling between a partition's wires and the top's wires over it is not
   seen. The chip's crosstalk analysis must judge the hand-off layouts (the
   integration notes, Known limits).
-- Weaknesses: the flat run under the model holds FF hold by 0.1 ps
-  at dispatch's stream input `s_axis_tvalid`, and the views' cause of the
-  15 ps difference on dispatch's stream inputs was not found (the top
-  repairs hold to the partitions' 5 ps again); the flat run under the model
+- Weaknesses: the flat run under the model holds FF hold by 2.4 ps at
+  dispatch's stream inputs (`s_axis_tdata[29]`), which repair against inputs
+  30 ps before their budget because the views' cause of the difference on
+  those inputs against flat timing was not found (the top repairs hold to
+  the partitions' 5 ps); the flat run under the model
   read 16.9 ps more library hold at a ring register than the top's own
   session did, which a 20 ps hold margin on the ring covers without a found
   cause; the survivors of the mutant draws rest on reading
@@ -112,7 +110,9 @@ neighbouring wires (the checks notes, Coupling check).
   release 1.2 (runs L19 to L23), which was not measured again with the cures
   on; the bump positions are a model (the integration notes, section
   Supplies), which the chip's bumps must match or the drop analysis must be
-  run again.
+  run again; dispatch's first placement is 0.4 points inside its band, so a
+  change that adds placement repairs there can fail the floorplan check
+  again.
 
 ## Release 1.3
 
@@ -128,11 +128,14 @@ ring's registers repair hold with 20 ps more margin. The shift and capture
 false path from the ring's core-reset control register went, because the
 top's netlist no longer has that arc. `make coupling-check` judges every
 level and the flat run under the model, and is part of `make signoff`; on
-release 1.2's layouts it fails at every level. The run record Release 1.3
+release 1.2's layouts it fails at every level. Dispatch's core is 0.432 um
+wider on each side than the lane's margins give, to keep its first placement
+within the starting utilization's band, and its stream inputs repair hold
+against inputs 30 ps early, for the flat run under the model. The run record Release 1.3
 gives the reading by class that chose these fixes, the runs that failed, and
 the cells by cause; the design review adds the cases R22 to R26.
 
-The release run's commit is 79d3250; that run failed one own check, so release 1.3 is not yet made. Release 1.2 (commit 208dc23, timed
+Release 1.3 is commit 2f9d2f3, signed off in its release run W43 to W45; its first release run W40 to W42 (commit 79d3250) failed dispatch's floorplan check. Release 1.2 (commit 208dc23, timed
 without coupling, its top's noise cures off) still builds from its commit,
 as do release 1.1 (commit b1f219b, 638.928 x 159.30 um) and release 1.0
 (commit dda3341, 800.496 x 127.44 um), for a chip that holds their outlines
@@ -140,32 +143,33 @@ or their timing. Release 1.2 was signed off in its run W37 to W39, release
 1.1 in W25 to W27 and release 1.0 in W17 to W19 (`runs/release_1_2.rst`,
 `runs/release_1_1.rst`, `runs/release.rst`).
 
-| figure | release 1.2 (W37 to W39, 208dc23) | release 1.3 (W40 to W42, 79d3250) |
+| figure | release 1.2 (W37 to W39, 208dc23) | release 1.3 (W43 to W45, 2f9d2f3) |
 |---|---|---|
-| placed cells, lane / dispatch / top | 22,788 / 21,183 / 18,235 | 25,382 / 21,914 / 28,606 |
-| placed cells, block | 130,570 | 152,048 |
-| hold buffers, lane / dispatch / top | 1,951 / 1,052 / 2,794 | 3,583 / 1,600 / 4,896 |
-| limit repeaters, lane / dispatch / top | 278 / 195 / 844 | 839 / 491 / 8,610 |
-| timing repeaters, lane / dispatch / top | 1,045 / 800 / 4,741 | 1,417 / 818 / 4,991 |
-| synthesized cells, lane / dispatch / top | 18,277 / 17,678 / 9,102 | 18,277 / 17,678 / 9,122 |
-| setup slack at SS, lane / dispatch / top (ps) | +60.0 / +53.2 / +124.5 | +74.4 / +68.3 / +115.5 |
-| hold slack, lane / dispatch / top (ps) | +18.1 / +10.7 / +19.6 | +11.3 / +11.4 / +11.8 |
+| placed cells, lane / dispatch / top | 22,788 / 21,183 / 18,235 | 25,382 / 22,267 / 28,186 |
+| placed cells, block | 130,570 | 151,981 |
+| hold buffers, lane / dispatch / top | 1,951 / 1,052 / 2,794 | 3,583 / 1,922 / 4,887 |
+| limit repeaters, lane / dispatch / top | 278 / 195 / 844 | 839 / 553 / 8,596 |
+| timing repeaters, lane / dispatch / top | 1,045 / 800 / 4,741 | 1,417 / 776 / 4,550 |
+| synthesized cells, lane / dispatch / top | 18,277 / 17,678 / 9,102 | 18,277 / 17,678 / 9,134 |
+| setup slack at SS, lane / dispatch / top (ps) | +60.0 / +53.2 / +124.5 | +74.4 / +79.1 / +135.1 |
+| hold slack, lane / dispatch / top (ps) | +18.1 / +10.7 / +19.6 | +11.3 / +13.5 / +14.6 |
 | under the coupling model, setup / hold, lane (ps) | -196.4 / -44.5 | +50.1 / +6.8 |
-| under the coupling model, setup / hold, dispatch (ps) | -148.7 / -2.0 | +48.1 / +6.0 |
-| under the coupling model, setup / hold, top (ps) | -487.2 / -146.6 | +14.7 / +6.3 |
-| flat timing, func setup at SS / hold at FF (ps) | +49.6 / +10.7 | +137.2 / +11.4 |
-| flat timing under the model, func setup at SS / hold at FF (ps) | -470.0 / -66.0 (read with release 1.3's check on W37 to W39's files) | +52.0 / +0.1 |
-| flat timing, capture setup / hold (ps) | +4,842.5 / +10.7 | +4,804.5 / +11.4 |
+| under the coupling model, setup / hold, dispatch (ps) | -148.7 / -2.0 | +35.7 / +6.7 |
+| under the coupling model, setup / hold, top (ps) | -487.2 / -146.6 | +53.1 / +8.6 |
+| flat timing, func setup at SS / hold at FF (ps) | +49.6 / +10.7 | +162.4 / +11.4 |
+| flat timing under the model, func setup at SS / hold at FF (ps) | -470.0 / -66.0 (read with release 1.3's check on W37 to W39's files) | +31.7 / +2.4 |
+| flat timing, capture setup / hold (ps) | +4,842.5 / +10.7 | +4,860.5 / +11.4 |
 | thrown nets by class, top: clock / reset / PLL / handshake / partition inputs / other | 0 / 0 (and one reset net that neighbours could flip) / 0 / 1 / 35 / 2,492 | 0 / 0 / 0 / 0 / 0 / 0 |
 | thrown nets, lane and dispatch | none | none |
 | die area, lane / dispatch / top (um2) | 14,153.6 / 8,599.6 / 86,368.0 | the same |
 | outline (um) and ratio | 573.264 x 150.66, 3.81:1 | the same |
+| dispatch core (um), utilization at first placement (floorplan check) | 61.128 x 137.16, 54.9% | 61.992 x 137.16, 54.6% |
 | workload (updates a cycle) | 1.585 | 1.585 |
 | pivot fetch latency (cycles) | 8 | 8 |
-| forwarded clocks' skew at SS, north / south (ps) | 22.1 / 3.7 | 47.0 / 17.6 |
-| IR drop, lane / dispatch / top VDD / VSS / PLL pair | 0.25% / 0.41% / 0.65% / 0.69% / 0.86% | 0.25% / 0.35% / 0.92% / 1.16% / 0.86% |
-| power at TT on the workload, lane / dispatch / top (mW) | 32.3 / 13.7 / 149.7 | 32.5 / 13.7 / 151.2 |
-| wire length, lane / dispatch / top (um) | 187,300 / 126,000 / 495,930 | 192,380 / 130,230 / 525,270 |
+| forwarded clocks' skew at SS, north / south (ps) | 22.1 / 3.7 | 24.3 / 22.7 |
+| IR drop, lane / dispatch / top VDD / VSS / PLL pair | 0.25% / 0.41% / 0.65% / 0.69% / 0.86% | 0.25% / 0.37% / 0.64% / 0.67% / 0.86% |
+| power at TT on the workload, lane / dispatch / top (mW) | 32.3 / 13.7 / 149.7 | 32.5 / 13.8 / 151.0 |
+| wire length, lane / dispatch / top (um) | 187,300 / 126,000 / 495,930 | 192,380 / 131,800 / 522,750 |
 
 Release 1.2's figures under the model are run K2 of the run record Release
 1.3 (the levels) and a run of `make flat-timing-model` on W37 to W39's
