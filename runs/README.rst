@@ -496,3 +496,5 @@ environment in a clean clone of commit 71cca15 passed 16 of 16 steps in
 For release 1.3, ``.ci/run`` with an empty environment in a clean clone of
 commit f68999b passed 16 of 16 steps in 553 s (the top's sign-off step
 522 s, the longest); it ran beside the release run's sign-off.
+After the release run W43 to W45, ``.ci/run`` without HOME in a clean clone
+of commit d91bc11 passed 16 of 16 steps in 493 s.
