@@ -83,7 +83,8 @@ neighbouring wires (the checks notes, Coupling check).
   151,981 against release 1.2's 140,000. The specification's planned size is
   corrected to this (its section Planned size). Most of the cost is the
   top's noise cures on the nets over the partitions, then hold buffers under
-  the model, and 1,355 hold buffers for the ring registers' extra hold margin.
+  the model, and about 1,355 hold buffers for the ring registers' extra hold
+  margin (run K11 against K5, the run record Release 1.3).
 - Coupling: the coupling check reads the layout tool's model, not a sign-off
   with coupling. The tool's guide puts the model within about 1% of the
   period on plain logic and 3% on multipliers, which the repairs' 12.5 ps
