@@ -135,7 +135,7 @@ reason = "core reset state, read by the ring as LOCK bit 1"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_write", "u_ring.core_address", "u_ring.core_wdata", "u_ring.pll_write", "u_ring.pll_wdata",
-        "u_core_regs.rdata", "u_pll_regs.rdata"]
+        "u_core_regs.rdata", "u_pll_regs.rdata", "u_core_regs.u_sink.aborted", "u_pll_regs.u_sink.aborted"]
 reason = "request and response words, held while the handshake that carries them is up"
 
 # STRUCTURE

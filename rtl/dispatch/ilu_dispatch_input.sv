@@ -62,14 +62,22 @@ module ilu_dispatch_input
       read_slot_q <= 1'b0;
       beat_count_q <= '0;
       s_axis_tready <= 1'b0;
-      stat_in_beat <= 1'b0;
     end else begin
       write_slot_q <= write_slot_q ^ accept;
       read_slot_q <= read_slot_q ^ pop;
       beat_count_q <= beat_count_next;
       s_axis_tready <= beat_count_next != 2'd2;
-      stat_in_beat <= accept;
     end
+  end
+
+  // The input status pulses have no reset, so that a beat taken at a reset's first
+  // edge still counts. That beat is discarded and counted as dropped one cycle later,
+  // because a dropped beat can leave the buffer at the same edge.
+  logic edge_beat_q;
+
+  always_ff @(posedge clk) begin
+    stat_in_beat <= accept;
+    edge_beat_q <= accept && !reset_n;
   end
 
   // ENTRY SELECT
@@ -321,11 +329,7 @@ module ilu_dispatch_input
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stat_dropped <= 1'b0;
-    end else begin
-      stat_dropped <= drop_q && head_valid;
-    end
+    stat_dropped <= (drop_q && head_valid) || edge_beat_q;
   end
 
 endmodule

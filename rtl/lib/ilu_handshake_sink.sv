@@ -5,11 +5,13 @@ module ilu_handshake_sink (
   input  logic enable,                     // act on requests, low while the logic behind is in reset
   input  logic req,                        // from the other domain
   output logic fire,                       // pulse: carry out the request
-  output logic ack
+  output logic ack,
+  output logic aborted                     // with ack: the request was not carried out
 );
 
   logic req_level;
   logic armed;                             // request seen low since enable rose
+  logic abort;
 
   // No reset on the synchronizer, so that a request still raised across a reset of
   // this side is seen as a level and never as a new rising edge.
@@ -20,10 +22,17 @@ module ilu_handshake_sink (
     .q    (req_level)
   );
 
+  // A request that is high while this side is in reset, or that was never seen low
+  // since, was raised before the reset. The other side may have missed a short reset
+  // and would wait for it forever, so it is acknowledged as aborted.
+  assign fire = enable && armed && req_level && !ack;
+  assign abort = !(enable && armed) && req_level && !ack;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       ack <= 1'b0;
+      aborted <= 1'b0;
     end else begin
       if (!enable) begin
         armed <= 1'b0;
@@ -33,12 +42,11 @@ module ilu_handshake_sink (
 
       if (!req_level) begin
         ack <= 1'b0;
-      end else if (fire) begin
+      end else if (fire || abort) begin
         ack <= 1'b1;
+        aborted <= abort;
       end
     end
   end
-
-  assign fire = enable && armed && req_level && !ack;
 
 endmodule

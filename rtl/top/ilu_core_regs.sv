@@ -10,6 +10,7 @@ module ilu_core_regs (
   input  logic [7:0]  address,
   input  logic [1:0]  wdata,                // bits 31 and 0 of the ring's write data
   output logic        ack,
+  output logic        aborted,             // with ack: not carried out, the core was reset
   output logic [31:0] rdata,
 
   // LANE STATUS, INDEXED BY LANE
@@ -82,12 +83,13 @@ module ilu_core_regs (
   logic perf_clear;
 
   ilu_handshake_sink u_sink (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(core_active),
-    .req   (req),
-    .fire  (fire),
-    .ack   (ack)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (core_active),
+    .req    (req),
+    .fire   (fire),
+    .ack    (ack),
+    .aborted(aborted)
   );
 
   assign status_clear = fire && write && address == ADDR_STATUS && wdata[1];

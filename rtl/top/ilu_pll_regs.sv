@@ -8,6 +8,7 @@ module ilu_pll_regs (
   input  logic       write,
   input  logic [6:0] wdata,               // enable, divider
   output logic       ack,
+  output logic       aborted,             // with ack: not carried out, rst_n cut it
   output logic [6:0] rdata,
 
   // PLL CONTROLS
@@ -18,12 +19,13 @@ module ilu_pll_regs (
   logic fire;
 
   ilu_handshake_sink u_sink (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(1'b1),
-    .req   (req),
-    .fire  (fire),
-    .ack   (ack)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .req    (req),
+    .fire   (fire),
+    .ack    (ack),
+    .aborted(aborted)
   );
 
   // Reset to a running clock, so that leaving shift with rst_n always restarts core_clk.

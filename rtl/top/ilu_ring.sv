@@ -20,6 +20,7 @@ module ilu_ring (
   output logic        pll_write,
   output logic [6:0]  pll_wdata,           // enable, divider
   input  logic        pll_ack,
+  input  logic        pll_aborted,
   input  logic [6:0]  pll_rdata,
 
   // CORE REGISTER CROSSING
@@ -28,6 +29,7 @@ module ilu_ring (
   output logic [7:0]  core_address,
   output logic [1:0]  core_wdata,          // write data bits 31 and 0, all that core registers take
   input  logic        core_ack,
+  input  logic        core_aborted,
   input  logic [31:0] core_rdata
 );
 
@@ -293,7 +295,10 @@ module ilu_ring (
         end
 
         MAIN_PLL_WAIT: begin
-          if (pll_done) begin
+          if (pll_done && pll_aborted) begin
+            main_status <= STATUS_ABORTED;
+            main_state <= MAIN_DONE;
+          end else if (pll_done) begin
             main_status <= STATUS_DONE;
             main_rdata <= {23'd0, pll_rdata[6], 2'd0, pll_rdata[5:0]};
             main_state <= MAIN_DONE;
@@ -313,7 +318,10 @@ module ilu_ring (
         end
 
         MAIN_CORE_WAIT: begin
-          if (core_done) begin
+          if (core_done && core_aborted) begin
+            main_status <= STATUS_ABORTED;
+            main_state <= MAIN_DONE;
+          end else if (core_done) begin
             main_status <= STATUS_DONE;
             main_rdata <= core_rdata;
             main_state <= MAIN_DONE;

@@ -603,12 +603,14 @@ module ilu_top (
   logic        pll_write;
   logic [6:0]  pll_wdata;
   logic        pll_ack;
+  logic        pll_aborted;
   logic [6:0]  pll_rdata;
   logic        core_req;
   logic        core_write;
   logic [7:0]  core_address;
   logic [1:0]  core_wdata;
   logic        core_ack;
+  logic        core_aborted;
   logic [31:0] core_rdata;
 
   ilu_ring u_ring (
@@ -626,12 +628,14 @@ module ilu_top (
     .pll_write         (pll_write),
     .pll_wdata         (pll_wdata),
     .pll_ack           (pll_ack),
+    .pll_aborted       (pll_aborted),
     .pll_rdata         (pll_rdata),
     .core_req          (core_req),
     .core_write        (core_write),
     .core_address      (core_address),
     .core_wdata        (core_wdata),
     .core_ack          (core_ack),
+    .core_aborted      (core_aborted),
     .core_rdata        (core_rdata)
   );
 
@@ -642,6 +646,7 @@ module ilu_top (
     .write     (pll_write),
     .wdata     (pll_wdata),
     .ack       (pll_ack),
+    .aborted   (pll_aborted),
     .rdata     (pll_rdata),
     .pll_enable(pll_enable),
     .pll_div   (pll_div)
@@ -656,6 +661,7 @@ module ilu_top (
     .address          (core_address),
     .wdata            (core_wdata),
     .ack              (core_ack),
+    .aborted          (core_aborted),
     .rdata            (core_rdata),
     .stat_update      (stat_update),
     .stat_fetch_valid (stat_fetch_valid),
