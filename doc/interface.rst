@@ -129,7 +129,8 @@ A block is a sequence of rows, numbered from 0 in arrival order, and ends at
 the beat with ``tlast``. Each row starts at entry 0 of a new beat and ends at
 the entry whose end-of-row bit is 1. When a row ends at entry 0, entry 1 of
 that beat is empty (``tkeep[15:8]`` is 0). An empty half is skipped wherever
-it stands. A valid row holds 1 to 128 entries, sorted by strictly increasing
+it stands. A beat may hold no entry, and a row may start in entry 1 when entry
+0 is empty. A valid row holds 1 to 128 entries, sorted by strictly increasing
 column, all columns below 1,024, and its diagonal (column equal to its row
 index). A block holds 1 to 1,024 rows.
 
@@ -137,8 +138,9 @@ index). A block holds 1 to 1,024 rows.
 domain is in reset until the reset ends. A beat offered at that edge is
 discarded, and the drop rule of the Resets section then applies as for any
 beat of the block that the reset cut. Outside reset the
-input can take one entry a cycle on average (the row queue's rate), so
-``s_axis_tready`` falls for about every other beat once the queue has filled.
+input can take one entry a cycle, and one more cycle for each row (the row
+queue's rate), so ``s_axis_tready`` falls for about every other beat once the
+queue has filled.
 
 Blocks follow each other with no gap. Rows of the next block are accepted and
 loaded while the current block finishes. No row of the next block is factored
@@ -190,8 +192,8 @@ Arithmetic
 ----------
 
 Every operation rounds to nearest, ties to even. A subnormal operand is read
-as a zero of the same sign, and a subnormal result is flushed to a zero of the
-same sign. Every NaN result is the quiet NaN ``32'h7fc00000``. Overflow gives
+as a zero of the same sign, and a result is flushed to a zero of the same
+sign when its magnitude, rounded to 24 bits, is below 2^-126. Every NaN result is the quiet NaN ``32'h7fc00000``. Overflow gives
 an infinity of the right sign. There is no fused operation: each product is
 rounded before the subtraction.
 
@@ -248,13 +250,16 @@ first failed row since the status was cleared.
      - row factored and output, marked
    * - 8
      - ``tlast`` on an entry without end of row
-     - row ends there, marked, not factored
+     - row ends there, marked, not factored. ``tlast`` on a beat with no entry
+       ends the block there, and a row still open gets code 8.
 
 A row is also marked when any pivot row that it uses is marked (codes 1 to 8
 on that row, or inherited). A marked pivot that was not factored or not kept
 (codes 1 to 4, 6 and 8) contributes no updates: the dependent row still
 computes l(i,k) with r(k) = ``32'h7fc00000``. The first code found wins when a
-row fails several checks, in the order of the table. No error stops a block
+row fails several checks, in the order of the table, except that a row past
+the 1,024th always reports code 5. Checks 1 and 2 cover every entry of a row,
+those past the 128th included. No error stops a block
 before its ``tlast``, and every row up to the 1,024th leaves the output.
 
 Stripes and range
@@ -266,7 +271,7 @@ for each upper entry. Dispatch counts each stripe's entries as rows arrive,
 and a row that would take the count past 1,024 is flagged (code 6). The
 engine's range is therefore 1,024 upper entries (diagonals included) for each
 of the four stripes, which holds any block of up to 4,096 upper entries whose
-stripes are balanced. Rows that fail checks 1 to 5 or 8 take no bank entries.
+stripes are balanced. Rows that fail checks 1 to 6 or 8 take no bank entries.
 
 Register ring
 -------------
@@ -291,15 +296,20 @@ on ``ring_out``.
      - write data 15:0
      - read data 15:0 (write: the data written)
 
-Status: 0 done, 1 no register at that address, 2 aborted by a core reset,
-3 refused because another request was pending. A request is pending from its
+Status: 0 done, 1 no register at that address, 2 aborted by a reset, 3
+refused because another request was pending. A request is pending from its
 last word until the first word of its response. Responses leave in request
 order. A request that arrives while another is pending gets status 3, after
-the pending response, and is not carried out. A gap of ``ring_in_valid`` low
-inside a packet is allowed. A ring-domain register answers within 8
-``ring_clk`` cycles; a core register within 40.
+the pending response, and is not carried out. A request whose last word comes
+in the cycle of the pending response's first word is carried out. A gap of
+``ring_in_valid`` low inside a packet is allowed. A ring-domain register, and
+an address with no register, answers within 8 ``ring_clk`` cycles. The PLL
+register, like a core register, answers within 40. A status-2 response
+carries read data 0 for a read and the data written for a write.
 
-Registers (32 bits; RW read and write, RO read only, W1C write one to clear):
+Registers (32 bits; RW read and write, RO read only, W1C write one to clear).
+A write to a read-only register changes nothing and answers status 0. Bits
+without a field read 0.
 
 .. list-table::
    :header-rows: 1
@@ -337,13 +347,14 @@ Registers (32 bits; RW read and write, RO read only, W1C write one to clear):
      - core
      - RO, W1C
      - bit 31 sticky error, bits 19:16 first error code, bits 9:0 its row
-       index. Writing bit 31 as 1 clears the three fields.
+       index (modulo 1,024 for code 5). Writing bit 31 as 1 clears the three
+       fields.
    * - 0x05
      - CYCLES
      - core
      - RO
      - core cycles from the first input beat after a counter clear to the
-       last output beat so far
+       last output beat so far, counting both
    * - 0x06
      - UPDATES
      - core
@@ -373,11 +384,13 @@ Registers (32 bits; RW read and write, RO read only, W1C write one to clear):
        the first)
 
 A request to a core register made while the core domain is in reset, or
-pending when it enters reset, is answered with status 2 and read data 0, and a
-write is then not carried out. The ring sees the core reset through a
-synchronizer, so a response that begins within three ``ring_clk`` cycles after
-the core reset is asserted may still have status 0; the access was then
-carried out before the reset. CYCLES, UPDATES, ROWS and DROPPED saturate at
+pending when it enters reset, is answered with status 2 and is not carried
+out. The ring sees the core reset through a synchronizer, so a response that
+begins within three ``ring_clk`` cycles after the core reset is asserted,
+counted from the first ``ring_clk`` edge after the assertion, may still have
+status 0; the access was then carried out before the reset. An access to the
+PLL register while ``rst_n`` holds the reference domain is answered with
+status 2 and is not carried out. CYCLES, UPDATES, ROWS and DROPPED saturate at
 ``32'hffffffff``.
 
 Fetch latency is counted from the cycle in which the request leaves the

@@ -44,7 +44,9 @@ Every partition output is driven by a register, and every partition input goes
 first to a register, except ``rst_n``, the scan ports and ``cfg_`` ports. A
 partition port that leaves a register therefore reaches the register behind
 the receiving port in the next cycle, and the hub adds one register stage to
-every path through it. Cycle numbers below count these stages.
+every path through it. Cycle numbers below count these stages. A partition
+leaves reset on the second clock edge after its ``rst_n`` rises, and its
+inputs carry no transfer before the edge after that.
 
 Partition protocols
 -------------------
@@ -55,8 +57,9 @@ Row load (dispatch to lane)
 Dispatch sends a row as its entries in input order, one a cycle with
 ``row_valid`` (gaps allowed), and then one trailer word with ``row_valid`` and
 ``row_trailer`` high. ``row_first`` marks the first entry. ``row_index`` and
-``row_block`` (the block's parity) hold for every word of the row. Rows to one
-lane are never interleaved.
+``row_block`` (the block's parity) hold for every word of the row.
+``row_block`` is 0 for the first block after reset. Rows to one lane are never
+interleaved.
 
 ``row_hint`` comes with each entry. It is 1 only when the entry's column is
 below the row index, the row belongs to the block that the map holds, and the
@@ -150,7 +153,8 @@ gives the header alone, with ``first`` and ``last``. The header holds:
    * - 59
      - row kept in its bank
    * - 63:60
-     - the row's own error code (0 when it is marked only through a pivot)
+     - the row's own error code (0 when it is marked only through a pivot) in a
+       broadcast header, zero in a fetch header
    * - 127:64
      - zero
 
@@ -167,8 +171,9 @@ owner with no fetch in progress ignores ``bank_crd``.
 The requester never grants more credits than it has free pivot-buffer words.
 When a header arrives, it counts every credit beyond the words that follow the
 header as free again, because the owner ends the fetch at its last word and
-never uses them. After that it sends a pulse only for a word still due, so a
-fetch with all its words covered needs no further pulse.
+never uses them. A pulse may still leave in the cycle after the header
+arrives. From then on it sends a pulse only for a word still due, so a fetch
+with all its words covered needs no further pulse.
 
 Two outstanding fetches stay free of deadlock and keep the credits exact for
 these reasons:
