@@ -128,9 +128,15 @@ from = ["u_ring.u_core_source.req", "u_ring.u_pll_source.req", "u_core_regs.u_si
 reason = "four-phase handshake between the ring and the core and reference domains"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
-reason = "core reset state, read by the ring as LOCK bit 1"
+to = ["u_ring.u_core_reset_catch.stage1", "u_ring.u_core_reset_catch.stage2"]
+reason = "core reset state, caught in the ring domain by a reset synchronizer that holds a short reset for two ring cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_active_sync.stage2"]
+reason = "the ring's view of the core reset, read as LOCK bit 1, and which the core registers wait for after a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,6 +3,7 @@ module ilu_core_regs (
   input  logic        clk,
   input  logic        rst_n,               // rst_n alone, so that the values survive a core reset
   input  logic        core_active,         // core domain out of reset
+  input  logic        ring_seen_active,    // the ring's view of core_active, asynchronous
 
   // RING CROSSING
   input  logic        req,
@@ -78,14 +79,39 @@ module ilu_core_regs (
   end
 
   // RING ACCESS
+  // After a core reset, requests are taken only once the ring has seen that reset begin
+  // and end. A request that the ring raised before it saw a short reset is then aborted,
+  // and is never carried out after the reset.
   logic fire;
   logic status_clear;
   logic perf_clear;
+  logic ring_active_level;
+  logic core_active_q;
+  logic ring_saw_reset;
+  logic ring_released;
+
+  ilu_sync u_ring_view_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (ring_seen_active),
+    .q    (ring_active_level)
+  );
+
+  always_ff @(posedge clk) begin
+    core_active_q <= core_active;
+    if (!core_active && core_active_q) begin
+      ring_saw_reset <= 1'b0;
+    end else if (!ring_active_level) begin
+      ring_saw_reset <= 1'b1;
+    end
+  end
+
+  assign ring_released = core_active && ring_saw_reset && ring_active_level;
 
   ilu_handshake_sink u_sink (
     .clk    (clk),
     .rst_n  (rst_n),
-    .enable (core_active),
+    .enable (ring_released),
     .req    (req),
     .fire   (fire),
     .ack    (ack),

@@ -3,6 +3,7 @@ module ilu_ring (
   input  logic        clk,
   input  logic        rst_n,               // ring_rst_n, synchronized
   input  logic        pll_rst_n,           // rst_n synchronized to this clock
+  input  logic        scan_mode,
 
   // RING PORTS
   input  logic        ring_in_valid,
@@ -14,6 +15,7 @@ module ilu_ring (
   output logic        control_core_reset,
   input  logic        pll_lock,            // asynchronous
   input  logic        core_active,         // core domain out of reset, asynchronous
+  output logic        core_seen_active,    // this domain's view of core_active
 
   // PLL REGISTER CROSSING
   output logic        pll_req,
@@ -152,6 +154,7 @@ module ilu_ring (
   // Lock and core state are synchronized without a reset. LOCK is then right in the first
   // cycle after a ring reset.
   logic        lock_level;
+  logic        core_caught_n;
   logic        core_active_level;
   logic        core_in_reset;
   logic        core_reset_held;
@@ -164,14 +167,24 @@ module ilu_ring (
     .q    (lock_level)
   );
 
+  // A core reset can be shorter than a ring cycle. The catcher holds it until the second
+  // ring edge after it ends, so that this domain sees every one for at least two cycles.
+  ilu_reset_sync u_core_reset_catch (
+    .clk       (clk),
+    .rst_n     (core_active),
+    .scan_mode (scan_mode),
+    .rst_sync_n(core_caught_n)
+  );
+
   ilu_sync u_core_active_sync (
     .clk  (clk),
     .rst_n(1'b1),
-    .d    (core_active),
+    .d    (core_caught_n),
     .q    (core_active_level)
   );
 
   assign core_in_reset = !core_active_level;
+  assign core_seen_active = core_active_level;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,11 +261,13 @@ module ilu_ring (
 
   // REQUEST STEPS
   // An abort waits one more cycle after the core reset is seen, because an acknowledge
-  // sent just before the reset can arrive one cycle after it.
+  // sent just before the reset can arrive one cycle after it. A request leaves one cycle
+  // after the reset is seen to end, so that the core registers, which wait for this
+  // domain to see their reset end, see that first.
 
   assign main_busy = main_state != MAIN_IDLE;
   assign pll_start = main_state == MAIN_PLL_LAUNCH && pll_ready;
-  assign core_start = main_state == MAIN_CORE_LAUNCH && !core_in_reset && core_ready;
+  assign core_start = main_state == MAIN_CORE_LAUNCH && !core_in_reset && !core_reset_held && core_ready;
   assign core_cancel = main_state == MAIN_CORE_WAIT && !core_done && core_in_reset && core_reset_held;
 
   always_ff @(posedge clk) begin

@@ -611,12 +611,14 @@ module ilu_top (
   logic [1:0]  core_wdata;
   logic        core_ack;
   logic        core_aborted;
+  logic        core_seen_active;
   logic [31:0] core_rdata;
 
   ilu_ring u_ring (
     .clk               (ring_domain_clk),
     .rst_n             (ring_rst_sync_n),
     .pll_rst_n         (ring_pll_rst_n),
+    .scan_mode         (scan_mode),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
     .ring_out_valid    (ring_out_valid),
@@ -624,6 +626,7 @@ module ilu_top (
     .control_core_reset(control_core_reset),
     .pll_lock          (pll_lock),
     .core_active       (core_rst_sync_n),
+    .core_seen_active  (core_seen_active),
     .pll_req           (pll_req),
     .pll_write         (pll_write),
     .pll_wdata         (pll_wdata),
@@ -656,6 +659,7 @@ module ilu_top (
     .clk              (core_clk),
     .rst_n            (core_regs_rst_n),
     .core_active      (core_rst_sync_n),
+    .ring_seen_active (core_seen_active),
     .req              (core_req),
     .write            (core_write),
     .address          (core_address),
