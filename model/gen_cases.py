@@ -33,6 +33,7 @@ OP_COUNTERS = 6
 OP_RATE = 7
 OP_LATENCY = 8
 OP_HOLD = 9
+OP_CYCLES = 10
 OP_END = 15
 
 RESET_CORE = 1
@@ -41,6 +42,10 @@ RESET_RING = 3
 RESET_RING_RELEASE = 4
 RESET_CORE_IDLE = 5
 RESET_LOCK = 6
+RESET_PULSE = 7
+RESET_CUT = 8
+RESET_CUT_TWICE = 9
+RESET_CUT_CLEAR = 10
 
 FULL = 0xFFFFFFFF
 
@@ -100,12 +105,16 @@ class Case:
         if address == STATUS and value & (1 << 31):
             self.window = []
 
-    def reset(self, kind, delay=0):
-        self.items.append((OP_RESET, kind, delay))
+    def reset(self, kind, delay=0, width=0, address=0):
+        self.items.append((OP_RESET, kind, delay, width, address))
 
     def counters(self):
         # the bench compares ROWS and DROPPED with its own counts
         self.items.append((OP_COUNTERS,))
+
+    def cycles(self):
+        # the bench compares CYCLES with the core edges it counted since the counter clear
+        self.items.append((OP_CYCLES,))
 
     def rate(self, beats, refused):
         self.items.append((OP_RATE, beats, refused))
@@ -154,8 +163,8 @@ class Case:
                 argument = item[1]
                 data = item[2]
             elif op == OP_RESET:
-                argument = item[1]
-                data = item[2] if len(item) > 2 else 0
+                argument, delay, width, address = (item[1:] + (0, 0, 0))[:4]
+                data = delay | (width << 32) | (address << 64)
             elif op == OP_READ:
                 data = item[1] | (item[2] << 32) | (item[4] << 72)
                 argument = item[3]
@@ -284,6 +293,12 @@ def cut_block(rows, rng):
     cut = [word & ~(1 << 48) for word in rows[-1]]
     beats += m.row_beats(cut)
     return end_on_empty_beat(beats, rng)
+
+
+def diagonal_beats(size, rng):
+    """A block of one-entry rows, so that every beat carries one entry."""
+    pattern = [[index] for index in range(size)]
+    return m.block_beats(rows_from(pattern, dominant_values(pattern, rng)))
 
 
 def linked_rows(size, rng, long_last=False):
@@ -875,6 +890,32 @@ def reset_core(folder):
     assert not any(model["failures"] for model in case.blocks[1:])
     case.read(STATUS, status)
     case.counters()
+
+    # CONTROL core resets whose first edge may take a beat, one entry a beat
+    case.write(PERF, 1)
+    for phase in (0, 1):
+        case.block(None, beats=diagonal_beats(96, rng), tail=(0, (OP_RESET, RESET_CUT, phase)))
+        pattern = random_symmetric(24, 0.15, rng)
+        case.block(rows_from(pattern, dominant_values(pattern, rng)))
+        case.drain()
+        if phase == 0:
+            case.cycles()
+
+    # counters cleared inside a held block, so that a dropped beat starts CYCLES
+    case.block(None, beats=diagonal_beats(96, rng), tail=(0, (OP_RESET, RESET_CUT_CLEAR, 0)))
+    pattern = random_symmetric(24, 0.15, rng)
+    case.block(rows_from(pattern, dominant_values(pattern, rng)))
+    case.drain()
+    case.cycles()
+
+    # a second core reset while the cut block is dropped
+    case.block(None, beats=diagonal_beats(192, rng), tail=(0, (OP_RESET, RESET_CUT_TWICE, 0)))
+    pattern = random_symmetric(24, 0.15, rng)
+    case.block(rows_from(pattern, dominant_values(pattern, rng)))
+    case.drain()
+    assert not any(model["failures"] for model in case.blocks[1:])
+    case.read(STATUS, status)
+    case.counters()
     case.write_files(folder)
 
 
@@ -916,6 +957,16 @@ def reset_all(folder):
         case.block(rows_from(pattern, dominant_values(pattern, rng)))
         case.drain()
         case.check_status()
+    case.check_updates()
+
+    # short rst_n pulses across a pending ROWS or CYCLES read, streams idle, times in ps
+    for width, step in ((14000, 1000), (4000, 3000), (26000, 3000)):
+        for number, delay in enumerate(range(0, 90001, step)):
+            case.reset(RESET_PULSE, delay, width, ROWS if number % 2 == 0 else CYCLES)
+    case.window = []
+    case.updates = 0
+    case.rows = 0
+    case.read(STATUS, 0)
     case.check_updates()
     case.write_files(folder)
 

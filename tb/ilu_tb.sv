@@ -13,6 +13,7 @@ module ilu_tb;
   localparam int OP_RATE = 7;
   localparam int OP_LATENCY = 8;
   localparam int OP_HOLD = 9;
+  localparam int OP_CYCLES = 10;
   localparam int OP_END = 15;
 
   localparam int RESET_CORE = 1;
@@ -21,6 +22,10 @@ module ilu_tb;
   localparam int RESET_RING_RELEASE = 4;
   localparam int RESET_CORE_IDLE = 5;
   localparam int RESET_LOCK = 6;
+  localparam int RESET_PULSE = 7;
+  localparam int RESET_CUT = 8;
+  localparam int RESET_CUT_TWICE = 9;
+  localparam int RESET_CUT_CLEAR = 10;
 
   // REGISTERS
   localparam logic [7:0] A_ID = 8'h00;
@@ -167,6 +172,8 @@ module ilu_tb;
   // COUNTS SINCE THE COUNTERS WERE CLEARED
   int rows_count = 0;
   int dropped_count = 0;
+  int first_input_edge = -1;
+  int last_output_edge = -1;
 
   // RESET TRACKING
   bit expect_restart = 1'b1;
@@ -181,6 +188,23 @@ module ilu_tb;
   logic [15:0]  packet_keep [$];
   logic [15:0]  packet_user [$];
   int packet_epoch = 0;
+
+  // CORE RESETS PINNED TO AN INPUT BEAT
+  bit cut_armed = 1'b0;      // a CONTROL core reset is on its way
+  bit cut_twice = 1'b0;
+  bit cut_clear = 1'b0;
+  bit cut_hold = 1'b0;       // no new beat offered
+  bit cut_open = 1'b0;       // s_axis_tready high again after the last reset
+  bit cut_done = 1'b0;       // tlast of the cut block taken
+  int cut_spacing = 1;       // idle cycles between offered beats
+  int cut_resets = 0;        // core resets seen at the input
+  int cut_taken = 0;         // beats of the cut block taken
+  int cut_base = 0;          // beats taken before the first edge of the first reset
+  logic [31:0] cut_dropped_before;
+  bit edge_taken = 1'b0;     // beat taken at the first edge of the last reset
+  bit edge_before_taken = 1'b0;
+  int cut_cases = 0;
+  int edge_beats = 0;        // cut cases whose first reset took a beat at its first edge
 
   // RING RESPONSES
   bit ring_busy = 1'b0;
@@ -308,6 +332,7 @@ module ilu_tb;
       if (s_axis_tready === 1'b1) begin
         sent = 1'b1;
         progress++;
+        note_input_beat();
         accept_beat(word[144]);
         count_rate(1'b1);
       end else begin
@@ -317,6 +342,24 @@ module ilu_tb;
     end
     s_axis_tvalid = 1'b0;
   endtask
+
+  // Notes whether a beat was taken at the edge where s_axis_tready last fell
+  bit taken_at_fall = 1'b0;
+
+  initial begin
+    bit ready_before;
+    bit taken_before;
+    ready_before = 1'b0;
+    taken_before = 1'b0;
+    forever begin
+      @(negedge core_clk_north);
+      #0.06;
+      if (ready_before && s_axis_tready !== 1'b1)
+        taken_at_fall = taken_before;
+      taken_before = s_axis_tvalid && s_axis_tready === 1'b1;
+      ready_before = s_axis_tready === 1'b1;
+    end
+  end
 
   task automatic count_rate(bit taken);
     if (rate_beats == 0)
@@ -332,6 +375,11 @@ module ilu_tb;
       fail($sformatf("input burst refused for %0d cycles, limit %0d", rate_refused, rate_limit));
     else
       $display("bench: input burst refused for %0d cycles, limit %0d", rate_refused, rate_limit);
+  endtask
+
+  task automatic note_input_beat();
+    if (first_input_edge < 0)
+      first_input_edge = core_edges;
   endtask
 
   task automatic accept_beat(bit last);
@@ -402,15 +450,16 @@ module ilu_tb;
           ring_access(1'b1, word[7:0], word[63:32], status, data);
           if (status != 0)
             fail($sformatf("write of register 0x%02x: status %0d", word[7:0], status));
-          if (word[7:0] == A_PERF && word[32]) begin
-            rows_count = 0;
-            dropped_count = 0;
-          end
+          if (word[7:0] == A_PERF && word[32])
+            clear_counts();
         end
         OP_RESET: begin
           if (line > last_reset_line) begin
             last_reset_line = line;
-            start_reset(int'(word[191:160]), int'(word[31:0]));
+            if (int'(word[191:160]) inside {RESET_CUT, RESET_CUT_TWICE, RESET_CUT_CLEAR})
+              cut_block(line + 1, int'(word[191:160]), int'(word[31:0]), line);
+            else
+              start_reset(int'(word[191:160]), int'(word[31:0]), int'(word[63:32]), word[71:64]);
           end
         end
         OP_RATE: begin
@@ -428,6 +477,10 @@ module ilu_tb;
           check_register(A_ROWS, rows_count, "ROWS against rows received");
           check_register(A_DROPPED, dropped_count, "DROPPED against beats dropped");
         end
+        OP_CYCLES: begin
+          wait_resets();
+          check_cycles();
+        end
         OP_END: break;
         default: begin
           fail($sformatf("case file: unknown operation %0d at line %0d", op, line));
@@ -438,6 +491,13 @@ module ilu_tb;
     end
     s_axis_tvalid = 1'b0;
     drain(0);
+  endtask
+
+  task automatic clear_counts();
+    rows_count = 0;
+    dropped_count = 0;
+    first_input_edge = -1;
+    last_output_edge = -1;
   endtask
 
   task automatic wait_resets();
@@ -477,6 +537,7 @@ module ilu_tb;
       end
       if (started && m_axis_tvalid === 1'b1 && m_axis_tready) begin
         progress++;
+        last_output_edge = core_edges;
         packet_data.push_back(m_axis_tdata);
         packet_keep.push_back(m_axis_tkeep);
         packet_user.push_back(m_axis_tuser);
@@ -738,7 +799,7 @@ module ilu_tb;
 
   // RESET SEQUENCES
 
-  task automatic start_reset(int kind, int delay);
+  task automatic start_reset(int kind, int delay, int width, logic [7:0] address);
     case (kind)
       RESET_CORE: begin
         reset_active = 1'b1;
@@ -770,6 +831,10 @@ module ilu_tb;
         reset_active = 1'b1;
         lock_reset();
       end
+      RESET_PULSE: begin
+        reset_active = 1'b1;
+        pin_pulse(address, delay, width);
+      end
       default: fail($sformatf("case file: unknown reset kind %0d", kind));
     endcase
   endtask
@@ -790,6 +855,12 @@ module ilu_tb;
     repeat (4) @(negedge core_clk_south);
     check_in_reset = 1'b1;
     check_register(A_LOCK, 32'h1, "LOCK in core reset");
+
+    // A beat taken as s_axis_tready fell for the reset was taken at its first edge, so it is dropped
+    if (taken_at_fall) begin
+      dropped_count++;
+      $display("bench: beat taken at the first edge of the core reset counted as dropped");
+    end
     ring_access(1'b0, A_STATUS, 32'h0, status, value);
     if (status != 2 || value != 32'h0)
       fail($sformatf("STATUS read in core reset: status %0d data 0x%08x, expected status 2, data 0", status, value));
@@ -808,6 +879,227 @@ module ilu_tb;
       fail($sformatf("UPDATES fell from %0d to %0d over a core reset", updates_before, value));
     check_register(A_STATUS, status_before, "STATUS kept over a core reset");
     reset_active = 1'b0;
+  endtask
+
+  // CONTROL CORE RESETS PINNED TO AN INPUT BEAT
+  // The block's beats carry one entry each and are offered every other cycle, so that
+  // s_axis_tready stays high and its fall marks the first edge of the core reset. The
+  // phase shifts the offers by one cycle against the CONTROL write, so that one of two
+  // cases offers a beat at that edge. RESET_CUT_TWICE offers the beats of the drop every
+  // cycle and lands a second core reset in the drop. RESET_CUT_CLEAR holds the stream
+  // while the counters are cleared and until the reset ends, so that the first input
+  // beat after the clear is a dropped one.
+  task automatic cut_block(int first_line, int kind, int phase, output int last_line);
+    logic [31:0] dropped_after;
+    int expected;
+    wait_resets();
+    reset_active = 1'b1;
+    cut_twice = kind == RESET_CUT_TWICE;
+    cut_clear = kind == RESET_CUT_CLEAR;
+    cut_hold = 1'b0;
+    cut_armed = 1'b0;
+    cut_open = 1'b0;
+    cut_done = 1'b0;
+    cut_spacing = 1;
+    cut_resets = 0;
+    cut_taken = 0;
+    cut_base = 0;
+    read_register(A_DROPPED, cut_dropped_before);
+    fork
+      cut_stream(first_line, phase, last_line);
+      cut_control();
+    join
+    read_register(A_DROPPED, dropped_after);
+    cut_cases++;
+    if (cut_resets > 0) begin
+      expected = cut_taken - cut_base;
+      if (dropped_after - cut_dropped_before != expected)
+        fail($sformatf("DROPPED rose by %0d over a block cut by %0d CONTROL core resets, expected %0d beats taken from the first edge of the first reset to tlast",
+                       dropped_after - cut_dropped_before, cut_resets, expected));
+      else
+        $display("bench: DROPPED rose by %0d, the beats taken from the first edge of the core reset to tlast",
+                 expected);
+    end
+    reset_active = 1'b0;
+  endtask
+
+  task automatic cut_stream(int first_line, int phase, output int last_line);
+    logic [191:0] word;
+    int line;
+    int idle;
+    int low;            // samples with s_axis_tready low in a row
+    bit offered;        // beat offered and not yet taken
+    bit ready;
+    bit ready_before;   // sampled just before the previous edge
+    bit taken;
+    bit taken_before;
+    bit taken_earlier;
+    bit fall_seen;      // s_axis_tready high before the edge at which it fell
+    int fall_base;
+    bit fall_taken;
+    bit fall_taken_before;
+    line = first_line;
+    word = in_mem[line];
+    offered = 1'b0;
+    low = 0;
+    ready_before = 1'b0;
+    taken_before = 1'b0;
+    taken_earlier = 1'b0;
+    fall_seen = 1'b0;
+    fall_base = 0;
+    fall_taken = 1'b0;
+    fall_taken_before = 1'b0;
+    @(negedge ring_clk);
+    @(negedge core_clk_north);
+    idle = phase;
+    while (!cut_done) begin
+      if (!offered && (idle > 0 || cut_hold)) begin
+        s_axis_tvalid = 1'b0;
+        if (idle > 0)
+          idle--;
+      end else begin
+        if (int'(word[159:152]) != OP_BEAT) begin
+          fail($sformatf("case file: operation %0d inside a cut block at line %0d", word[159:152], line));
+          break;
+        end
+        s_axis_tdata = word[127:0];
+        s_axis_tkeep = word[143:128];
+        s_axis_tlast = word[144];
+        s_axis_tvalid = 1'b1;
+        offered = 1'b1;
+      end
+      #0.05;
+      ready = s_axis_tready === 1'b1;
+      taken = s_axis_tvalid && ready;
+
+      // first edge of a core reset
+      if (ready) begin
+        low = 0;
+        if (cut_resets > 0)
+          cut_open = 1'b1;
+      end else begin
+        low++;
+        if (low == 1) begin
+          fall_seen = ready_before;
+          fall_base = cut_taken - int'(taken_before);
+          fall_taken = taken_before;
+          fall_taken_before = taken_earlier;
+        end
+      end
+      if (cut_armed && low == 16) begin
+        if (!fall_seen)
+          fail("s_axis_tready was already low when the CONTROL core reset began");
+        cut_armed = 1'b0;
+        cut_open = 1'b0;
+        cut_resets++;
+        edge_taken = fall_taken;
+        edge_before_taken = fall_taken_before;
+        if (cut_resets == 1) begin
+          // the beat at the first edge went in as an ordinary beat
+          cut_base = fall_base;
+          core_reset_event(1'b0);
+          dropped_count += int'(fall_taken);
+          if (fall_taken)
+            edge_beats++;
+          if (cut_twice)
+            cut_spacing = 0;
+        end else begin
+          core_reset_event(1'b0);
+        end
+        check_in_reset = 1'b1;
+      end
+
+      if (taken) begin
+        offered = 1'b0;
+        cut_taken++;
+        progress++;
+        note_input_beat();
+        accept_beat(word[144]);
+        if (word[144]) begin
+          cut_done = 1'b1;
+          if (cut_resets == 0)
+            fail("the cut block ended before its CONTROL core reset");
+        end
+        line++;
+        word = in_mem[line];
+        idle = cut_spacing;
+      end
+      taken_earlier = taken_before;
+      taken_before = taken;
+      ready_before = ready;
+      @(negedge core_clk_north);
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    cut_done = 1'b1;
+    last_line = line - 1;
+  endtask
+
+  task automatic cut_control();
+    int waited;
+    string edge_beat;
+    while (cut_taken < 8 && !cut_done)
+      @(negedge ring_clk);
+
+    // counters cleared with the stream held and every row of the block out
+    if (cut_clear) begin
+      cut_hold = 1'b1;
+      waited = 0;
+      while (copy_received[open_copy] < cut_taken && waited < 400) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (copy_received[open_copy] < cut_taken)
+        fail($sformatf("%0d of %0d rows of the cut block out after 400 ring cycles", copy_received[open_copy], cut_taken));
+      write_register(A_PERF, 32'h1, 0);
+      clear_counts();
+      read_register(A_DROPPED, cut_dropped_before);
+    end
+
+    // core reset in the block
+    cut_armed = 1'b1;
+    write_register(A_CONTROL, 32'h1, 0);
+    while (cut_resets < 1 && !cut_done)
+      @(negedge ring_clk);
+    cut_armed = 1'b0;
+    if (cut_resets == 1) begin
+      edge_beat = edge_taken ? "a beat" : "no beat";
+      $display("bench: CONTROL core reset in a block, %s taken at its first edge", edge_beat);
+      check_register(A_LOCK, 32'h1, "LOCK in a CONTROL core reset");
+    end
+    check_in_reset = 1'b0;
+    write_register(A_CONTROL, 32'h0, 0);
+    cut_hold = 1'b0;
+
+    // second core reset while the rest of the block is dropped
+    if (cut_twice && cut_resets == 1) begin
+      waited = 0;
+      while (!cut_open && !cut_done && waited < 400) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (!cut_open)
+        fail("s_axis_tready still low 400 ring cycles after CONTROL returned to 0");
+      waited = cut_taken;
+      while (cut_taken < waited + 8 && !cut_done)
+        @(negedge ring_clk);
+      cut_armed = 1'b1;
+      write_register(A_CONTROL, 32'h1, 0);
+      while (cut_resets < 2 && !cut_done)
+        @(negedge ring_clk);
+      cut_armed = 1'b0;
+      if (cut_resets < 2)
+        fail("the cut block ended before the second CONTROL core reset");
+      else if (!edge_before_taken && !edge_taken)
+        fail("second CONTROL core reset in the drop took no beat at its first edge or the edge before");
+      else
+        $display("bench: second CONTROL core reset in the drop, beats taken at the edge before its first edge %0d, at its first edge %0d",
+                 edge_before_taken, edge_taken);
+      check_in_reset = 1'b0;
+      write_register(A_CONTROL, 32'h0, 0);
+    end
+    while (!cut_done)
+      @(negedge ring_clk);
   endtask
 
   // RST_N WITH A CORE REGISTER READ PENDING
@@ -839,8 +1131,7 @@ module ilu_tb;
     $display("bench: rst_n asserted %0d ring cycles after a STATUS read, %s, %s", delay, when,
              in_block ? "inside a block" : "between blocks");
     core_reset_event(1'b1);
-    rows_count = 0;
-    dropped_count = 0;
+    clear_counts();
     ring_receive(A_STATUS, last_time, status, value);
     ring_busy = 1'b0;
     late = (response_first_time - reset_time) / 10.0;
@@ -865,6 +1156,106 @@ module ilu_tb;
     check_register(A_PLL, PLL_RESET_VALUE, "PLL in the first ring cycle after rst_n");
     check_register(A_CONTROL, 32'h0, "CONTROL after rst_n");
     wait_lock(32'h3);
+    reset_active = 1'b0;
+  endtask
+
+  // SHORT RST_N PULSE ACROSS A CORE REGISTER READ
+  // The pulse starts a given time after the edge that takes the read's last word. The read
+  // may end with status 2, or with status 0 if it was carried out before the reset, and
+  // the ring must answer as usual afterwards. A ring reset clears a hung ring so that the
+  // following pulses are still judged.
+  task automatic pin_pulse(logic [7:0] address, int delay_ps, int width_ps);
+    realtime last_time;
+    realtime reset_time;
+    realtime release_time;
+    int errors_before;
+    int status;
+    bit answered;
+    real late;
+    logic [31:0] value;
+    logic [31:0] rows_before;
+    string name;
+    string outcome;
+    name = address == A_ROWS ? "ROWS" : address == A_CYCLES ? "CYCLES" : $sformatf("0x%02x", address);
+    errors_before = errors;
+    rows_before = rows_count;
+    ring_lock();
+    if (response_status.size() != 0)
+      fail($sformatf("%0d ring responses arrived with no request", response_status.size()));
+    response_status.delete();
+    response_address.delete();
+    response_data.delete();
+    response_time.delete();
+
+    // read with no gap, then the pulse
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 7'h00, address};
+    @(negedge ring_clk);
+    ring_in_data = 16'h0000;
+    @(negedge ring_clk);
+    last_time = $realtime;
+    answered = 1'b0;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+      begin
+        #(5.0 + delay_ps / 1000.0);
+        answered = response_word != 0 || response_status.size() != 0;
+        rst_n = 1'b0;
+        reset_time = $realtime;
+        #(width_ps / 1000.0);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    core_reset_event(1'b1);
+    clear_counts();
+
+    // the read cut by the pulse, where status 0 must begin by the third ring edge after rst_n
+    ring_receive(address, last_time, status, value);
+    late = (response_first_time - 5.0 - reset_time) / 10.0;
+    if (status == 2 && value == 32'h0 && !answered) begin
+      outcome = "aborted with status 2";
+    end else if (status == 0 && (answered || late < 3.001)) begin
+      outcome = "answered with status 0";
+      if (address == A_ROWS && value != rows_before)
+        fail($sformatf("ROWS read before rst_n reads %0d, expected %0d", value, rows_before));
+    end else if (status >= 0) begin
+      fail($sformatf("%s read with rst_n low for %0.1f ns, %0.1f ns after its last word: status %0d data 0x%08x %0.1f ring cycles after rst_n",
+                     name, width_ps / 1000.0, delay_ps / 1000.0, status, value, late));
+    end
+
+    // the ring answers as usual afterwards
+    while ($realtime < release_time + 600.0)
+      @(negedge ring_clk);
+    ring_busy = 1'b0;
+    if (errors == errors_before) begin
+      ring_access(1'b0, A_ID, 32'h0, status, value);
+      if (status != 0 || value != ID_VALUE)
+        fail($sformatf("ID read 60 ring cycles after a %0.1f ns rst_n pulse %0.1f ns after a %s read: status %0d data 0x%08x",
+                       width_ps / 1000.0, delay_ps / 1000.0, name, status, value));
+    end
+    if (errors == errors_before) begin
+      wait_lock(32'h3);
+      ring_access(1'b0, address, 32'h0, status, value);
+      if (status != 0 || value != 32'h0)
+        fail($sformatf("%s read after a %0.1f ns rst_n pulse: status %0d data 0x%08x, expected status 0, data 0",
+                       name, width_ps / 1000.0, status, value));
+    end
+    if (errors == errors_before) begin
+      $display("bench: rst_n low for %0.1f ns, %0.1f ns after a %s read: %s, ID and %s read as usual",
+               width_ps / 1000.0, delay_ps / 1000.0, name, outcome, name);
+    end else begin
+      $display("bench: ring reset after the rst_n pulse of %0.1f ns, %0.1f ns after a %s read",
+               width_ps / 1000.0, delay_ps / 1000.0, name);
+      ring_lock();
+      pulse_ring_reset();
+      ring_busy = 1'b0;
+      wait_lock(32'h3);
+    end
     reset_active = 1'b0;
   endtask
 
@@ -1016,6 +1407,24 @@ module ilu_tb;
                      real'(updates) / real'(cycles), WORKLOAD_BAR));
   endtask
 
+  task automatic check_cycles();
+    logic [31:0] value;
+    int span;
+    if (first_input_edge < 0 || last_output_edge < first_input_edge) begin
+      fail("CYCLES check with no input beat and later output beat since the counter clear");
+      return;
+    end
+    span = last_output_edge - first_input_edge;
+    read_register(A_CYCLES, value);
+    // the count may take in the edge of the first input beat or not
+    if (value != span && value != span + 1)
+      fail($sformatf("CYCLES reads %0d, expected %0d or %0d core cycles from the first input beat after the counter clear to the last output beat",
+                     value, span, span + 1));
+    else
+      $display("bench: CYCLES %0d, %0d core edges from the first input beat after the counter clear to the last output beat",
+               value, span);
+  endtask
+
   task automatic fetch_table(bit judge, output int worst);
     logic [31:0] value;
     worst = 0;
@@ -1084,6 +1493,8 @@ module ilu_tb;
       fail($sformatf("%0d beats of an unfinished row at the end of the run", packet_data.size()));
     if (rate_beats != 0)
       fail($sformatf("input burst unfinished, %0d beats left", rate_beats));
+    if (cut_cases > 0 && edge_beats == 0)
+      fail($sformatf("none of %0d CONTROL core resets in a block took a beat at its first edge", cut_cases));
     finished = 1'b1;
     $display("bench: longest ring answer %0d cycles for ring registers, %0d for the others",
              worst_ring_latency, worst_other_latency);
