@@ -324,8 +324,12 @@ Top
 The hub sits beside dispatch in the middle of the block, with the crossbar
 registers for requests and responses, and the broadcast arbiter and register.
 The register ring runs on ``ring_clk`` and reaches core registers and the
-reference-domain PLL controls through handshake synchronizers. ``cfg_in_block``
-is a top register that only ``rst_n`` resets.
+reference-domain PLL controls through handshake synchronizers. A request that
+a reset of the receiving side cuts is acknowledged as aborted. The ring sees
+every core reset, however short, through a reset synchronizer that holds it
+for two ring cycles, and after a core reset the core registers take a request
+only once the ring has seen that reset end. ``cfg_in_block`` is a top register
+that only ``rst_n`` resets.
 
 Planned size
 ------------
