@@ -50,15 +50,16 @@ module ilu_core_regs (
   logic        error_valid_q;
   logic [3:0]  error_code_q;
   logic [9:0]  error_row_q;
+  logic [1:0]  rst_held_n;
 
   always_ff @(posedge clk) begin
+    rst_held_n <= {rst_held_n[0], rst_n};
     if (!rst_n) begin
       update_q <= 4'd0;
       fetch_valid_q <= 4'd0;
       in_beat_q <= 1'b0;
       out_beat_q <= 1'b0;
       out_row_q <= 1'b0;
-      dropped_q <= 1'b0;
       error_valid_q <= 1'b0;
     end else begin
       update_q <= stat_update;
@@ -66,8 +67,19 @@ module ilu_core_regs (
       in_beat_q <= stat_in_beat;
       out_beat_q <= stat_out_beat;
       out_row_q <= stat_out_row;
-      dropped_q <= stat_dropped;
       error_valid_q <= stat_error_valid;
+    end
+  end
+
+  // Dispatch reports a beat taken at the first edge of a reset one cycle after that edge,
+  // and rst_n may reach dispatch up to two cycles after this block, so a short rst_n can
+  // have ended here by then. rst_n clears DROPPED and such a beat is not counted, so this
+  // flag stays in reset two cycles longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || rst_held_n != 2'b11) begin
+      dropped_q <= 1'b0;
+    end else begin
+      dropped_q <= stat_dropped;
     end
   end
 
