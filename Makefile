@@ -114,7 +114,7 @@ signoff: gds views
 	for level in ilu_lane ilu_dispatch; do wait -n || status=1; done; \
 	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
 	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilu_top || status=1; \
-	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x lane-bench lane-bench-forwards check-core-reset || status=1; \
+	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x ring-cut-bench lane-bench lane-bench-forwards check-core-reset || status=1; \
 	$(MAKE) coupling-check || status=1; \
 	exit $$status
 

@@ -8,7 +8,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 # Three tracks run side by side and each runs its steps in order: the top's bench with its
 # mutant draw over all modules, the partitions' benches and draws, and the implementation.
 # Their threads add up to 12 of the machine's 15 cores.
-CI_TRACK_1 := reset-x lane-bench signoff-ilu_top
+CI_TRACK_1 := reset-x ring-cut lane-bench signoff-ilu_top
 CI_TRACK_2 := signoff-ilu_lane signoff-ilu_dispatch
 CI_TRACK_3 := synth-lane layout-lane check-stage-lane check-floorplan-lane equiv-lane \
   synth-dispatch views synth-top early-ilu_lane early-ilu_dispatch early-ilu_top
@@ -53,6 +53,9 @@ CI_STEPS := $(CI_ALL_STEPS)
 # SIMULATION AND BENCH
 ci-reset-x:
 	$(MAKE) bench-x BENCH_THREADS=$(CI_THREADS)
+
+ci-ring-cut:
+	$(MAKE) ring-cut-bench BENCH_THREADS=$(CI_THREADS)
 
 ci-lane-bench:
 	$(MAKE) lane-bench lane-bench-forwards THREADS=$(CI_THREADS)
