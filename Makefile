@@ -96,8 +96,8 @@ include checks.mk
 # partitions side by side (their output in build/signoff-<level>.log) and the top after them,
 # and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
 # levels check reads the partitions' runs. The own checks are the scan shift, flat timing, design
-# figures, the floorplan check of every level, the four-state reset simulation and the lane
-# testbench with its forwards check, the proof of the core reset in the test modes, and the
+# figures, the floorplan check of every level, the four-state reset simulation, the ring's
+# bench of short losses of lock, the lane testbench with its forwards check, the proof of the core reset in the test modes, and the
 # coupling check (every level and the flat run under the router's coupling model). A release run
 # passes SIGNOFF_FLAGS=--release.
 .PHONY: signoff handoff
