@@ -130,13 +130,13 @@ reason = "four-phase handshake between the ring and the core and reference domai
 [[crossing]]
 scheme = "reset"
 from = ["u_pll/lock"]
-to = ["u_ring.u_core_reset_catch.stage1", "u_ring.u_core_reset_catch.stage2"]
+to = ["u_ring.core_catch_n[0]", "u_ring.core_catch_n[1]"]
 reason = "loss of lock asserts the core reset, which the ring's catcher takes asynchronously and releases through its own two stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
-to = ["u_ring.u_core_reset_catch.stage1", "u_ring.u_core_reset_catch.stage2"]
+to = ["u_ring.core_catch_n[0]", "u_ring.core_catch_n[1]"]
 reason = "core reset state, caught in the ring domain by a reset synchronizer that holds a short reset for two ring cycles"
 
 [[crossing]]

@@ -149,7 +149,6 @@ module ilu_ring_cut_tb;
     .clk               (ring_clk),
     .rst_n             (ring_rst_sync_n),
     .pll_rst_n         (ring_pll_rst_n),
-    .scan_mode         (scan_mode),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
     .ring_out_valid    (ring_out_valid),
@@ -189,6 +188,7 @@ module ilu_ring_cut_tb;
   ilu_core_regs u_core_regs (
     .clk              (core_clk),
     .rst_n            (core_regs_rst_n),
+    .pin_rst_n        (rst_n),
     .core_active      (core_rst_sync_n),
     .ring_seen_active (core_seen_active),
     .req              (core_req),

@@ -2,6 +2,7 @@
 module ilu_core_regs (
   input  logic        clk,
   input  logic        rst_n,               // rst_n alone, so that the values survive a core reset
+  input  logic        pin_rst_n,           // rst_n at the pin, not synchronized
   input  logic        core_active,         // core domain out of reset
   input  logic        ring_seen_active,    // the ring's view of core_active, asynchronous
 
@@ -50,10 +51,9 @@ module ilu_core_regs (
   logic        error_valid_q;
   logic [3:0]  error_code_q;
   logic [9:0]  error_row_q;
-  logic [1:0]  rst_held_n;
+  logic [3:0]  drop_hold_n;
 
   always_ff @(posedge clk) begin
-    rst_held_n <= {rst_held_n[0], rst_n};
     if (!rst_n) begin
       update_q <= 4'd0;
       fetch_valid_q <= 4'd0;
@@ -74,9 +74,19 @@ module ilu_core_regs (
   // Dispatch reports a beat taken at the first edge of a reset one cycle after that edge,
   // and rst_n may reach dispatch up to two cycles after this block, so a short rst_n can
   // have ended here by then. rst_n clears DROPPED and such a beat is not counted, so this
-  // flag stays in reset two cycles longer.
+  // flag stays in reset until the fourth edge after the pin rises, two edges after the
+  // other registers. The stages take the pin at their reset inputs, as a reset
+  // synchronizer does.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      drop_hold_n <= 4'b0000;
+    end else begin
+      drop_hold_n <= {drop_hold_n[2:0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || rst_held_n != 2'b11) begin
+    if (!rst_n || !drop_hold_n[3]) begin
       dropped_q <= 1'b0;
     end else begin
       dropped_q <= stat_dropped;

@@ -3,7 +3,6 @@ module ilu_ring (
   input  logic        clk,
   input  logic        rst_n,               // ring_rst_n, synchronized
   input  logic        pll_rst_n,           // rst_n synchronized to this clock
-  input  logic        scan_mode,
 
   // RING PORTS
   input  logic        ring_in_valid,
@@ -154,7 +153,7 @@ module ilu_ring (
   // Lock and core state are synchronized without a reset. LOCK is then right in the first
   // cycle after a ring reset.
   logic        lock_level;
-  logic        core_caught_n;
+  logic [1:0]  core_catch_n;
   logic        core_active_level;
   logic        core_in_reset;
   logic        core_reset_held;
@@ -167,19 +166,21 @@ module ilu_ring (
     .q    (lock_level)
   );
 
-  // A core reset can be shorter than a ring cycle. The catcher holds it until the second
-  // ring edge after it ends, so that this domain sees every one for at least two cycles.
-  ilu_reset_sync u_core_reset_catch (
-    .clk       (clk),
-    .rst_n     (core_active),
-    .scan_mode (scan_mode),
-    .rst_sync_n(core_caught_n)
-  );
+  // A core reset can be shorter than a ring cycle. The catcher takes it at its reset
+  // inputs and holds it until the second ring edge after it ends, so that this domain sees
+  // every one for at least two cycles.
+  always_ff @(posedge clk or negedge core_active) begin
+    if (!core_active) begin
+      core_catch_n <= 2'b00;
+    end else begin
+      core_catch_n <= {core_catch_n[0], 1'b1};
+    end
+  end
 
   ilu_sync u_core_active_sync (
     .clk  (clk),
     .rst_n(1'b1),
-    .d    (core_caught_n),
+    .d    (core_catch_n[1]),
     .q    (core_active_level)
   );
 
