@@ -46,6 +46,7 @@ RESET_PULSE = 7
 RESET_CUT = 8
 RESET_CUT_TWICE = 9
 RESET_CUT_CLEAR = 10
+RESET_PULSE_BEAT = 11
 
 FULL = 0xFFFFFFFF
 
@@ -299,6 +300,13 @@ def diagonal_beats(size, rng):
     """A block of one-entry rows, so that every beat carries one entry."""
     pattern = [[index] for index in range(size)]
     return m.block_beats(rows_from(pattern, dominant_values(pattern, rng)))
+
+
+def single_entry_beats(rows):
+    """One entry a beat, so that a stream offered every cycle keeps s_axis_tready high."""
+    beats = [m.Beat(word, 0x00FF, False) for entries in rows for word in entries]
+    beats[-1].last = True
+    return beats
 
 
 def linked_rows(size, rng, long_last=False):
@@ -968,6 +976,22 @@ def reset_all(folder):
     case.rows = 0
     case.read(STATUS, 0)
     case.check_updates()
+
+    # short rst_n pulses whose first edge takes an input beat, times in ps before that edge
+    # and of the pulse, then the block again from its first row. The output is held over
+    # the pulse, so that a row is on m_axis when it comes.
+    pattern = [list(range(index, index + 24)) for index in range(8)]
+    for lead, width in ((300, 500), (100, 1000), (200, 2000), (300, 3000), (100, 14000)):
+        beats = single_entry_beats(rows_from(pattern, dominant_values(pattern, rng)))
+        case.hold(100)
+        case.block(None, beats=beats, tail=(60, (OP_RESET, RESET_PULSE_BEAT, lead, width)))
+        case.drain()
+        model = case.blocks[-1]
+        case.window = [model]
+        case.updates = model["updates"]
+        case.rows = sum(1 for row in model["rows"] if row.code != m.ROWS)
+        case.check_status()
+        case.check_updates()
     case.write_files(folder)
 
 

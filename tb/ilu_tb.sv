@@ -26,6 +26,7 @@ module ilu_tb;
   localparam int RESET_CUT = 8;
   localparam int RESET_CUT_TWICE = 9;
   localparam int RESET_CUT_CLEAR = 10;
+  localparam int RESET_PULSE_BEAT = 11;
 
   // REGISTERS
   localparam logic [7:0] A_ID = 8'h00;
@@ -182,6 +183,9 @@ module ilu_tb;
   bit check_in_reset = 1'b0;
   int flush_epoch = 0;
   int core_edges = 0;
+  realtime core_rise = 0;
+  realtime core_period = 0;
+  bit output_idle = 1'b0;    // no output beat may be offered
 
   // OUTPUT PACKET BEING COLLECTED
   logic [127:0] packet_data [$];
@@ -458,6 +462,8 @@ module ilu_tb;
             last_reset_line = line;
             if (int'(word[191:160]) inside {RESET_CUT, RESET_CUT_TWICE, RESET_CUT_CLEAR})
               cut_block(line + 1, int'(word[191:160]), int'(word[31:0]), line);
+            else if (int'(word[191:160]) == RESET_PULSE_BEAT)
+              pulse_beat(line + 1, int'(word[31:0]), int'(word[63:32]), line);
             else
               start_reset(int'(word[191:160]), int'(word[31:0]), int'(word[63:32]), word[71:64]);
           end
@@ -527,6 +533,8 @@ module ilu_tb;
       #0.05;
       if (check_in_reset && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
         fail($sformatf("in core reset: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      if (output_idle && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid %b after rst_n with the input stopped and no row in the engine", m_axis_tvalid));
       if (packet_epoch != flush_epoch) begin
         if (packet_data.size() > 0)
           $display("bench: %0d beats of a row cut by a core reset discarded", packet_data.size());
@@ -1214,12 +1222,13 @@ module ilu_tb;
     core_reset_event(1'b1);
     clear_counts();
 
-    // the read cut by the pulse, where status 0 must begin by the third ring edge after rst_n
+    // the read cut by the pulse, where status 0 must begin by the fourth ring edge after
+    // rst_n, the first edge after it and three cycles more
     ring_receive(address, last_time, status, value);
     late = (response_first_time - 5.0 - reset_time) / 10.0;
     if (status == 2 && value == 32'h0 && !answered) begin
       outcome = "aborted with status 2";
-    end else if (status == 0 && (answered || late < 3.001)) begin
+    end else if (status == 0 && (answered || late < 4.001)) begin
       outcome = "answered with status 0";
       if (address == A_ROWS && value != rows_before)
         fail($sformatf("ROWS read before rst_n reads %0d, expected %0d", value, rows_before));
@@ -1256,6 +1265,108 @@ module ilu_tb;
       ring_busy = 1'b0;
       wait_lock(32'h3);
     end
+    reset_active = 1'b0;
+  endtask
+
+  // SHORT RST_N PULSE WHOSE FIRST EDGE TAKES AN INPUT BEAT
+  // The block goes on one entry a beat in every cycle. After eight beats, rst_n falls a given
+  // time before the edge that takes the next one, and the stream stops. rst_n clears DROPPED
+  // and loses the engine's rows, so DROPPED, ROWS and CYCLES must read 0 once the reset ends,
+  // and the block is sent again from its first row.
+  task automatic pulse_beat(int first_line, int lead_ps, int width_ps, output int last_line);
+    logic [191:0] word;
+    int line;
+    int errors_before;
+    int taken;
+    int refused;
+    bit armed;
+    bit edge_offered;     // a beat offered with s_axis_tready high just before the edge
+    bit output_valid;
+    bit ready_after;
+    real lead;
+    real width;
+    realtime fall_time;
+    realtime edge_time;
+    errors_before = errors;
+    lead = lead_ps / 1000.0;
+    width = width_ps / 1000.0;
+    reset_active = 1'b1;
+    line = first_line;
+    taken = 0;
+    refused = 0;
+    armed = 1'b0;
+
+    // beats up to the pulse
+    while (!armed) begin
+      word = in_mem[line];
+      if (int'(word[159:152]) != OP_BEAT || word[144]) begin
+        fail($sformatf("case file: block of the rst_n pulse at line %0d ends or stops before its ninth beat", line));
+        break;
+      end
+      s_axis_tdata = word[127:0];
+      s_axis_tkeep = word[143:128];
+      s_axis_tlast = word[144];
+      s_axis_tvalid = 1'b1;
+      #0.05;
+      if (s_axis_tready === 1'b1 && taken == 8) begin
+        armed = 1'b1;
+      end else begin
+        if (s_axis_tready === 1'b1) begin
+          taken++;
+          progress++;
+          note_input_beat();
+          accept_beat(1'b0);
+          line++;
+        end else begin
+          refused++;
+        end
+        @(negedge core_clk_north);
+      end
+    end
+
+    // the pulse, with its first edge taking the beat on offer
+    if (armed) begin
+      #(core_rise + core_period - lead - $realtime);
+      edge_offered = s_axis_tvalid && s_axis_tready === 1'b1;
+      output_valid = m_axis_tvalid === 1'b1;
+      rst_n = 1'b0;
+      fall_time = $realtime;
+      fork
+        #(width) rst_n = 1'b1;
+        begin
+          @(posedge core_clk_north);
+          edge_time = $realtime;
+          #0.05;
+          ready_after = s_axis_tready === 1'b1;
+          s_axis_tvalid = 1'b0;
+          output_idle = 1'b1;
+        end
+      join
+      if (edge_offered) begin
+        progress++;
+        accept_beat(1'b0);
+      end
+      core_reset_event(1'b1);
+      clear_counts();
+      if (edge_time - fall_time < lead - 0.001 || edge_time - fall_time > lead + 0.001)
+        fail($sformatf("rst_n fell %0.3f ns before a core clock edge, expected %0.3f ns", edge_time - fall_time, lead));
+      if (!edge_offered || ready_after)
+        fail($sformatf("first edge of a %0.1f ns rst_n pulse: beat offered with s_axis_tready high before it %b, s_axis_tready after it %b, expected 1 and 0",
+                       width, edge_offered, ready_after));
+
+      // counters once the reset has ended
+      wait_lock(32'h3);
+      check_register(A_DROPPED, 32'h0, $sformatf("DROPPED after a %0.1f ns rst_n pulse whose first edge took a beat", width));
+      check_register(A_ROWS, 32'h0, $sformatf("ROWS after a %0.1f ns rst_n pulse", width));
+      check_register(A_CYCLES, 32'h0, $sformatf("CYCLES after a %0.1f ns rst_n pulse", width));
+      output_idle = 1'b0;
+      if (errors == errors_before)
+        $display("bench: rst_n low for %0.1f ns from %0.1f ns before the edge that took beat %0d of a block, %0d cycles refused before it, m_axis_tvalid %b",
+                 width, lead, line - block_start_line, refused, output_valid);
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    last_line = line;
     reset_active = 1'b0;
   endtask
 
@@ -1364,6 +1475,11 @@ module ilu_tb;
 
   always @(posedge core_clk_north)
     core_edges <= core_edges + 1;
+
+  always @(posedge core_clk_north) begin
+    core_period = $realtime - core_rise;
+    core_rise = $realtime;
+  end
 
   // WATCHDOG
   initial begin
