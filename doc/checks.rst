@@ -49,6 +49,10 @@ followed or a run that ends early is a failure, never a pass.
        ``scripts/flat_timing.tcl`` (``tools/coupling.mk``)
      - each level's last routed database, and sign-off's netlists and
        parasitics for the flat run
+   * - ``make ring-cut-bench``
+     - ``tb/ilu_ring_cut_tb.sv`` (``tools/bench.mk``)
+     - the RTL of the register ring, the core and PLL registers and the reset
+       synchronizers
 
 Scan shift
 ----------
@@ -384,6 +388,34 @@ and some forwards are caught by few variants (the write-back forward to the
 landing read by 2 of 26 variants of ``stream_broadcast`` at width 1, beside
 18 of 169 of ``stream_fetch``), so a change of the lane's timing could let a
 case pass without a real loss of the forward.
+
+Ring bench
+----------
+
+``make ring-cut-bench`` runs ``tb/ilu_ring_cut_tb.sv`` on the register ring,
+the core and PLL registers and their reset synchronizers, wired as the top
+wires them, with the core clock free-running and ``pll_lock`` driven by the
+bench. The top-level testbench can't drop lock for less than about nine
+reference cycles, because the PLL model drops it only after a PLL write. The
+bench drops lock for 3, 10 and 20 ns at 81 moments from 0.25 to 80.25 ns
+after the last word of a ROWS or CYCLES read or a PERF write, 729 cases in
+all. Each cut access must be answered within 40 ring cycles, either with
+status 2 and data 0 (or the data written) and not carried out, or with
+status 0 when it was carried out once before the loss and its response began
+by the fourth ring edge after it (the first edge after the loss and three
+cycles more, as the interface counts them). Nothing may be carried out later,
+and the same access and an ID read must then answer as usual. The bench
+counts accesses carried out at the core registers' internal strobe, the one
+place where it reads inside the design. Its log must end with ``BENCH PASS``.
+
+We saw it fail on the RTL before the two fixes of the register crossing
+(b31bf0c): 150 of 729 cases, 55 of them with no response and 91 carried out
+after the loss with status 0. On the RTL with only the first fix (93516bb) it
+failed 95 cases and none hung.
+
+Its weak points: the core clock runs through the loss of lock, where the PLL
+may stop it, and the stat inputs are held at 0, so a PERF write is seen only
+at the strobe.
 
 Hand-off SDC
 ------------

@@ -369,7 +369,8 @@ without a field read 0.
      - DROPPED
      - core
      - RO
-     - input beats dropped after core resets since the counter clear
+     - input beats dropped after core resets alone (CONTROL bit or loss of
+       lock) since the counter clear
    * - 0x09
      - PERF
      - core
