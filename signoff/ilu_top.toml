@@ -119,7 +119,7 @@ reason = "asynchronous resets, released through a synchronizer in each domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pll/lock"]
-to = ["u_ring.u_lock_sync.stage1", "u_ring.u_core_active_sync.stage1"]
+to = ["u_ring.u_lock_sync.stage1"]
 reason = "the PLL's lock output is asynchronous"
 
 [[crossing]]
