@@ -2,19 +2,19 @@ name,figure,value
 ilu_dispatch,bench_cycles,23763
 ilu_dispatch,bench_fetch_latency_cycles,8
 ilu_dispatch,bench_updates_per_cycle,1.585
-ilu_dispatch,cell_area_um2,3393.22
+ilu_dispatch,cell_area_um2,3391.93
 ilu_dispatch,core_area_um2,8502.82
 ilu_dispatch,die_area_um2,8599.63
-ilu_dispatch,excepted_endpoints,4866
+ilu_dispatch,excepted_endpoints,4862
 ilu_dispatch,exceptions,12
-ilu_dispatch,hold_slack_ns,0.013491
+ilu_dispatch,hold_slack_ns,0.011107
 ilu_dispatch,max_delays_ns,11.25
 ilu_dispatch,period_ns,1.25
-ilu_dispatch,power_mw,13.7782
-ilu_dispatch,setup_slack_ns,0.079066
-ilu_dispatch,synth_cells,17678
-ilu_dispatch,timed_endpoints,26821
-ilu_dispatch,wire_length_um,131805
+ilu_dispatch,power_mw,13.7858
+ilu_dispatch,setup_slack_ns,0.067732
+ilu_dispatch,synth_cells,17732
+ilu_dispatch,timed_endpoints,26827
+ilu_dispatch,wire_length_um,131436
 ilu_lane,bench_cycles,23763
 ilu_lane,bench_fetch_latency_cycles,8
 ilu_lane,bench_updates_per_cycle,1.585
@@ -34,16 +34,16 @@ ilu_lane,wire_length_um,192381
 ilu_top,bench_cycles,23763
 ilu_top,bench_fetch_latency_cycles,8
 ilu_top,bench_updates_per_cycle,1.585
-ilu_top,cell_area_um2,3425.19
+ilu_top,cell_area_um2,3408.57
 ilu_top,core_area_um2,84808.9
 ilu_top,die_area_um2,86368
-ilu_top,excepted_endpoints,2464
+ilu_top,excepted_endpoints,2569
 ilu_top,exceptions,28
-ilu_top,hold_slack_ns,0.014561
+ilu_top,hold_slack_ns,0.013902
 ilu_top,max_delays_ns,13.75
 ilu_top,period_ns,10
-ilu_top,power_mw,151.043
-ilu_top,setup_slack_ns,0.13506
-ilu_top,synth_cells,9134
-ilu_top,timed_endpoints,18868
-ilu_top,wire_length_um,522746
+ilu_top,power_mw,150.959
+ilu_top,setup_slack_ns,0.046212
+ilu_top,synth_cells,9032
+ilu_top,timed_endpoints,18934
+ilu_top,wire_length_um,519079
