@@ -35,20 +35,17 @@ bench-x:
 	  --top ilu_reset_x_tb --seed 1
 
 # Register ring across short losses of PLL lock, in a bench of the ring, the core and PLL
-# registers and their reset synchronizers alone.
+# registers and their reset synchronizers alone. Poppy runs it.
 RING_CUT_DIR = $(BENCH_DIR)/ring_cut
 .PHONY: ring-cut-bench
 ring-cut-bench:
-	@mkdir -p $(RING_CUT_DIR)/obj
-	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	  -Wno-fatal --top-module ilu_ring_cut_tb -Mdir $(RING_CUT_DIR)/obj \
-	  -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -f tb/ilu_ring_cut_tb.f \
-	  > $(RING_CUT_DIR)/build.log 2>&1 || { tail -n 20 $(RING_CUT_DIR)/build.log; exit 1; }
+	@mkdir -p $(RING_CUT_DIR)
 	@log=$(RING_CUT_DIR)/ring_cut.log; \
-	$(RING_CUT_DIR)/obj/Vilu_ring_cut_tb > $$log 2>&1; \
+	poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f tb/ilu_ring_cut_tb.f \
+	  --top ilu_ring_cut_tb --seed 1 > $$log 2>&1; \
 	grep -m 10 '^BENCH FAIL at' $$log; \
 	grep '^SWEEP \|^BENCH PASS$$\|^BENCH FAIL$$\|^BENCH FAIL (' $$log; \
-	if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|rror:' $$log; then \
 	  echo "BENCH PASS  ring cut ($$log)"; \
 	else \
 	  echo "BENCH FAIL  ring cut ($$log)"; exit 1; \
