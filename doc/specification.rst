@@ -326,9 +326,10 @@ registers for requests and responses, and the broadcast arbiter and register.
 The register ring runs on ``ring_clk`` and reaches core registers and the
 reference-domain PLL controls through handshake synchronizers. A request that
 a reset of the receiving side cuts is acknowledged as aborted. The ring sees
-every core reset, however short, through a reset synchronizer that holds it
-for two ring cycles, and after a core reset the core registers take a request
-only once the ring has seen that reset end. ``cfg_in_block`` is a top register
+every core reset, however short, through two flip-flops that take it at
+their reset inputs and hold it until the second ring edge after it ends, and
+after a core reset the core registers take a request only once the ring has
+seen that reset end. ``cfg_in_block`` is a top register
 that only ``rst_n`` resets.
 
 Planned size
@@ -341,14 +342,17 @@ the excess in the lane's flip-flop copy of each working row's columns. Release
 1.2 read the columns from the register files and placed 130,570, with its
 top's cures of nets that neighbours throw turned off. Release 1.3 builds every
 level under the layout tool's model of a sign-off with coupling, with those
-cures on (the floorplan notes, Routing), and places 151,981. That cost is
-the planned size's correction: the lane's target of 24,000 placed stays its
-aim and is missed by 1,382, and the block's target moves from 140,000 to
-151,981 as placed by release 1.3. No function was cut to pay for it.
+cures on (the floorplan notes, Routing), and places 151,981. Release 1.4
+changes dispatch's and the top's reset handling and places 152,624. That
+cost is the planned size's correction: the lane's target of 24,000 placed
+stays its aim and is missed by 1,382, and the block's target moves from
+140,000 to 152,624 as placed by release 1.4. No function was cut to pay for
+it.
 
 Unless the text names another run, every figure in this section was counted
 by ``make cell-counts`` (``scripts/cell_counts.py``) on the synthesized and
-final netlists and the stage DEFs of run K13 (the run record Release 1.3).
+final netlists and the stage DEFs of the release run W46 to W48 (the run
+record Release 1.4), whose lane is run K13's (the run record Release 1.3).
 Counts leave out taps, fillers and decaps, as the design figures do, and the
 placed counts equal the design figures of the same run.
 The checks notes (Cell counts) describe how cells are given to units and how
@@ -375,24 +379,24 @@ column is release 1.2's release run W37 to W39 (commit 208dc23).
      - 91,152
    * - ``ilu_dispatch``
      - 19,000
-     - 17,678
-     - 22,267
+     - 17,732
+     - 22,183
      - 1
-     - 22,267
+     - 22,183
      - 21,183
    * - ``ilu_top``
      - 11,000
-     - 9,134
-     - 28,186
+     - 9,032
+     - 28,913
      - 1
-     - 28,186
+     - 28,913
      - 18,235
    * - block
      - 114,000
-     - 99,920
+     - 99,872
      - 
      - 
-     - 151,981
+     - 152,624
      - 130,570
 
 Lane
@@ -509,40 +513,40 @@ Dispatch
      - placed
      - release 1.2, placed
    * - ``u_map``
-     - 5,412
-     - 5,412
+     - 5,444
+     - 5,442
      - 
    * - ``u_recip``
-     - 3,860
+     - 3,847
      - 3,764
      - 
    * - ``u_output``
-     - 3,790
-     - 3,784
+     - 3,798
+     - 3,793
      - 
    * - ``u_sender``
-     - 1,748
-     - 1,745
+     - 1,761
+     - 1,756
      - 
    * - ``u_input``
-     - 1,438
-     - 1,410
+     - 1,461
+     - 1,430
      - 
    * - ``u_queue``
-     - 1,074
-     - 1,073
+     - 1,060
+     - 1,059
      - 
    * - shared logic
-     - 159
-     - 158
+     - 170
+     - 169
      - 
    * - port logic
-     - 153
-     - 137
+     - 149
+     - 133
      - 
    * - ``ilu_dispatch`` itself
-     - 41
-     - 41
+     - 39
+     - 39
      - 
    * - ``u_reset_sync``
      - 3
@@ -550,52 +554,52 @@ Dispatch
      - 
    * - hold buffers (added)
      - 
-     - 1,922
+     - 1,877
      - 1,052
    * - timing repeaters (added)
      - 
-     - 776
+     - 763
      - 800
    * - limit repeaters (added)
      - 
-     - 553
+     - 497
      - 195
    * - port buffers (added)
      - 
-     - 949
+     - 950
      - 948
    * - restructured logic (added)
      - 
-     - 202
+     - 198
      - 333
    * - scan-enable and scan-mode tree (added)
      - 
-     - 227
+     - 184
      - 283
    * - clock tree (added)
      - 
-     - 96
+     - 112
      - 110
    * - tie cells (added)
      - 
-     - 13
+     - 12
      - 12
    * - scan chain outputs (added)
      - 
      - 2
      - 2
    * - total
-     - 17,678
-     - 22,267
+     - 17,732
+     - 22,183
      - 21,183
 
-Dispatch's RTL is release 1.1's. It synthesizes 1,322 cells under its
-estimate, and layout takes it 3,267 over. Against release 1.2 its hold buffers
-rose by 870 and its limit repeaters by 358, for the same causes as the
-lane's. The hold buffers rose further, from 1,600 in run K11 to 1,922 in run
-K13, because the flow repairs hold on the stream inputs (``s_axis_*`` and
-``m_axis_tready``) against inputs that arrive 30 ps before their budget, for
-the flat run under the coupling model.
+Dispatch's RTL is release 1.1's but for its input status pulses. It
+synthesizes 1,268 cells under its estimate, and layout takes it 3,183 over.
+Against release 1.2 its hold buffers rose by 825 and its limit repeaters by
+302, for the same causes as the lane's. The hold buffers rose further, from
+1,600 in run K11 of release 1.3 to 1,877, because the flow repairs hold on
+the stream inputs (``s_axis_*`` and ``m_axis_tready``) against inputs that
+arrive 30 ps before their budget, for the flat run under the coupling model.
 
 Top
 ~~~
@@ -608,32 +612,32 @@ Top
      - placed
      - release 1.2, placed
    * - ``u_hub``
-     - 4,056
-     - 3,928
+     - 3,977
+     - 3,908
      - 
    * - ``u_ring``
-     - 3,147
-     - 3,146
+     - 3,163
+     - 3,163
      - 
    * - ``u_core_regs``
-     - 1,621
-     - 1,599
+     - 1,597
+     - 1,569
      - 
    * - port logic
      - 174
      - 172
      - 
    * - ``u_pll_regs``
-     - 59
-     - 59
+     - 55
+     - 55
      - 
    * - shared logic
-     - 52
-     - 52
+     - 42
+     - 42
      - 
    * - ``ilu_top`` itself
-     - 6
-     - 6
+     - 5
+     - 5
      - 
    * - ``u_ring_reset_sync``
      - 3
@@ -665,31 +669,31 @@ Top
      - 
    * - hold buffers (added)
      - 
-     - 4,887
+     - 5,628
      - 2,794
    * - timing repeaters (added)
      - 
-     - 4,550
+     - 4,843
      - 4,741
    * - limit repeaters (added)
      - 
-     - 8,596
+     - 8,436
      - 844
    * - port buffers (added)
      - 
-     - 351
+     - 357
      - 360
    * - restructured logic (added)
      - 
-     - 168
+     - 114
      - 242
    * - scan-enable and scan-mode tree (added)
      - 
-     - 350
+     - 366
      - 182
    * - clock tree (added)
      - 
-     - 217
+     - 145
      - 184
    * - test-mode clock delay (added)
      - 
@@ -697,25 +701,25 @@ Top
      - 0
    * - tie cells (added)
      - 
-     - 72
+     - 77
      - 72
    * - scan chain outputs (added)
      - 
      - 4
      - 4
    * - total
-     - 9,134
-     - 28,186
+     - 9,032
+     - 28,913
      - 18,235
 
-The top's own logic comes in 1,866 cells under the estimate. Layout adds
-19,205 cells and removes 153, mostly on the long buses between the hub
-columns and the lanes: 8,192 of the limit and timing repeaters lie on chains
+The top's own logic comes in 1,968 cells under the estimate. Layout adds
+19,980 cells and removes 99, mostly on the long buses between the hub
+columns and the lanes: 8,396 of the limit and timing repeaters lie on chains
 between the hub and the partitions' pins (the crossbar and the broadcast),
 against 3,554 in release 1.2. The cause is the noise cures. Against release
-1.2 the limit repeaters rose from 844 to 8,596 and the hold buffers from 2,794
-to 4,887. The repair counts that explain this are run K11's and were not
-recounted in run K13. In the global-route stage's repair of run K11 the
+1.2 the limit repeaters rose from 844 to 8,436 and the hold buffers from 2,794
+to 5,628. The repair counts that explain this are run K11's of release 1.3
+and were not recounted since. In the global-route stage's repair of run K11 the
 layout tool found 6,417 nets into or over the partitions that need sharper
 edges and inserted 6,406 buffers in 6,064 of them, and 3,095 more in the
 placement repair. In run K11 about 1,355 of the top's hold buffers were for

@@ -153,8 +153,9 @@ noise buffering was turned off, all in ``release_1_2.rst`` with the trial T1
 to T6 and the layout runs L8 to L23; the files beside this table now hold
 the excerpts of W37 to W39 until release 1.3; W40 to W42 and W43 to W45
 are release runs of release 1.3, at commits 79d3250 and 2f9d2f3, in
-``release_1_3.rst`` with the runs K1 to K13, and the files beside this table
-now hold the excerpts of W43 to W45):
+``release_1_3.rst`` with the runs K1 to K13; W46 to W48 is the release run
+of release 1.4, at commit bf4051e, in ``release_1_4.rst`` with the runs J1
+to J4 and F1, and the files beside this table now hold its excerpts):
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,46 @@ now hold the excerpts of W43 to W45):
      - as K13
      - as K13
      - none (release_1_3)
+   * - J1
+     - 93516bb
+     - ilu_dispatch, ilu_top
+     - laid out again (flows' final reports)
+     - under the model: dispatch +35.2 / +5.6, top +74.4 / +6.5
+     - \-
+     - \-
+     - none (release_1_4)
+   * - J2
+     - e9492b1
+     - ilu_top
+     - laid out again; sign-off's crossings check fails on an unlisted reset crossing, listed in de3612c
+     - under the model +70.3 / +4.9
+     - \-
+     - \-
+     - none (release_1_4)
+   * - J3
+     - 5472a03
+     - every level
+     - top laid out again; partitions signed off with ``--record`` (27 passed; gate simulation fails on one bench criterion); top fails crossings on a synthesis form and gate simulation
+     - under the model lane +50.1 / +6.8, dispatch +35.2 / +5.6, top +30.3 / +8.5
+     - \-
+     - \-
+     - the crossings form, the bench criterion (release_1_4)
+   * - J4
+     - 3b420a4
+     - ilu_top
+     - laid out again; sign-off with ``--record`` (27 passed; crossings fails on one entry, levels on J3's partition runs); every own check passes
+     - top +46.2 / +13.9; flat under the model +27.2 / +5.6
+     - 0.60% / 0.67%
+     - 151.0
+     - the crossings entry, mended in f997a5f (release_1_4)
+   * - W46 to W48
+     - bf4051e (release 1.4), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed; every own check passes; hand-off set built (exit 0, 45 minutes)
+     - lane +74.4 / +11.3, dispatch +67.7 / +11.1, top +46.2 / +13.9
+     - 0.25%, 0.33%, 0.60% / 0.67%
+     - 32.5, 13.8, 151.0
+     - none (release_1_4)
 
 Bench and mutant runs:
 

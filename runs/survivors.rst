@@ -205,3 +205,27 @@ a bank's write data), ``ilu_lane_rows.sv:67`` (the load slot taken on
 factored flag in the start test, line 262 before) and
 ``ilu_core_regs.sv:53``. The lines moved with the new lane RTL, and the
 readings still hold on it.
+
+Release 1.4
+-----------
+
+The mutant draws of the release run W46 to W48 passed at every level:
+
+- lane: 28 of 30 and 19 of 20, survivors 14, 27 and 100, the mutants read
+  under Release 1.2 above;
+- dispatch: 28 of 30 and 18 of 20, survivors ``ilu_dispatch_input.sv:264``
+  and ``:250`` and ``ilu_dispatch_sender.sv:147`` twice, the mutants read in
+  the first table (the input's lines moved by 8 with its new status pulses);
+- top: 27 of 30 and 18 of 20, survivors ``ilu_core_regs.sv:186`` (bit 25 of
+  CYCLES), ``ilu_dispatch_queue.sv:43``, ``ilu_sram_256x128.sv:11``,
+  ``ilu_lane_rows.sv:67`` and ``ilu_lane.sv:265``, all read in the first
+  table.
+
+The reading of the top's survivor "the reset of the dropped flag lost" no
+longer held once dispatch's dropped status lost its reset in release 1.4: a
+beat taken at the first edge of a short ``rst_n`` could then be counted after
+``rst_n`` had cleared DROPPED (the run record Release 1.4). The RTL now holds
+the flag in reset longer, and ``+test=reset_all`` reads DROPPED after short
+``rst_n`` pulses that cut a beat; with the flag's reset removed it fails. In
+W46 to W48 the draw took the flag's new reset condition, inverted, and the
+bench caught it (``+test=reset_core``).
