@@ -539,3 +539,6 @@ commit f68999b passed 16 of 16 steps in 553 s (the top's sign-off step
 522 s, the longest); it ran beside the release run's sign-off.
 After the release run W43 to W45, ``.ci/run`` without HOME in a clean clone
 of commit d91bc11 passed 16 of 16 steps in 493 s.
+For release 1.4, ``.ci/run`` without HOME in a clean clone of commit c4468ef,
+after the release run W46 to W48, passed 17 of 17 steps in 454 s, the ring
+bench's new step among them (2 s under the simulator).
