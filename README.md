@@ -109,7 +109,9 @@ neighbouring wires (the checks notes, Coupling check).
   only after a PLL write; the hold on the dropped flag covers a skew of
   `rst_n` between dispatch and the core registers that RTL simulation
   doesn't have, so the bench can't show it, and it was seen to matter only
-  in a scratch copy with dispatch's reset delayed by two flip-flops; ASAP7 has one set of extraction rules, so the SPEF
+  in a scratch copy with dispatch's reset delayed by two flip-flops; the
+  top-level testbench's failure report calls `$error`, which stops a run at
+  its first failure, so a failing run shows only its first miss; ASAP7 has one set of extraction rules, so the SPEF
   files of the three corners are one extraction; the flat timing's worst
   paths in shift and capture are the same checks, since the flip-flops' scan
   pins are timed whatever `scan_en` holds; the aspect ratio is 3.805:1,
