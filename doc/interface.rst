@@ -192,9 +192,10 @@ Arithmetic
 ----------
 
 Every operation rounds to nearest, ties to even. A subnormal operand is read
-as a zero of the same sign, and a result is flushed to a zero of the same
-sign when its magnitude, rounded to 24 bits, is below 2^-126. Every NaN result is the quiet NaN ``32'h7fc00000``. Overflow gives
-an infinity of the right sign. There is no fused operation: each product is
+as a zero of the same sign, and a result that rounds to a subnormal in FP32
+is flushed to a zero of the same sign (2^-126 (1 - 2^-24) rounds to 2^-126
+and is kept). Every NaN result is the quiet NaN ``32'h7fc00000``. Overflow
+gives an infinity of the right sign. There is no fused operation: each product is
 rounded before the subtraction.
 
 For row i, with r(k) = 1 / u(k,k) rounded, the engine computes in increasing
