@@ -593,6 +593,92 @@ views of the hand-off set. The excerpts beside this record
 ``scan_shift.txt``, ``floorplan_check.txt`` and ``handoff.txt``) come from
 this run. Release 1.3 is this commit.
 
+Figures against release 1.2
+---------------------------
+
+Release 1.2's figures are its release run W37 to W39's; those under the model
+are run K2 (the levels) and a run of ``make flat-timing-model`` on W37 to
+W39's sign-off files (the flat run; its shift and capture modes are not
+comparable, since release 1.3's constraints no longer cut the core-reset
+paths that release 1.2's netlist has). Release 1.3's come from the second
+release run, W43 to W45.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (W37 to W39, 208dc23)
+     - release 1.3 (W43 to W45, 2f9d2f3)
+   * - placed cells, lane / dispatch / top
+     - 22,788 / 21,183 / 18,235
+     - 25,382 / 22,267 / 28,186
+   * - placed cells, block
+     - 130,570
+     - 151,981
+   * - hold buffers, lane / dispatch / top
+     - 1,951 / 1,052 / 2,794
+     - 3,583 / 1,922 / 4,887
+   * - limit repeaters, lane / dispatch / top
+     - 278 / 195 / 844
+     - 839 / 553 / 8,596
+   * - timing repeaters, lane / dispatch / top
+     - 1,045 / 800 / 4,741
+     - 1,417 / 776 / 4,550
+   * - synthesized cells, lane / dispatch / top
+     - 18,277 / 17,678 / 9,102
+     - 18,277 / 17,678 / 9,134
+   * - setup slack at SS, lane / dispatch / top (ps)
+     - +60.0 / +53.2 / +124.5
+     - +74.4 / +79.1 / +135.1
+   * - hold slack, lane / dispatch / top (ps)
+     - +18.1 / +10.7 / +19.6
+     - +11.3 / +13.5 / +14.6
+   * - under the coupling model, setup / hold, lane (ps)
+     - -196.4 / -44.5
+     - +50.1 / +6.8
+   * - under the coupling model, setup / hold, dispatch (ps)
+     - -148.7 / -2.0
+     - +35.7 / +6.7
+   * - under the coupling model, setup / hold, top (ps)
+     - -487.2 / -146.6
+     - +53.1 / +8.6
+   * - flat timing, func setup at SS / hold at FF (ps)
+     - +49.6 / +10.7
+     - +162.4 / +11.4
+   * - flat timing under the model, func setup at SS / hold at FF (ps)
+     - -470.0 / -66.0 (read with release 1.3's check on W37 to W39's files)
+     - +31.7 / +2.4
+   * - flat timing, capture setup / hold (ps)
+     - +4,842.5 / +10.7
+     - +4,860.5 / +11.4
+   * - thrown nets by class, top: clock / reset / PLL / handshake / partition inputs / other
+     - 0 / 0 (and one reset net that neighbours could flip) / 0 / 1 / 35 / 2,492
+     - 0 / 0 / 0 / 0 / 0 / 0
+   * - thrown nets, lane and dispatch
+     - none
+     - none
+   * - die area, lane / dispatch / top (um2)
+     - 14,153.6 / 8,599.6 / 86,368.0
+     - the same
+   * - outline (um) and ratio
+     - 573.264 x 150.66, 3.81:1
+     - the same
+   * - dispatch core (um), utilization at first placement (floorplan check)
+     - 61.128 x 137.16, 54.9%
+     - 61.992 x 137.16, 54.6%
+   * - workload (updates a cycle)
+     - 1.585
+     - 1.585
+   * - pivot fetch latency (cycles)
+     - 8
+     - 8
+   * - forwarded clocks' skew at SS, north / south (ps)
+     - 22.1 / 3.7
+     - 24.3 / 22.7
+   * - IR drop, lane / dispatch / top VDD / VSS / PLL pair
+     - 0.25% / 0.41% / 0.65% / 0.69% / 0.86%
+     - 0.25% / 0.37% / 0.64% / 0.67% / 0.86%
+
 Open
 ----
 

@@ -186,30 +186,66 @@ release 1.3's.
    :header-rows: 1
 
    * - figure
-     - release 1.3 (W43 to W45)
-     - release 1.4 (W46 to W48)
-   * - setup / hold at the top (ps)
-     - +135.1 / +14.6
-     - +46.2 / +13.9
-   * - setup / hold at dispatch (ps)
-     - +79.1 / +13.5
-     - +67.7 / +11.1
-   * - under the model, top / dispatch / flat (ps)
-     - +53.1 / +8.6, +35.7 / +6.7, +31.7 / +2.4
-     - +32.1 / +7.9, +35.2 / +5.6, +27.2 / +5.6
-   * - placed cells, dispatch / top / block
-     - 22,267 / 28,186 / 151,981
-     - 22,183 / 28,913 / 152,624
-   * - hold buffers, dispatch / top
-     - 1,922 / 4,887
-     - 1,877 / 5,628
+     - release 1.3 (W43 to W45, 2f9d2f3)
+     - release 1.4 (W46 to W48, bf4051e)
+   * - placed cells, lane / dispatch / top
+     - 25,382 / 22,267 / 28,186
+     - 25,382 / 22,183 / 28,913
+   * - placed cells, block
+     - 151,981
+     - 152,624
+   * - synthesized cells, lane / dispatch / top
+     - 18,277 / 17,678 / 9,134
+     - 18,277 / 17,732 / 9,032
+   * - hold buffers, lane / dispatch / top
+     - 3,583 / 1,922 / 4,887
+     - 3,583 / 1,877 / 5,628
+   * - setup slack at SS, lane / dispatch / top (ps)
+     - +74.4 / +79.1 / +135.1
+     - +74.4 / +67.7 / +46.2
+   * - hold slack, lane / dispatch / top (ps)
+     - +11.3 / +13.5 / +14.6
+     - +11.3 / +11.1 / +13.9
+   * - under the coupling model, setup / hold, dispatch (ps)
+     - +35.7 / +6.7
+     - +35.2 / +5.6
+   * - under the coupling model, setup / hold, top (ps)
+     - +53.1 / +8.6
+     - +32.1 / +7.9
+   * - flat timing, func setup at SS / hold at FF (ps)
+     - +162.4 / +11.4
+     - +83.0 / +11.1
+   * - flat timing under the model, func setup at SS / hold at FF (ps)
+     - +31.7 / +2.4
+     - +27.2 / +5.6
+   * - forwarded clocks' skew at SS, north / south (ps)
+     - 24.3 / 22.7
+     - 38.9 / 23.6
+   * - IR drop, dispatch / top VDD / VSS / PLL pair
+     - 0.37% / 0.64% / 0.67% / 0.86%
+     - 0.33% / 0.60% / 0.67% / 0.86%
+   * - dispatch's first placement (floorplan check)
+     - 54.6%
+     - 54.5%
+   * - scan chains 12, 13, 14 and 15 (flops, output)
+     - 2,075 inverted, 2,076, 1,083 and 1,083 inverted
+     - 2,076, 2,076, 1,086 and 1,086, none inverted
+   * - a ring read pending at a short ``rst_n`` pulse (153 points)
+     - 15 hangs, 12 carried out after the pulse
+     - every one answered
+   * - short losses of lock in the ring bench (729 cases)
+     - 150 fail, 55 with no response
+     - every one passes
    * - mutants caught, top (all / control)
      - 27 of 30 / 17 of 20
      - 27 of 30 / 18 of 20
 
+Release 1.3's figures for the tests are from running the new tests on
+b31bf0c's RTL (Tests, above).
+
 The top's worst setup path is now its feed-through from the ``m_axis_tready``
 pin to dispatch's pin (+46.2 ps at SS); release 1.3's was +135.1 ps. The new
-layout placed 741 more hold buffers; we did not read the cause further,
+layout placed 741 more hold buffers; their cause was not read further,
 since every scene meets with margin.
 
 Not done or not checked:
