@@ -542,3 +542,5 @@ of commit d91bc11 passed 16 of 16 steps in 493 s.
 For release 1.4, ``.ci/run`` without HOME in a clean clone of commit c4468ef,
 after the release run W46 to W48, passed 17 of 17 steps in 454 s, the ring
 bench's new step among them (2 s under the simulator).
+On commit e69aafb, which changes documents alone, the same run passed 17 of
+17 steps in 437 s.
