@@ -96,7 +96,8 @@ include checks.mk
 # partitions side by side (their output in build/signoff-<level>.log) and the top after them,
 # and the project's own checks. The top reads the partitions' GDS, LEF and views, and its
 # levels check reads the partitions' runs. The own checks are the scan shift, flat timing, design
-# figures, the floorplan check of every level, the four-state reset simulation, the ring's
+# figures, the floorplan check of every level, the metal rules over every level's whole die, the
+# four-state reset simulation, the ring's
 # bench of short losses of lock, the lane testbench with its forwards check, the proof of the core reset in the test modes, and the
 # coupling check (every level and the flat run under the router's coupling model). A release run
 # passes SIGNOFF_FLAGS=--release.
@@ -114,7 +115,7 @@ signoff: gds views
 	for level in ilu_lane ilu_dispatch; do wait -n || status=1; done; \
 	for level in ilu_lane ilu_dispatch; do tail -n 1 build/signoff-$$level.log; done; \
 	signoff run signoff/ilu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilu_top || status=1; \
-	$(MAKE) scan-shift flat-timing design-figures check-floorplan bench-x ring-cut-bench lane-bench lane-bench-forwards check-core-reset || status=1; \
+	$(MAKE) scan-shift flat-timing design-figures check-floorplan check-metal-rules bench-x ring-cut-bench lane-bench lane-bench-forwards check-core-reset || status=1; \
 	$(MAKE) coupling-check || status=1; \
 	exit $$status
 

@@ -187,3 +187,37 @@ CORE_RESET_INPUTS = --netlist build/ilu_top/final.v \
 check-core-reset:
 	python3 scripts/check_core_reset.py $(CORE_RESET_INPUTS)
 	python3 scripts/check_core_reset.py --bad $(CORE_RESET_INPUTS)
+
+# METAL RULES OVER THE WHOLE DIE
+# Sign-off runs the kit's deck on a sample of a large die's windows. Two groups
+# of the design rule manual's metal rules are checked here on every shape of
+# each level's GDS (scripts/check_metal_rules.py): the width rule W.3 on M4 to
+# M7, and the spacing at short edges on M1 to M3 (S.1 to S.6), whose coding in
+# the kit's deck passes tip gaps. Each level's top routing layer comes from its
+# layout settings. check-metal-rules-cases runs the check on a layout that
+# breaks each rule once, which must fail naming every rule, and on the same
+# shapes with legal widths and gaps, which must pass.
+METAL_RULES_DIR := $(CHECKS_DIR)/metal_rules
+METAL_RULES_THREADS ?= 4
+top_layer = $(shell sed -n 's/^set max_layer \(M[0-9]\).*/\1/p' flow/$(1)/settings.tcl)
+
+.PHONY: check-metal-rules check-metal-rules-cases $(addprefix check-metal-rules-,$(LEVELS))
+check-metal-rules: $(addprefix check-metal-rules-,$(LEVELS))
+
+$(addprefix check-metal-rules-,$(LEVELS)): check-metal-rules-%: build/%/final.gds scripts/check_metal_rules.py
+	@mkdir -p $(METAL_RULES_DIR)
+	python3 scripts/check_metal_rules.py --gds $< --top-layer $(call top_layer,$*) \
+	  --threads $(METAL_RULES_THREADS) --report $(METAL_RULES_DIR)/$*.txt
+
+check-metal-rules-cases: scripts/check_metal_rules.py tests/metal_rules/make_cases.py
+	@mkdir -p $(METAL_RULES_DIR)/cases
+	python3 tests/metal_rules/make_cases.py $(METAL_RULES_DIR)/cases
+	python3 scripts/check_metal_rules.py --gds $(METAL_RULES_DIR)/cases/good.gds --top-layer M7 --flat \
+	  --report $(METAL_RULES_DIR)/cases/good.txt
+	@status=0; python3 scripts/check_metal_rules.py --gds $(METAL_RULES_DIR)/cases/bad.gds --top-layer M7 --flat \
+	  --report $(METAL_RULES_DIR)/cases/bad.txt > /dev/null || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL: the layout that breaks every rule gave exit $$status, not 1"; exit 1; fi; \
+	missing=$$(for rule in $$(cat $(METAL_RULES_DIR)/cases/rules.txt); do \
+	  grep -q "^$$rule [1-9][0-9]* markers" $(METAL_RULES_DIR)/cases/bad.txt || echo $$rule; done); \
+	if [ -n "$$missing" ]; then echo "FAIL: the check missed $$missing in the bad layout"; exit 1; fi; \
+	echo "PASS: the bad layout fails on each of its $$(wc -l < $(METAL_RULES_DIR)/cases/rules.txt) rules, the good one passes"

@@ -9,7 +9,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 # mutant draw over all modules, the partitions' benches and draws, and the implementation.
 # Their threads add up to 12 of the machine's 15 cores.
 CI_TRACK_1 := reset-x ring-cut lane-bench signoff-ilu_top
-CI_TRACK_2 := signoff-ilu_lane signoff-ilu_dispatch
+CI_TRACK_2 := signoff-ilu_lane signoff-ilu_dispatch metal-rules-cases
 CI_TRACK_3 := synth-lane layout-lane check-stage-lane check-floorplan-lane equiv-lane \
   synth-dispatch views synth-top early-ilu_lane early-ilu_dispatch early-ilu_top
 CI_ALL_STEPS := $(CI_TRACK_1) $(CI_TRACK_2) $(CI_TRACK_3)
@@ -62,6 +62,10 @@ ci-lane-bench:
 
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_THREADS_$*) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/so-$*
+
+# METAL RULES CHECK ON ITS CASES
+ci-metal-rules-cases:
+	$(MAKE) check-metal-rules-cases
 
 # LANE IMPLEMENTATION
 ci-synth-lane:

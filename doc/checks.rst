@@ -1,9 +1,9 @@
 Hobartin-ILU checks
 ===================
 
-Three scripts of our own measure what the sign-off command leaves out: the
-scan chains in simulation, timing across the hierarchy, and the design figures
-that the requirements set. A fourth keeps the top's bump feed points, which
+Scripts of our own measure what the sign-off command leaves out: the
+scan chains in simulation, timing across the hierarchy, the design figures
+that the requirements set, and two groups of metal rules over the whole die. Another keeps the top's bump feed points, which
 sign-off's drop analysis reads, in step with the grid. Each writes under ``build/checks``, prints what it
 measured and exits non-zero on a miss. A missing input, a trace that can't be
 followed or a run that ends early is a failure, never a pass.
@@ -49,6 +49,9 @@ followed or a run that ends early is a failure, never a pass.
        ``scripts/flat_timing.tcl`` (``tools/coupling.mk``)
      - each level's last routed database, and sign-off's netlists and
        parasitics for the flat run
+   * - ``make check-metal-rules``
+     - ``scripts/check_metal_rules.py``, ``tests/metal_rules/make_cases.py``
+     - every level's final GDS
    * - ``make ring-cut-bench``
      - ``tb/ilu_ring_cut_tb.sv`` (``tools/bench.mk``)
      - the RTL of the register ring, the core and PLL registers and the reset
@@ -530,3 +533,43 @@ What it does not see:
   a net whose glitch the cures judge harmless is not listed.
 
 The chip's own crosstalk analysis must still judge the hand-off layouts.
+
+Metal rules over the whole die
+------------------------------
+
+Sign-off runs the kit's DRC deck on a sample of a large die's 10 um windows
+(36 of them, or a fifth), so a fault outside the sample is not seen, and the
+deck's coding of the M1 to M3 spacing rules passes a gap at a short edge: a
+marker that touches any edge of the excluded length class is dropped, and
+every gap between two wire ends touches the wires' long sides. ``make
+check-metal-rules`` checks two groups of the ASAP7 design rule manual's
+metal rules on every shape of each level's final GDS, coded from the manual:
+
+- W.3 on M4 to M7 (sections M4-M5 and M6-M7 Design Rules): a wire's width
+  across its routing direction, up to the largest width, is not an even
+  multiple of the layer's minimum width (24 nm on M4 and M5, 32 nm on M6 and
+  M7).
+- S.1 to S.6 on M1 to M3 (section M1-M3 Design Rules): the gap between two
+  facing edges follows their lengths: 18 nm between two edges over 36 nm, 25
+  nm from an edge of 36 nm or less to a longer one, 27 nm between two edges
+  of 24 to 36 nm, 31 nm where an edge under 24 nm faces one of 36 nm or less,
+  and 20 nm corner to corner. M1 is read outside the leaf cells only (the
+  kit's cells and the SRAMs), since inside and between abutting cells it is
+  the kit's drawing.
+
+Each level's report (``build/checks/metal_rules/<level>.txt``) gives each
+rule's count of markers, the smallest gap or the widths found, and up to 20
+places. A layer up to the level's top routing layer that holds no shape, or
+a GDS that can't be read, fails the check.
+``make check-metal-rules-cases`` writes a layout that breaks each of the 22
+rules once and one with the same shapes at legal widths and gaps
+(``tests/metal_rules/make_cases.py``); the check must fail the first naming
+every rule, and pass the second. CI runs it. It also fails on the layouts of
+commit edc1f93 (run D1): M4.W.3 and M5.W.3 at the PLL's supply wiring
+(widths of 432 nm), and M3.S.2 with 4,642 markers, the smallest gap 21.0 nm,
+each at the M3 pad of a stack from the rails to the M5 straps.
+
+What it does not see: every other rule of the deck is judged only in
+sign-off's windows, and the tip-to-tip rules on M4 to M7 (S.3 to S.5), which
+the router's technology file does not hold and sign-off does not judge, are
+not checked.
