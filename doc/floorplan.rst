@@ -619,6 +619,17 @@ M5 straps, 0.12 um wide with 0.072 um between VDD and VSS. The strap pitch is
 and reach its horizontal M4 supply stripes through M4 to M5 vias. In a
 partition the M5 straps are the supply pins.
 
+The rails meet the M5 straps through stacks whose M3 pads are 90 nm wide and
+34 nm tall, across M3's direction. The design rule manual's M1-M3 rules ask
+25 nm from an edge of 36 nm or less to a longer one (S.2) and 18 nm between
+two longer edges (S.1); the technology file gives the router 18 nm for both.
+After the grid is built, each pad is drawn 40 nm tall, so that its ends are
+long edges and the signal wires on the neighbouring tracks need 18 nm, and an
+M3 routing obstruction over the pad, 7 nm taller above and below, keeps the
+ends of signal wires on the pad's own tracks 25 nm from its long edges
+(``flow/power_grid.tcl``, M3 pads). ``make check-metal-rules`` measures these
+gaps over the whole die (the checks notes, Metal rules over the whole die).
+
 At the top, M8 (horizontal) and M9 (vertical) straps are 2.0 um wide, the
 kit's largest width on those layers, with 1.0 um between VDD and VSS at a
 pitch of 6.0 um. A 16 um bump pad therefore covers two or three M9 straps of
@@ -648,9 +659,12 @@ obstructions on M4 to M9 over the halo east of the PLL keep the core straps
 out. They are removed once the PLL's supply wiring is drawn, and the halo's
 routing obstructions (see Top) take their place. Each PLL supply pin
 (``VDDA`` on net ``VDD_PLL``, ``VSSA`` on net ``VSS_PLL``) has three M4
-fingers of 0.432 um on the PLL's east edge. Each finger gets an M4 wire east
-into the halo with two 3 x 3 via stacks on it up to M7, every piece within
-the kit's largest widths (M4 and M5 0.48 um, M6 and M7 0.64 um); an M8 bar
+fingers of 0.408 um on the PLL's east edge. Each finger gets an M4 wire east
+into the halo, as wide as the finger, with two 3 x 3 via stacks on it up to
+M7. Every piece has a width that the kit's width tables list, an odd
+multiple of the layer's minimum width, since the design rule manual forbids
+an even one up to the largest width (W.3): 0.408 um on M4 and M5 (17 x 24
+nm) and 0.416 um on M6 and M7 (13 x 32 nm). An M8 bar
 joins the pin's six stacks and a 2.0 um M9 landing over the bar takes the
 pin's west-end bump, whose feed point is the landing's middle.
 

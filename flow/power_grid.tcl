@@ -35,6 +35,56 @@ add_block_grids
 
 pdngen
 finish_grid
+
+# M3 PADS
+# A stack from the M2 rails to the M5 straps lands on M3 with a pad 90 nm wide
+# and 34 nm tall, across M3's direction. The design rule manual (M1-M3 rules)
+# asks 25 nm between an edge of 36 nm or less and a longer one (S.2), and 18
+# nm between two longer edges (S.1), while the technology file gives the
+# router 18 nm for both. Each pad is drawn 40 nm tall, so that its ends are
+# long edges and the signal wires on the neighbouring tracks need 18 nm. The
+# ends of signal wires on the pad's own tracks face its long top and bottom
+# edges and need 25 nm: an M3 routing obstruction over the pad, 7 nm taller
+# above and below, keeps them there, since the router holds 18 nm from it.
+proc lengthen_m3_pads {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m3 [$tech findLayer M3]
+  set half [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
+  set short [expr {round(0.036 * [$block getDbUnitsPerMicron])}]
+  set keep [expr {round(0.007 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      set pads [dict create]
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $m3 || [$box yMax] - [$box yMin] > $short} {
+            continue
+          }
+          dict set pads [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}] $y] 1
+        }
+      }
+      foreach pad [dict keys $pads] {
+        lassign $pad x1 x2 y
+        odb::dbSBox_create $swire $m3 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+        odb::dbObstruction_create $block $m3 $x1 [expr {$y - $half - $keep}] $x2 [expr {$y + $half + $keep}]
+        incr count
+      }
+    }
+  }
+  puts "M3 pads drawn 40 nm tall, each under an obstruction 54 nm tall: $count"
+}
+lengthen_m3_pads
 check_power_grid -net VDD
 check_power_grid -net VSS
 

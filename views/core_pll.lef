@@ -13,9 +13,9 @@ MACRO core_pll
     USE GROUND ;
     PORT
       LAYER M4 ;
-      RECT 35.000 0.288 36.000 0.720 ;
-      RECT 35.000 1.152 36.000 1.584 ;
-      RECT 35.000 2.016 36.000 2.448 ;
+      RECT 35.000 0.288 36.000 0.696 ;
+      RECT 35.000 1.152 36.000 1.560 ;
+      RECT 35.000 2.016 36.000 2.424 ;
     END
   END VSSA
   PIN div[0]
@@ -119,9 +119,9 @@ MACRO core_pll
     USE POWER ;
     PORT
       LAYER M4 ;
-      RECT 35.000 25.552 36.000 25.984 ;
-      RECT 35.000 26.416 36.000 26.848 ;
-      RECT 35.000 27.280 36.000 27.712 ;
+      RECT 35.000 25.552 36.000 25.960 ;
+      RECT 35.000 26.416 36.000 26.824 ;
+      RECT 35.000 27.280 36.000 27.688 ;
     END
   END VDDA
   OBS

@@ -49,10 +49,12 @@ proc add_block_grids {} {
 }
 
 # PLL SUPPLY WIRING
-# Each PLL supply pin has three M4 fingers on the PLL's east edge. Each finger
-# gets an M4 wire east into the halo and two 3 x 3 via stacks on it up to M7,
-# each layer's piece kept under the kit's largest width (M4 and M5 0.48 um,
-# M6 and M7 0.64 um). An M8 bar joins the pin's six stacks, and an M9 landing
+# Each PLL supply pin has three M4 fingers, 0.408 um wide, on the PLL's east
+# edge. Each finger gets an M4 wire east into the halo, as wide as the finger,
+# and two 3 x 3 via stacks on it up to M7. Every piece has a width that the
+# kit's width tables list, an odd multiple of the layer's minimum width (the
+# design rule manual's W.3 forbids an even one): 0.408 um on M4 and M5 (17 x
+# 24 nm) and 0.416 um on M6 and M7 (13 x 32 nm). An M8 bar joins the pin's six stacks, and an M9 landing
 # over it takes the pin's own west-end bump; both stay 1 um from the PLL,
 # whose obstruction covers M8 and M9 and asks wide-metal spacing there.
 proc finish_grid {} {
@@ -86,6 +88,10 @@ proc finish_grid {} {
     }
     set fingers [lsort -integer -index 1 $fingers]
     set half [expr {([lindex $fingers 0 2] - [lindex $fingers 0 1]) / 2}]
+    if {2 * $half != round(0.408 * $dbu)} {
+      error "the PLL's supply fingers are [expr {2.0 * $half / $dbu}] um wide; the wiring expects 0.408 um"
+    }
+    set upper_half [expr {round(0.208 * $dbu)}]
     set edge [lindex $fingers 0 0]
     set first [expr {$edge + [lindex $offsets 0]}]
     set last [expr {$edge + [lindex $offsets end]}]
@@ -98,8 +104,9 @@ proc finish_grid {} {
       foreach offset $offsets {
         set cx [expr {$edge + $offset}]
         foreach layer {M5 M6 M7} {
-          odb::dbSBox_create $wire [$tech findLayer $layer] [expr {$cx - $half}] $y0 \
-            [expr {$cx + $half}] $y1 STRIPE
+          set piece [expr {$layer eq "M5" ? $half : $upper_half}]
+          odb::dbSBox_create $wire [$tech findLayer $layer] [expr {$cx - $piece}] [expr {$y - $piece}] \
+            [expr {$cx + $piece}] [expr {$y + $piece}] STRIPE
         }
         foreach via {VIA45 VIA56 VIA67 VIA78} {
           foreach dx {-1 0 1} {
