@@ -558,8 +558,10 @@ metal rules on every shape of each level's final GDS, coded from the manual:
   the kit's drawing.
 
 Each level's report (``build/checks/metal_rules/<level>.txt``) gives each
-rule's count of markers, the smallest gap or the widths found, and up to 20
-places. A layer up to the level's top routing layer that holds no shape, or
+rule's count of markers, the widths found or the smallest gap, and up to 20
+places. Each gap rule but S.1 is searched 5 nm beyond its gap, so that the
+smallest gap is measured where it is legal too; S.1's 18 nm is the gap of
+every two neighbouring wires, and is searched at that gap alone. A layer up to the level's top routing layer that holds no shape, or
 a GDS that can't be read, fails the check.
 ``make check-metal-rules-cases`` writes a layout that breaks each of the 22
 rules once and one with the same shapes at legal widths and gaps

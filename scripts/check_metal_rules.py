@@ -18,8 +18,9 @@ M1 is checked only where it lies outside the leaf cells (the kit's cells and
 the SRAMs): inside a cell and between abutting cells it is the kit's drawing. M2 and M3 are checked
 everywhere.
 
-The report lists, for each rule, the number of markers, the smallest gap or
-the widths found, and up to 20 places. The exit code is 1 if any rule has a
+The report lists, for each rule, the number of markers, the widths found or
+the smallest gap (searched 5 nm beyond the rule's gap, except on S.1, whose
+18 nm is the gap of every two neighbouring wires), and up to 20 places. The exit code is 1 if any rule has a
 marker, and 2 if the check cannot run (a missing file, no shapes on a layer
 that every level has, or an error).
 
@@ -38,6 +39,7 @@ WIDTHS = {"M4": (24, 480, "y"), "M5": (24, 480, "x"), "M6": (32, 640, "y"), "M7"
 SHORT_MAX = 24
 MIDDLE_MAX = 36
 GAPS = {"S.1": 18, "S.2": 25, "S.3": 27, "S.4": 31, "S.5": 31, "S.6": 20}
+MEASURE_BEYOND = 5
 PLACES = 20
 
 
@@ -127,19 +129,30 @@ def check_gaps(layout, top, dss, report, failed):
         def separation(these, others, gap):
             return these.separation_check(others, nm(layout, gap), False, db.Edges.Projection, None, 1, None)
 
+        # Each rule but S.1 is searched 5 nm beyond its gap, so that the
+        # report gives the smallest gap that the layout has, legal or not.
+        # Side by side at 18 nm is every pair of neighbouring wires, so S.1
+        # is searched at its gap alone.
+        reach = {rule: GAPS[rule] + (0 if rule == "S.1" else MEASURE_BEYOND) for rule in GAPS}
         checks = {
-            "S.1": space(long, GAPS["S.1"]),
-            "S.2": separation(short + middle, long, GAPS["S.2"]),
-            "S.3": space(middle, GAPS["S.3"]),
-            "S.4": space(short, GAPS["S.4"]),
-            "S.5": separation(middle, short, GAPS["S.5"]),
+            "S.1": space(long, reach["S.1"]),
+            "S.2": separation(short + middle, long, reach["S.2"]),
+            "S.3": space(middle, reach["S.3"]),
+            "S.4": space(short, reach["S.4"]),
+            "S.5": separation(middle, short, reach["S.5"]),
             # Corner to corner: edges that don't overlap where projected on each other.
-            "S.6": metal.space_check(nm(layout, GAPS["S.6"]), False, db.Region.Euclidian, None, None, 1),
+            "S.6": metal.space_check(nm(layout, reach["S.6"]), False, db.Region.Euclidian, None, None, 1),
         }
         for rule, pairs in checks.items():
-            found = places(layout, pairs)
+            measured = places(layout, pairs)
+            found = [each for each in measured if each[0] < GAPS[rule] - 0.01]
             label = f"{name}.{rule}"
-            smallest = f"; smallest gap {found[0][0]:.1f} nm against {GAPS[rule]} nm" if found else ""
+            if measured:
+                smallest = f"; smallest gap {measured[0][0]:.1f} nm against {GAPS[rule]} nm"
+            elif rule == "S.1":
+                smallest = ""
+            else:
+                smallest = f"; no gap under {reach[rule]} nm"
             report.append(f"{label} {len(found)} markers{smallest}")
             for gap, x, y in found[:PLACES]:
                 report.append(f"  gap {gap:.1f} nm at ({x:.3f}, {y:.3f}) um")
