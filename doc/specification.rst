@@ -347,7 +347,10 @@ changes dispatch's and the top's reset handling and places 152,624. That
 cost is the planned size's correction: the lane's target of 24,000 placed
 stays its aim and is missed by 1,382, and the block's target moves from
 140,000 to 152,624 as placed by release 1.4. No function was cut to pay for
-it.
+it. Release 1.5 changes only the layouts' rail stacks and the PLL's supply
+wiring (the run record Release 1.5) and places 152,216: lane 25,386,
+dispatch 22,226 and top 28,446, counted the same way in its release run W52
+to W54. The tables below are release 1.4's.
 
 Unless the text names another run, every figure in this section was counted
 by ``make cell-counts`` (``scripts/cell_counts.py``) on the synthesized and

@@ -155,7 +155,9 @@ the excerpts of W37 to W39 until release 1.3; W40 to W42 and W43 to W45
 are release runs of release 1.3, at commits 79d3250 and 2f9d2f3, in
 ``release_1_3.rst`` with the runs K1 to K13; W46 to W48 is the release run
 of release 1.4, at commit bf4051e, in ``release_1_4.rst`` with the runs J1
-to J4 and F1, and the files beside this table now hold its excerpts):
+to J4 and F1; W49 to W51 and W52 to W54 are release runs of release 1.5, at
+commits b97d1ef and 5ffd20a, in ``release_1_5.rst`` with the runs D1 to D3,
+and the files beside this table now hold the excerpts of W52 to W54):
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +443,22 @@ to J4 and F1, and the files beside this table now hold its excerpts):
      - 0.25%, 0.33%, 0.60% / 0.67%
      - 32.5, 13.8, 151.0
      - none (release_1_4)
+   * - W49 to W51
+     - b97d1ef, clean clone in the project's folder
+     - every level
+     - lane SIGNOFF PASS with ``--release`` (29 passed); dispatch fails record (wire length 2.8% over the recorded figure) and the top levels on dispatch's report; check-bump-sources fails; every other own check passes (exit 2, 48 minutes)
+     - lane +88.5 / +4.0, dispatch +63.0 / +10.4, top +149.3 / +13.6
+     - 0.25%, 0.35%, 0.65% / 0.66%
+     - 32.4, 13.7, 150.5
+     - the record and the feed points, renewed in 5ffd20a and d3d9278 (release_1_5)
+   * - W52 to W54
+     - 5ffd20a (release 1.5), clean clone in the project's folder
+     - every level
+     - SIGNOFF PASS with ``--release`` at every level: 29, 29 and 30 passed; every own check passes, the metal rules among them; hand-off set built (exit 0, 54 minutes)
+     - lane +88.5 / +4.0, dispatch +63.0 / +10.4, top +149.3 / +13.6
+     - 0.25%, 0.35%, 0.65% / 0.66%
+     - 32.4, 13.7, 150.5
+     - none (release_1_5)
 
 Bench and mutant runs:
 
