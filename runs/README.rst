@@ -562,3 +562,6 @@ after the release run W46 to W48, passed 17 of 17 steps in 454 s, the ring
 bench's new step among them (2 s under the simulator).
 On commit e69aafb, which changes documents alone, the same run passed 17 of
 17 steps in 437 s.
+For release 1.5, ``.ci/run`` without HOME in a clean clone of commit 2eb8b77,
+after the release run W52 to W54, passed 18 of 18 steps in 445 s, the metal
+rules check on its cases among them (1 s).
