@@ -80,7 +80,10 @@ neighbouring wires (the checks notes, Coupling check).
   the PLL halo, the floorplan check of every level, the bump feed points,
   the metal rules over every level's whole die, the hand-off SDC files and
   the views of the hand-off set).
-  `signoff/pending` is empty.
+  `signoff/pending` is empty. Release 1.4's width faults at the PLL's
+  supply wiring and its 21 nm gaps at the rail stacks' M3 pads are mended,
+  and the metal rules check finds no marker over any level's whole die (the
+  run record Release 1.5).
 - Over its aim: the lane places 25,386 cells against 24,000, and the block
   152,216 against release 1.2's 140,000. The specification's planned size is
   corrected to this (its section Planned size). Most of the cost is the
